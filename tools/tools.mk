@@ -1,0 +1,30 @@
+# Tool commands of the flow. Synthesis is gatesyn, layout laypnr and equivalence
+# eqcheck; flow/flow.mk names the stages and their inputs.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# $(call timed,PREFIX,COMMAND): log in PREFIX.log, wall time and peak memory in
+# PREFIX.time where GNU time is installed (Debian package time)
+time_format := %e s wall and %M kB peak
+timed = $(if $(wildcard /usr/bin/time),/usr/bin/time -f '$(time_format)' -o $(1).time) $(2) > $(1).log 2>&1 \
+  || { tail -n 40 $(1).log; echo "failed, see $(1).log"; exit 1; }
+
+# Synthesis ends on its run record: an SDC command that fails stops it too.
+SYNTHESIZE = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl
+
+# A layout stage runs under --no-guess, so that a constraint that matches nothing
+# stops it, and ends on the checks that tools/stage.tcl names for it.
+LAYOUT_CHECKS_FLOORPLAN := power_grid
+LAYOUT_CHECKS_PLACE := placement power_grid
+LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" \
+  $(LAYPNR) -threads $(NUM_THREADS) -no_splash --no-guess -exit tools/stage.tcl
+
+# A script that only reads a layout
+LAYOUT_SCRIPT = $(LAYPNR) -threads $(NUM_THREADS) -no_splash -exit $(1)
+
+# $(call EQUIVALENCE,TOP,BUILD,STAGE,RTL,LIBS): the reference from the RTL, then the
+# proof of BUILD/STAGE.v against it. eqcheck refuses links in its paths and
+# inputs in its own folder, so it runs in the real folder with its inputs below.
+EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)"
