@@ -1,0 +1,333 @@
+# Holds a placed slice and the flow's settings to the floorplan and scan targets.
+# Usage: CHECK_DEF=layout.def, with the environment of flow/flow.mk
+
+source flow/lib/common.tcl
+source flow/tc_slice/setup.tcl
+source flow/tc_slice/scan.tcl
+
+set faults 0
+proc fault {message} {
+  global faults
+  puts "FAIL: $message"
+  incr faults
+}
+proc passed {message} {
+  puts "ok: $message"
+}
+
+# targets of the specification
+set utilization_limit 0.53
+set slvt_limit 0.32
+set chain_count 6
+set chain_length_limit 2000
+set top_layer M5
+set pin_edges {
+  north {req_valid req_ready req_data* ret_valid* ret_data* ret_credit}
+  south {clk rst_n miss_valid miss_ready miss_key* fill_valid fill_sel fill_kind* fill_key* fill_beat* fill_data* scan_en scan_in* scan_out*}
+}
+
+global platform_dir
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { global dbu; expr {double($value) / $dbu} }
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# flow settings
+if {$top_routing_layer ne $top_layer || [lindex [split $signal_layers -] end] ne $top_layer
+    || [lindex [split $clock_layers -] end] ne $top_layer} {
+  fault "routing layers of the flow ($signal_layers, clock $clock_layers) must end at $top_layer"
+} else {
+  passed "routing layers $signal_layers, clock $clock_layers"
+}
+if {$pin_layer ne $top_layer} {
+  fault "pin layer $pin_layer, not $top_layer"
+}
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+# macros: two columns of four, flush with the core, pins facing the centre
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+set west 0
+set east 0
+set before $faults
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  set orient [$macro getOrient]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fault "$name is not fixed ([$macro getPlacementStatus])"
+  }
+  if {[$box xMin] == [$core xMin]} {
+    incr west
+    if {$orient ne "MY"} { fault "$name in the west column is $orient, not MY" }
+  } elseif {[$box xMax] == [$core xMax]} {
+    incr east
+    if {$orient ne "R0"} { fault "$name in the east column is $orient, not R0" }
+  } else {
+    fault "$name at x [um [$box xMin]] is flush with neither core edge"
+  }
+  if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fault "$name lies outside the core"
+  }
+}
+if {$west != 4 || $east != 4} {
+  fault "SRAM columns hold $west (west) and $east (east), not four each"
+} elseif {$faults == $before} {
+  passed "SRAM columns of four, west MY and east R0, flush with the core"
+}
+foreach a $macros {
+  foreach b $macros {
+    if {$a eq $b} continue
+    set p [$a getBBox]
+    set q [$b getBBox]
+    if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+      fault "[$a getName] overlaps [$b getName]"
+    }
+  }
+}
+
+# keep-outs: no standard cell within the halo of an SRAM
+set halo_x [expr {int(round($sram_halo_x * $dbu))}]
+set halo_y [expr {int(round($sram_halo_y * $dbu))}]
+set intruders 0
+foreach inst $cells {
+  set c [$inst getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[$c xMin] < [$m xMax] + $halo_x && [$m xMin] - $halo_x < [$c xMax]
+        && [$c yMin] < [$m yMax] + $halo_y && [$m yMin] - $halo_y < [$c yMax]} {
+      if {$intruders < 10} { fault "[$inst getName] lies within the halo of [$macro getName]" }
+      incr intruders
+    }
+  }
+}
+if {$intruders} {
+  fault "$intruders cells within the SRAM halos"
+} else {
+  passed "no cell within $sram_halo_x x $sram_halo_y um of an SRAM"
+}
+
+# utilization as the specification defines it: placed standard cells, taps
+# included, fill and decap left out, over the core less the SRAMs
+set unplaced 0
+set cell_area 0.0
+set counted 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} { incr unplaced }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![string match TAPCELL* [$master getName]]} { incr counted }
+}
+set macro_area 0.0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set macro_area [expr {$macro_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+if {$unplaced} { fault "$unplaced cells are not placed" }
+if {$utilization > $utilization_limit} {
+  fault [format "utilization %.1f%%, above %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+} else {
+  passed [format "utilization %.1f%% (%.1f um2 of cells over %.1f um2), %d cells without taps" \
+    [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}] $counted]
+}
+
+# Vt mix: SLVT cells (suffix _SL) at most 32% of the cells, taps left out
+set slvt 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set share [expr {double($slvt) / $counted}]
+if {$share > $slvt_limit} {
+  fault [format "SLVT %.1f%% of the cells, above %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+} else {
+  passed [format "SLVT %.1f%% of the cells" [expr {100 * $share}]]
+}
+
+# pins: edge by interface, layer, clock at the middle of the south edge
+set sides {}
+foreach {edge patterns} $pin_edges {
+  foreach pattern $patterns { lappend sides $pattern $edge }
+}
+set wrong 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $top_layer} { fault "supply pin of $name on [[$box getTechLayer] getName]" }
+      }
+    }
+    continue
+  }
+  set edge ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} { set edge $side; break }
+  }
+  if {$edge eq ""} { fault "port $name belongs to no interface"; incr wrong; continue }
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} { fault "port $name has [llength $pins] pins"; incr wrong; continue }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set y [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+  if {$layer ne $pin_layer} { fault "$name on $layer"; incr wrong }
+  if {[$box yMin] != $y && [$box yMax] != $y} { fault "$name is not on the $edge edge"; incr wrong }
+  if {$name eq "clk"} {
+    set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {abs($x - $middle) > 0.5 * $dbu} { fault "clk at x [um $x], not at the middle [um $middle]"; incr wrong }
+  }
+}
+if {!$wrong} { passed "[llength [$block getBTerms]] ports on their edges on $pin_layer, clk at the middle" }
+
+# routing layers: no wire or via above the top layer
+set high 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$box isVia]} continue
+      if {[$layer getRoutingLevel] > $top_level} { incr high }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high }
+    }
+  }
+}
+if {$high} { fault "$high wire shapes above $top_layer" } else { passed "no wire above $top_layer" }
+
+# scan chains: from each scan_in through buffers, inverters and flops to scan_out
+proc next_in_chain {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $parity] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $parity]
+      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set in_chain {}
+set flops [scan_flops]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fault "scan_in\[$chain\] is not connected"; continue }
+  set net [$bterm getNet]
+  set length 0
+  set inversions 0
+  set end ""
+  while {1} {
+    set targets [next_in_chain $net]
+    if {[llength $targets] != 1} {
+      fault "chain $chain forks or ends after $length flops ([llength $targets] next stages)"
+      break
+    }
+    lassign [lindex $targets 0] kind object parity
+    set inversions [expr {$inversions + $parity}]
+    if {$kind eq "port"} { set end [$object getName]; break }
+    if {[dict exists $in_chain [$object getName]]} { fault "[$object getName] stands in two chains"; break }
+    dict set in_chain [$object getName] $chain
+    incr length
+    incr inversions
+    set net [[$object findITerm QN] getNet]
+    if {$net eq "NULL"} { fault "chain $chain stops at [$object getName]"; break }
+  }
+  lappend lengths $length
+  if {$end ne "scan_out\[$chain\]"} { fault "chain $chain from scan_in\[$chain\] ends at '$end'" }
+  if {$length > $chain_length_limit} { fault "chain $chain holds $length flops, over $chain_length_limit" }
+  if {$inversions % 2} { fault "chain $chain inverts the shifted data" }
+}
+set missing [expr {[llength $flops] - [dict size $in_chain]}]
+if {$missing} { fault "$missing scan flops stand in no chain" }
+set plain [lmap inst $cells {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} continue
+  $inst getName
+}]
+if {[llength $plain]} { fault "[llength $plain] flops are not scan flops, such as [lindex $plain 0]" }
+if {!$missing && ![llength $plain]} {
+  passed "[llength $flops] scan flops in $chain_count chains of [join $lengths {, }]"
+}
+
+# scan enable: every SE pin is reached from scan_en through a buffer tree
+set reached {}
+set widest 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SE"} {
+      dict set reached [$inst getName] 1
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+      }
+    } else {
+      fault "scan_en reaches [$inst getName]/$pin"
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+set gates [llength [lmap inst $cells { if {![string match ICG* [[$inst getMaster] getName]]} continue; set inst }]]
+if {[dict size $reached] != [llength $flops] + $gates} {
+  fault "scan_en reaches [dict size $reached] SE pins of [expr {[llength $flops] + $gates}]"
+} elseif {$widest > $scan_enable_fanout} {
+  fault "scan_en drives $widest pins from one net, over $scan_enable_fanout; it needs a buffer tree"
+} else {
+  passed "scan_en reaches [dict size $reached] SE pins, at most $widest loads on a net"
+}
+
+if {$faults} {
+  puts "check_floorplan: $faults faults in $::env(CHECK_DEF)"
+  exit 1
+}
+puts "check_floorplan: all targets met in $::env(CHECK_DEF)"

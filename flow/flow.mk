@@ -1,0 +1,88 @@
+# Stages of the tc_slice partition: synthesis, floorplan, placement and their checks.
+# A stage is redone when the content of its inputs changes; stamps hold the hashes.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_THREADS ?= 8
+
+include tools/tools.mk
+
+TC_SLICE_BUILD := build/tc_slice
+TC_SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tc_slice.json"))["files"]))')
+TC_SLICE_SDC := constraints/tc_slice_func.sdc
+TC_SLICE_SDC_ALL := $(TC_SLICE_SDC) constraints/tc_slice_shift.sdc constraints/tc_slice_interface.sdc
+
+# Cells and views at the slow corner, LVT and RVT. SLVT stays out while timing
+# closes without it; the specification allows it on up to 32% of the cells.
+TC_SLICE_VT := L R
+TC_SLICE_MACROS := fakeram_256x64
+asap7_lib_name = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+TC_SLICE_LIBS := $(foreach vt,$(TC_SLICE_VT), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(call asap7_lib_name,$(vt))_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(call asap7_lib_name,$(vt))_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(call asap7_lib_name,$(vt))_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(call asap7_lib_name,$(vt))_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(call asap7_lib_name,$(vt))_SS_nldm_220123.lib) \
+  $(foreach macro,$(TC_SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TC_SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TC_SLICE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(TC_SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Flops without a scan twin, latches and scan flops stay out of synthesis; the
+# weakest cells stay out as the platform keeps them out, for pin access.
+TC_SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+export PLATFORM_DIR NUM_THREADS
+tc_slice_env = DESIGN_TOP=tc_slice BUILD_DIR=$(TC_SLICE_BUILD) \
+  VT_FLAVOURS="$(TC_SLICE_VT)" MACRO_MASTERS="$(TC_SLICE_MACROS)" \
+  SDC_FILES="$(TC_SLICE_SDC)" DONT_USE_CELLS="$(TC_SLICE_DONT_USE)"
+
+TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl flow/tc_slice/scan.tcl \
+  $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
+
+.PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-check tc_slice-equiv tc_slice-equiv-place tc_slice-early tc_slice-ci
+tc_slice-synth: $(TC_SLICE_BUILD)/synth.v
+tc_slice-floorplan: $(TC_SLICE_BUILD)/floorplan.odb
+tc_slice-place: $(TC_SLICE_BUILD)/place.odb
+tc_slice-ci: tc_slice-place tc_slice-check tc_slice-equiv tc_slice-equiv-place tc_slice-early
+
+# synthesis
+$(TC_SLICE_BUILD)/synth.stamp: FORCE
+	@STAMP_TEXT="$(TC_SLICE_VT) $(TC_SLICE_DONT_USE) $(TC_SLICE_RTL)" \
+	  flow/stamp.sh $@ $(TC_SLICE_RTL) $(TC_SLICE_SDC_ALL) tools/synth.tcl tools/tools.mk
+
+$(TC_SLICE_BUILD)/synth.v: $(TC_SLICE_BUILD)/synth.stamp
+	$(tc_slice_env) SYNTH_DIR=$(TC_SLICE_BUILD) SYNTH_LIBS="$(TC_SLICE_LIBS)" SYNTH_LEFS="$(TC_SLICE_LEFS)" \
+	  RTL_FILES="$(TC_SLICE_RTL)" $(call timed,$(TC_SLICE_BUILD)/synth,$(call SYNTHESIZE,$(TC_SLICE_BUILD)))
+
+# floorplan, power grid and scan swap
+$(TC_SLICE_BUILD)/floorplan.stamp: $(TC_SLICE_BUILD)/synth.v FORCE
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/synth.v flow/tc_slice/floorplan.tcl flow/tc_slice/pdn.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_BUILD)/floorplan.odb: $(TC_SLICE_BUILD)/floorplan.stamp
+	$(tc_slice_env) $(call timed,$(TC_SLICE_BUILD)/floorplan,$(call LAYOUT_STAGE,flow/tc_slice/floorplan.tcl,$(LAYOUT_CHECKS_FLOORPLAN)))
+
+# global placement, scan stitching, repair and detailed placement
+$(TC_SLICE_BUILD)/place.stamp: $(TC_SLICE_BUILD)/floorplan.odb FORCE
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/floorplan.odb flow/tc_slice/place.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_BUILD)/place.odb: $(TC_SLICE_BUILD)/place.stamp
+	$(tc_slice_env) $(call timed,$(TC_SLICE_BUILD)/place,$(call LAYOUT_STAGE,flow/tc_slice/place.tcl,$(LAYOUT_CHECKS_PLACE)))
+
+# floorplan and scan targets on the placed design
+tc_slice-check: $(TC_SLICE_BUILD)/place.odb
+	$(tc_slice_env) CHECK_DEF=$(TC_SLICE_BUILD)/place.def $(call LAYOUT_SCRIPT,flow/check_floorplan.tcl)
+
+# equivalence with the RTL: the synthesized netlist, and the placed one with scan held off
+tc_slice-equiv: $(TC_SLICE_BUILD)/synth.v
+	$(call timed,$(TC_SLICE_BUILD)/equiv_synth,$(call EQUIVALENCE,tc_slice,$(TC_SLICE_BUILD),synth,$(TC_SLICE_RTL),$(TC_SLICE_LIBS)))
+
+tc_slice-equiv-place: $(TC_SLICE_BUILD)/place.odb
+	$(call timed,$(TC_SLICE_BUILD)/equiv_place,$(call EQUIVALENCE,tc_slice,$(TC_SLICE_BUILD),place,$(TC_SLICE_RTL),$(TC_SLICE_LIBS)))
+
+# sign-off's early checks on the placed design
+tc_slice-early: $(TC_SLICE_BUILD)/place.odb
+	signoff run signoff/tc_slice.toml --early $(TC_SLICE_BUILD)/place.def
+
+FORCE:
+
+.DELETE_ON_ERROR:

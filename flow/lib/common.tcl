@@ -1,0 +1,118 @@
+# Shared steps of the layout scripts
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# Technology, cells of each Vt flavour and macros, with their slow corner views.
+# The first Liberty file sets the units, so the cells come before the SRAM (ns).
+proc read_platform {} {
+  global platform_dir vt_flavours macro_masters
+  set lib_dir $platform_dir/lib/NLDM
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach vt $vt_flavours {
+    set name [dict get {R RVT L LVT SL SLVT} $vt]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+    foreach group {AO_ OA_ SIMPLE_} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}${name}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_SS_nldm_220122.lib.gz
+  }
+  foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# Constraints, wire values and the cells that repair may not use
+proc read_constraints {} {
+  global platform_dir sdc_files dont_use_cells
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Every endpoint and port must be timed; check_setup lists what is not
+proc require_constrained {stage} {
+  global build_dir
+  set report $build_dir/$stage.check_setup.txt
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops > $report
+  set file [open $report]
+  set text [string trim [read $file]]
+  close $file
+  if {$text ne ""} {
+    puts $text
+    fail "$stage: the constraints leave paths untimed, see $report"
+  }
+}
+
+proc require_power_grid {args} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      fail "supply net $net is not fully connected: $message"
+    }
+  }
+}
+
+proc load_stage {stage} {
+  global build_dir
+  read_platform
+  read_db $build_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
+}
+
+# Standard-cell area: every placed or unplaced instance but macros, fill and decap
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    if {[string match DECAP* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
+proc report_stage {stage} {
+  global build_dir
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set name [$master getName]
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} $name]} continue
+    regexp {_ASAP7_75t_(\w+)$} $name -> vt
+    dict incr counts $vt
+  }
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set summary [open $build_dir/$stage.summary.txt w]
+  puts $summary "cells $cells (fill, tap and decap left out), by Vt: $counts"
+  puts $summary [format "standard-cell area %.1f um2" [cell_area]]
+  puts $summary [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  puts $summary [format "hold worst slack %.1f ps (ideal clocks)" [sta::worst_slack -min]]
+  close $summary
+  report_design_area
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/$stage.paths.txt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $build_dir/$stage.ends.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.limits.txt
+}

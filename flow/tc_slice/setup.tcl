@@ -1,0 +1,51 @@
+# Settings of the tc_slice partition, by stage
+
+set design $::env(DESIGN_TOP)
+
+# libraries and constraints, shared with synthesis through flow/flow.mk
+set vt_flavours $::env(VT_FLAVOURS)
+set macro_masters $::env(MACRO_MASTERS)
+set sdc_files $::env(SDC_FILES)
+
+# Repair may size scan flops and clock gates, but adds no flop of its own
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+# Utilization is placed standard-cell area over core area less the SRAMs. The
+# final layout is aimed at 50%, so that about 1,500 cells of a later change
+# still fit under the 53% of the specification. Beyond the scan swap, which is
+# counted exactly, taps, repair, the clock tree and hold buffers are taken to
+# add growth_factor to the cell area. Taps and repair added 2% up to placement
+# on the first slice; the rest is an estimate until the clock tree is built.
+set utilization_final 0.50
+set growth_factor 1.15
+set sram_halo_x 2.0
+set sram_halo_y 1.0
+set sram_stack_margin 3.0
+set die_margin 1.08
+set pin_layer M5
+set pin_length 0.288
+
+# routing layers of the partition; M1 holds the rails and cell pins
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_routing_layer M5
+
+# power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.0
+set tap_distance 25
+
+# scan: chains run in serpentine stripes of scan_stripe um, and scan_en fans
+# out through a tree of buffers with at most scan_enable_fanout loads each
+set scan_chains 6
+set scan_chain_limit 2000
+set scan_stripe 2.7
+set scan_enable_fanout 32
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# placement
+set place_density 0.60
