@@ -6,7 +6,7 @@
 module tc_slice
   import tc_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 12,
+  parameter int FIFO_DEPTH = 8,
   parameter int RET_CREDITS = 8
 ) (
   input  logic                       clk,
