@@ -1,0 +1,229 @@
+============================
+Honeyberry-TC design review
+============================
+
+The plan was reviewed twice by working concrete cases through it, both times
+before the design work, and the second time by reading alone. Each row below is
+a fault shown with its failing case, the fix now in the specification (or the
+reason for none), and the test or run that covers it. Serious faults lose or corrupt data, deadlock, or miss a target
+of the specification. Minor ones cost margin or clarity.
+
+The slice testbench is ``tb/tc_slice_tb.sv`` and the cluster testbench
+``tb/tc_cluster_tb.sv``, each run as ``+test=NAME``. The Murphi models are in
+``model/murphi/``. Flow runs are recorded in ``runs/``. "Planned" means that the
+test or run does not exist yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With return credits checked at the return register, beat D with no credit
+       sits on the SRAM output at edge 6 while the bank register must hold beat
+       C, and D is lost because the macro's output is not held after an idle
+       cycle.
+     - serious
+     - The scheduler takes the credit at issue (edge 5), and nothing after it
+       stalls. ``RET_CREDITS`` = 8 covers the four stages and the receiver's
+       credit loop.
+     - ``+test=credits`` on both benches (credits held and returned at random,
+       then the shortest credit loop at one beat per cycle)
+   * - R2
+     - With references released at issue, request A issues its last read of
+       uniform slot 5 in cycle T, request B allocates slot 5 for another brick
+       in T+1, and A's crossbar stage reads B's uniform state in T+3.
+     - serious
+     - References are released when the crossbar stage has taken the request's
+       last footprint.
+     - slice ``+test=uniform`` (a read of a resident brick followed at once by
+       misses that take every slot); ``slice_pipeline.m`` (planned)
+   * - R3
+     - Returns are in order, so a hit queued behind a miss or a fill cannot
+       return within 12 cycles (about 40 to 50 cycles behind a miss, up to 32
+       more during a fill). A bound over every hit fails.
+     - serious
+     - The 12-cycle figure is defined for a conflict-free hit on valid bricks
+       that meets an empty FIFO, no fill and a credit. ``interface.rst`` gives
+       the waits behind misses and fills.
+     - ``hit_latency_cycles`` in every run, qualifying hits only, held at 12
+       or less; a bench check of the waits (planned)
+   * - R4
+     - An invalidate packet either deadlocks the slice (a request holding a
+       reference to slot 5 waits at the FIFO head for a slot that the packet
+       made invalid and nothing refills) or, if referenced entries are
+       skipped, lets a pending fill of old data turn valid after the packet.
+     - serious
+     - A stale state: it matches no new lookup, serves the requests that hold
+       references, lets a pending fill finish, and is freed at a count of 0.
+     - slice ``+test=invalidate`` (referenced and pending bricks);
+       ``messages.m``; ``slice_pipeline.m`` (planned)
+   * - R5
+     - A reset in mid-traffic frees merge-table IDs while L2 still owes fills
+       on them. After reset key B takes ID 0 and receives the old fill of key A.
+     - serious
+     - Fills are dropped during reset and for IDs not outstanding. L2 must
+       complete a request within 1,000 cycles, and the minimum reset length of
+       1,600 cycles covers that, 16 fills of 32 beats and the reset pipeline.
+     - ``+test=reset`` on both benches (a reset in each beat of a fill owed to
+       a request in flight, a reset while L2 owes fills, and an access as reset
+       ends); ``messages.m`` (rule ``L2_DONE_BEFORE_RESET_END``)
+   * - R6
+     - Clamp-to-border needs each request's volume and a wholly-outside flag
+       per axis at the crossbar (u = 100.0 and u = 64.0 on an axis of 64 give
+       the same clamped i0 and flags), so the change cannot sit beside the
+       crossbar alone.
+     - serious
+     - The ECO carries those bits from the address unit through the FIFO, about
+       1,500 cells. The frozen RTL does not carry them ahead of time, since
+       every cell must serve the function it has.
+     - the ECO's sign-off configuration with its [frozen] figures and the
+       bench's clamp-to-border cases on the patched RTL (planned)
+   * - R7
+     - Spine flops hung off a slice's leaf branch are clocked about 150 ps
+       before the slice's flops, which breaks the 100 ps skew limit and needs
+       thousands of hold buffers on the fill bus.
+     - serious
+     - The spine's local trees are balanced to the slice's internal latency
+       from its timing view, and the slice's south-edge minimum delays come
+       from the flat clock arrivals.
+     - the skew and insertion-delay script and flat timing across both levels
+       (planned, from the first full pass)
+   * - R8
+     - Cells grow after synthesis, mostly from hold buffers on the 592 SRAM
+       inputs of a slice and from the clock tree, so a depth chosen at
+       synthesis overshoots 204,000 placed cells by about 13%.
+     - serious
+     - ``FIFO_DEPTH`` is set from the first placed count. The registers that
+       drive SRAM inputs stand a few microns away, and delay cells are
+       allowed.
+     - cell counts of the first synthesis and placement in ``runs/``
+       (planned)
+   * - R9
+     - The platform's ``fakeram_256x64`` model ORs new data into the old word,
+       so a slot reused for another brick reads old OR new, and its output is
+       not held after an idle cycle.
+     - serious
+     - The project keeps its own model of the macro with plain writes and
+       unknown output after an idle cycle, and bank registers load only after
+       a read.
+     - ``tb/models/fakeram_256x64.sv`` in every run; slice ``+test=uniform``
+       (slots refilled with other bricks and read back); the four-state reset
+       check (planned)
+   * - R10
+     - Samples one texel apart in y or z never share a word, so only equal or
+       x-offset pairs merge.
+     - minor
+     - Stated in the specification. The merged run is built from such pairs.
+     - ``+test=merged`` and ``+test=conflict`` on both benches
+   * - R11
+     - A slot marked valid when the last beat is registered at the slice input
+       can be read before that beat's write reaches the macro.
+     - minor
+     - The fill completes only once the last write has reached the macro.
+     - slice ``+test=uniform`` (a request on the brick at each offset from the
+       fill's last beat); ``slice_pipeline.m`` (planned)
+   * - R12
+     - A miss compared while its key's first beat is still in the spine's
+       input register sees "requested", joins, and misses beat 0.
+     - minor
+     - The merge compare sees the incoming first beat.
+     - ``messages.m`` (rule ``FIRST_BEAT_COMPARE``); cluster ``+test=merge``
+       (a miss in each cycle around a fill's first beat)
+   * - R13
+     - With a synchronous reset behind per-entry clock gates, state keeps its
+       value through reset unless the gate's enable includes reset.
+     - minor
+     - Every gate's enable includes reset.
+     - slice ``+test=reset``; the four-state reset check (planned)
+   * - R14
+     - The sign-off command's utilization counts the macros and reads about
+       70% where the specification's definition gives 53%.
+     - minor
+     - The specification defines its figure, and the project's script measures
+       it.
+     - the utilization script on the final layout (planned)
+   * - R15
+     - Four chains of at most 2,000 flops fit a slice only up to a FIFO depth
+       of 12.
+     - minor
+     - Six chains per slice.
+     - the scan shift simulation through every chain (planned)
+   * - R16
+     - The trunk to a slice pin is estimated at 290 to 380 ps against a budget
+       of 300 ps.
+     - minor
+     - Budget re-split as 330 ps trunk, 200 ps slice and 70 ps margin, on
+       double-width M6 and M7 with strong buffers.
+     - the insertion-delay script at the first clock tree (planned)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Slice 0 has sent a miss on brick K of volume V, and the merge table
+       holds it as requested. V is invalidated. Slice 1 then misses K, joins
+       the old request, and caches texels from before the invalidation as
+       valid.
+     - serious
+     - An invalidate packet passing the merge table closes every requested
+       entry of its volume to further merges, so the later miss makes a new L2
+       request.
+     - ``messages.m`` (rule ``CLOSE_ON_INVALIDATE``); cluster ``+test=merge``
+       (an invalidation while a merge entry is requested)
+   * - S2
+     - Brick K is pending in slot 0 when its volume is invalidated. A new
+       request misses K and allocates slot 1, so two slots of one slice wait
+       for key K, and a fill beat cannot tell which one it belongs to.
+     - serious
+     - The slice holds a new miss on K until the stale entry with key K has
+       received its last beat, so at most one entry per key awaits a fill.
+     - ``messages.m`` (rule ``HOLD_SECOND_MISS``); slice ``+test=invalidate``
+       (pending bricks with their fills held back)
+   * - S3
+     - A hit on slot 3 is registered at the compare stage. An invalidation in
+       the next cycle turns slot 3 stale, and its count is 0, so it is freed,
+       then allocated to another brick, while the request at the result stage
+       is about to take a reference on it.
+     - serious
+     - Registered matches are re-qualified every cycle against the directory,
+       and a lost match is handled as a miss. The pipeline model includes this
+       bypass.
+     - slice ``+test=invalidate`` (an invalidation in each cycle around the
+       lookup of a hit); ``slice_pipeline.m`` (planned)
+   * - S4
+     - A reset in mid-traffic restores all eight return credits while the
+       receiver's buffer may still hold beats from before the reset, so new
+       beats overrun it.
+     - serious
+     - Integration requirement: the receiver empties its buffer and drops the
+       credits it owes during ``rst_n``. The testbench's receiver does so and
+       checks it.
+     - ``+test=reset`` on both benches (mid-traffic with beats held in the
+       receivers); the receiver models drop owed credits in reset and fail on a
+       beat that arrives without a credit
+   * - S5
+     - A slice frozen at 53% utilization exceeds 53% once the ECO adds about
+       1,500 cells, and its outline cannot change.
+     - serious
+     - The outline is sized before RTL freeze for the slice with the ECO cells
+       at 53%, which is about 50% before the change (a centre column of about
+       51 um).
+     - first synthesis and placement in ``runs/`` (planned); the utilization
+       script on the ECO's layout (planned)
