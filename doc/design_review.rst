@@ -2,8 +2,8 @@
 Honeyberry-TC design review
 ============================
 
-The plan was reviewed twice by working concrete cases through it, both times
-before the design work, and the second time by reading alone. Each row below is
+The plan was reviewed twice, each time by working concrete cases through it
+by reading. Each row below is
 a fault shown with its failing case, the fix now in the specification (or the
 reason for none), and the test or run that covers it. Serious faults lose or corrupt data, deadlock, or miss a target
 of the specification. Minor ones cost margin or clarity.
