@@ -22,7 +22,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Hardened blocks enter as black boxes, timed by their views among the libraries
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach block $::env(SYNTH_BLACKBOXES) {
+    lappend blackboxes -blackbox $block
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$::env(RTL_FILES)
 link_design
 
 # SDC files may source the sign-off helper and their neighbours

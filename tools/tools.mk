@@ -1,5 +1,5 @@
 # Tool commands of the flow. Synthesis is gatesyn, layout laypnr and equivalence
-# eqcheck; flow/flow.mk names the stages and their inputs.
+# eqcheck; flow/flow.mk and flow/cluster.mk name the stages and their inputs.
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -18,7 +18,16 @@ SYNTHESIZE = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl
 # stops it, and ends on the checks that tools/stage.tcl names for it.
 LAYOUT_CHECKS_FLOORPLAN := power_grid
 LAYOUT_CHECKS_PLACE := placement power_grid
+LAYOUT_CHECKS_VIEWS := timed
+
+# Settings of laypnr that a stage asks for by name, in the third argument of
+# LAYOUT_STAGE; tools/stage.tcl applies them once the design is loaded.
+# reachable: setup repair that cannot meet the clock still closes every end
+# within reach, instead of stopping at the worst one.
+LAYOUT_SETTING_reachable := set_opt_config -close_reachable 1
+
 LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" \
+  STAGE_SETTINGS="$(foreach setting,$(3),$(LAYOUT_SETTING_$(setting));)" \
   $(LAYPNR) -threads $(NUM_THREADS) -no_splash --no-guess -exit tools/stage.tcl
 
 # A script that only reads a layout
