@@ -6,6 +6,9 @@ NUM_THREADS ?= 8
 
 include tools/tools.mk
 
+# Pictures of a layout come from OpenROAD's viewer, drawn offscreen
+PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1)
+
 TC_SLICE_BUILD := build/tc_slice
 TC_SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tc_slice.json"))["files"]))')
 TC_SLICE_SDC := constraints/tc_slice_func.sdc
@@ -16,20 +19,37 @@ TC_SLICE_SDC_ALL := $(TC_SLICE_SDC) constraints/tc_slice_shift.sdc constraints/t
 TC_SLICE_VT := L R
 TC_SLICE_MACROS := fakeram_256x64
 asap7_lib_name = $(if $(filter SL,$(1)),SLVT,$(1)VT)
-TC_SLICE_LIBS := $(foreach vt,$(TC_SLICE_VT), \
+asap7_cell_libs = $(foreach vt,$(1), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(call asap7_lib_name,$(vt))_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(call asap7_lib_name,$(vt))_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(call asap7_lib_name,$(vt))_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(call asap7_lib_name,$(vt))_SS_nldm_211120.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(call asap7_lib_name,$(vt))_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(call asap7_lib_name,$(vt))_SS_nldm_220123.lib)
+asap7_cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TC_SLICE_LIBS := $(call asap7_cell_libs,$(TC_SLICE_VT)) \
   $(foreach macro,$(TC_SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-TC_SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(TC_SLICE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+TC_SLICE_LEFS := $(call asap7_cell_lefs,$(TC_SLICE_VT)) \
   $(foreach macro,$(TC_SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # Flops without a scan twin, latches and scan flops stay out of synthesis; the
 # weakest cells stay out as the platform keeps them out, for pin access.
 TC_SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+# Views for the cluster: the abstract, and a timing model at each corner, each
+# corner in a session of its own so that no view takes another's delays. They
+# come from the placed slice until the slice is routed.
+TC_SLICE_VIEW_STAGE := place
+TC_SLICE_CORNERS := SS TT FF
+TC_SLICE_VIEWS := $(TC_SLICE_BUILD)/tc_slice.lef $(foreach corner,$(TC_SLICE_CORNERS),$(TC_SLICE_BUILD)/tc_slice_$(corner).lib)
+
+# Clock insertion delay of the slice from its clock pin to its registers, in ps
+# by corner. The placed slice has no tree, so its views carry the planned
+# 200 ps at SS, scaled to TT and FF as the slice's clock-to-output delays
+# scale (1 : 0.65 : 0.45). Views from a stage after the tree leave this empty
+# and carry the tree's own delay.
+TC_SLICE_INSERTION_PS := SS:200 TT:130 FF:90
+tc_slice_insertion = $(patsubst $(1):%,%,$(filter $(1):%,$(TC_SLICE_INSERTION_PS)))
 
 export PLATFORM_DIR NUM_THREADS
 tc_slice_env = DESIGN_TOP=tc_slice BUILD_DIR=$(TC_SLICE_BUILD) \
@@ -39,10 +59,12 @@ tc_slice_env = DESIGN_TOP=tc_slice BUILD_DIR=$(TC_SLICE_BUILD) \
 TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl flow/tc_slice/scan.tcl \
   $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
 
-.PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-check tc_slice-equiv tc_slice-equiv-place tc_slice-early tc_slice-ci
+.PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-views tc_slice-check tc_slice-equiv \
+  tc_slice-equiv-place tc_slice-early tc_slice-picture tc_slice-ci
 tc_slice-synth: $(TC_SLICE_BUILD)/synth.v
 tc_slice-floorplan: $(TC_SLICE_BUILD)/floorplan.odb
 tc_slice-place: $(TC_SLICE_BUILD)/place.odb
+tc_slice-views: $(TC_SLICE_VIEWS)
 tc_slice-ci: tc_slice-place tc_slice-check tc_slice-equiv tc_slice-equiv-place tc_slice-early
 
 # synthesis
@@ -68,6 +90,16 @@ $(TC_SLICE_BUILD)/place.stamp: $(TC_SLICE_BUILD)/floorplan.odb FORCE
 $(TC_SLICE_BUILD)/place.odb: $(TC_SLICE_BUILD)/place.stamp
 	$(tc_slice_env) $(call timed,$(TC_SLICE_BUILD)/place,$(call LAYOUT_STAGE,flow/tc_slice/place.tcl,$(LAYOUT_CHECKS_PLACE)))
 
+# abstract and timing views
+$(TC_SLICE_BUILD)/views.stamp: $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb FORCE
+	@STAMP_TEXT="$(TC_SLICE_VIEW_STAGE) $(TC_SLICE_CORNERS) $(TC_SLICE_INSERTION_PS)" \
+	  flow/stamp.sh $@ $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb flow/tc_slice/views.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_VIEWS) &: $(TC_SLICE_BUILD)/views.stamp
+	$(foreach corner,$(TC_SLICE_CORNERS),$(tc_slice_env) VIEW_STAGE=$(TC_SLICE_VIEW_STAGE) VIEW_CORNER=$(corner) \
+	  VIEW_INSERTION_PS="$(call tc_slice_insertion,$(corner))" $(if $(filter SS,$(corner)),VIEW_LEF=$(TC_SLICE_BUILD)/tc_slice.lef) \
+	  $(call timed,$(TC_SLICE_BUILD)/views_$(corner),$(call LAYOUT_STAGE,flow/tc_slice/views.tcl,$(LAYOUT_CHECKS_VIEWS)));)
+
 # floorplan and scan targets on the placed design
 tc_slice-check: $(TC_SLICE_BUILD)/place.odb
 	$(tc_slice_env) CHECK_DEF=$(TC_SLICE_BUILD)/place.def $(call LAYOUT_SCRIPT,flow/check_floorplan.tcl)
@@ -82,6 +114,13 @@ tc_slice-equiv-place: $(TC_SLICE_BUILD)/place.odb
 # sign-off's early checks on the placed design
 tc_slice-early: $(TC_SLICE_BUILD)/place.odb
 	signoff run signoff/tc_slice.toml --early $(TC_SLICE_BUILD)/place.def
+
+# Picture of the placed slice for the documents. The viewer leaves out a cell
+# row thinner than a pixel, so the width keeps each 0.27 um row about one pixel
+# tall, which also keeps the file small.
+tc_slice-picture: $(TC_SLICE_BUILD)/place.odb
+	PICTURE_LEFS="$(TC_SLICE_LEFS)" PICTURE_DEF=$(TC_SLICE_BUILD)/place.def PICTURE=doc/images/tc_slice_place.png PICTURE_WIDTH=380 \
+	  $(call timed,$(TC_SLICE_BUILD)/picture,$(call PICTURE,flow/picture.tcl))
 
 FORCE:
 

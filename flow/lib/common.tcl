@@ -4,15 +4,20 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 
+# hardened blocks in the design, named by a level's setup
+set blocks {}
+
 proc fail {message} {
   puts "ERROR: $message"
   exit 1
 }
 
-# Technology, cells of each Vt flavour and macros, with their slow corner views.
-# The first Liberty file sets the units, so the cells come before the SRAM (ns).
-proc read_platform {} {
-  global platform_dir vt_flavours macro_masters
+# Technology, cells of each Vt flavour, macros and hardened blocks, with the
+# views of one corner (slow unless named). The first Liberty file sets the
+# units, so the cells come before the SRAM (ns), whose one view serves every
+# corner. A block's views come from its own flow, in block_dir.
+proc read_platform {{corner SS}} {
+  global platform_dir vt_flavours macro_masters blocks block_dir
   set lib_dir $platform_dir/lib/NLDM
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavours {
@@ -21,16 +26,22 @@ proc read_platform {} {
   foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
   }
+  foreach block $blocks {
+    read_lef $block_dir/$block.lef
+  }
   foreach vt $vt_flavours {
     set name [dict get {R RVT L LVT SL SLVT} $vt]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
     foreach group {AO_ OA_ SIMPLE_} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}${name}_SS_nldm_211120.lib.gz
+      read_liberty $lib_dir/asap7sc7p5t_${group}${name}_${corner}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
   }
   foreach macro $macro_masters {
     read_liberty $lib_dir/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty $block_dir/${block}_$corner.lib
   }
 }
 

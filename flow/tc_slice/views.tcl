@@ -1,0 +1,41 @@
+# Abstract and timing view of the slice at one corner, for the cluster
+
+source flow/lib/common.tcl
+source flow/tc_slice/setup.tcl
+
+set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
+read_platform $corner
+read_db $build_dir/$stage.odb
+
+# The views are timed without the port drivers of the slice's own runs, because
+# the model would count the driving cell into every arc from clk. The cluster
+# drives these pins with its own cells.
+set view_sdc_dir $build_dir/views_sdc
+file mkdir $view_sdc_dir
+foreach sdc [glob constraints/${design}_*.sdc] {
+  set file [open $sdc]
+  set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell\s}]
+  close $file
+  set file [open $view_sdc_dir/[file tail $sdc] w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+}
+foreach sdc $sdc_files {
+  read_sdc $view_sdc_dir/[file tail $sdc]
+}
+source $platform_dir/setRC.tcl
+
+# Before the slice has a clock tree, the view carries the assumed insertion
+# delay of its ideal clock; with no figure given, the tree's own.
+if {$::env(VIEW_INSERTION_PS) ne ""} {
+  set_clock_latency $::env(VIEW_INSERTION_PS) [get_clocks clk]
+} else {
+  set_propagated_clock [get_clocks clk]
+}
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
