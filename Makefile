@@ -7,7 +7,7 @@ include flow/flow.mk
 include flow/cluster.mk
 include tb/sim.mk
 
-.PHONY: help ci place
+.PHONY: help ci place model
 
 help:
 	@echo "make sim           both benches under the simulator, every run"
@@ -16,3 +16,10 @@ help:
 	@echo "make ci            what CI runs (see .ci/run)"
 
 place: tc_slice-place tc_cluster-place
+
+# protocol models, outside CI
+model:
+	MODEL_BUILD=$(CURDIR)/build/model model/murphi/run_models.sh
+
+ci:
+	bash .ci/run

@@ -67,7 +67,8 @@
  "spec": "doc/specification.rst",
  "model": "tb/tc_ref_pkg.sv",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "tc_slice"
  ],
  "platform": "asap7",
  "flow": {

@@ -1,0 +1,69 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, scan flops
+and clock gates in, ideal clocks and estimated wires until the clock tree is
+built. Hold before the clock tree is with ideal clocks and is repaired at that
+stage. Cells are placed cells without fill, tap and decap. Utilization is the
+specification's: placed standard-cell area over the core less the SRAMs.
+Overflow and DRC count stay empty until a run reaches global and detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 8 8 8 8 6 10 9 10 10
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - die (um2)
+     - commit
+   * - `slice-place-depth12`_
+     - tc_slice
+     - placement
+     - +68.5
+     - 0
+     - -8.9
+     -
+     -
+     - 27,913
+     - 45.1%
+     - 17,841
+     - fd4d13d
+   * - `slice-place-depth8`_
+     - tc_slice
+     - placement
+     - +83.8
+     - 0
+     - -9.5
+     -
+     -
+     - 26,700
+     - 45.2%
+     - 16,744
+     - a73abcd
+   * - `cluster-place-first`_
+     - tc_cluster
+     - placement
+     - +83.8
+     - 0
+     - -6.6
+     -
+     -
+     - 11,840 own
+     - spine strip
+     - 170,268
+     - f589162
+
+.. _slice-place-depth12: slice-place-depth12.rst
+.. _slice-place-depth8: slice-place-depth8.rst
+.. _cluster-place-first: cluster-place-first.rst
