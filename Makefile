@@ -19,6 +19,7 @@ place: tc_slice-place tc_cluster-place
 
 # protocol models, outside CI
 model:
+	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	MODEL_BUILD=$(CURDIR)/build/model model/murphi/run_models.sh
 
 ci:
