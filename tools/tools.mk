@@ -18,6 +18,8 @@ SYNTHESIZE = $(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl
 # stops it, and ends on the checks that tools/stage.tcl names for it.
 LAYOUT_CHECKS_FLOORPLAN := power_grid
 LAYOUT_CHECKS_PLACE := placement power_grid
+LAYOUT_CHECKS_CLOCK := placement power_grid clocked
+LAYOUT_CHECKS_ROUTE := placement power_grid clocked routed route_violations
 LAYOUT_CHECKS_VIEWS := timed
 
 # Settings of laypnr that a stage asks for by name, in the third argument of
@@ -26,7 +28,16 @@ LAYOUT_CHECKS_VIEWS := timed
 # within reach, instead of stopping at the worst one.
 LAYOUT_SETTING_reachable := set_opt_config -close_reachable 1
 
-LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" \
+# Messages at which --no-guess lets a stage go on. STA-1122: with the slow and
+# the fast corner loaded together, the fast views of XNOR2 and XOR2 carry a
+# non-unate arc that the slow ones lack, and laypnr passes it by at the fast
+# corner; the unate arcs of both corners are timed. STA-1556: the final checks
+# of a run with two corners time the first one, the slow corner. DRT-9890: the
+# technology LEF's density limits on M5 and Pad are not held by the router;
+# the platform has no metal fill, and sign-off judges density only if asked.
+LAYOUT_ALLOW := STA-1122 STA-1556 DRT-9890
+
+LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" STAGE_ALLOW="$(LAYOUT_ALLOW)" \
   STAGE_SETTINGS="$(foreach setting,$(3),$(LAYOUT_SETTING_$(setting));)" \
   $(LAYPNR) -threads $(NUM_THREADS) -no_splash --no-guess -exit tools/stage.tcl
 
