@@ -38,17 +38,18 @@ TC_SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* D
 
 # Views for the cluster: the abstract, and a timing model at each corner, each
 # corner in a session of its own so that no view takes another's delays. They
-# come from the placed slice until the slice is routed.
-TC_SLICE_VIEW_STAGE := place
+# come from the routed slice with its extracted parasitics.
+TC_SLICE_VIEW_STAGE := final
+TC_SLICE_VIEW_SPEF := $(TC_SLICE_BUILD)/final.spef
 TC_SLICE_CORNERS := SS TT FF
 TC_SLICE_VIEWS := $(TC_SLICE_BUILD)/tc_slice.lef $(foreach corner,$(TC_SLICE_CORNERS),$(TC_SLICE_BUILD)/tc_slice_$(corner).lib)
 
 # Clock insertion delay of the slice from its clock pin to its registers, in ps
-# by corner. The placed slice has no tree, so its views carry the planned
-# 200 ps at SS, scaled to TT and FF as the slice's clock-to-output delays
-# scale (1 : 0.65 : 0.45). Views from a stage after the tree leave this empty
-# and carry the tree's own delay.
-TC_SLICE_INSERTION_PS := SS:200 TT:130 FF:90
+# by corner, for views of a stage without a tree, such as the placed slice
+# (the plan's 200 ps at SS, scaled to TT and FF as the slice's clock-to-output
+# delays scale, 1 : 0.65 : 0.45, gave SS:200 TT:130 FF:90). Empty: views
+# from a stage after the tree carry the tree's own delay.
+TC_SLICE_INSERTION_PS :=
 tc_slice_insertion = $(patsubst $(1):%,%,$(filter $(1):%,$(TC_SLICE_INSERTION_PS)))
 
 export PLATFORM_DIR NUM_THREADS
@@ -56,14 +57,31 @@ tc_slice_env = DESIGN_TOP=tc_slice BUILD_DIR=$(TC_SLICE_BUILD) \
   VT_FLAVOURS="$(TC_SLICE_VT)" MACRO_MASTERS="$(TC_SLICE_MACROS)" \
   SDC_FILES="$(TC_SLICE_SDC)" DONT_USE_CELLS="$(TC_SLICE_DONT_USE)"
 
+# The clock tree takes SLVT cells, whose views join from the clock stage on
+TC_SLICE_CLOCK_VT := SL
+tc_slice_clocked_env = $(tc_slice_env) VT_FLAVOURS="$(TC_SLICE_VT) $(TC_SLICE_CLOCK_VT)"
+TC_SLICE_CLOCK_LEFS := $(foreach vt,$(TC_SLICE_CLOCK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The routed slice: database, netlist, parasitics and the GDS, merged by
+# KLayout with the cells' own layout
+TC_SLICE_FINAL := $(addprefix $(TC_SLICE_BUILD)/final.,odb def v spef gds)
+TC_SLICE_GDS := $(foreach vt,$(TC_SLICE_VT) $(TC_SLICE_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS = klayout -zz -r flow/merge_gds.py
+
 TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl flow/tc_slice/scan.tcl \
   $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
 
-.PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-views tc_slice-check tc_slice-equiv \
-  tc_slice-equiv-place tc_slice-early tc_slice-picture tc_slice-ci
+.PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-clock tc_slice-repair tc_slice-groute \
+  tc_slice-route tc_slice-final tc_slice-views tc_slice-check tc_slice-equiv \
+  tc_slice-equiv-place tc_slice-early tc_slice-picture tc_slice-route-picture tc_slice-ci
 tc_slice-synth: $(TC_SLICE_BUILD)/synth.v
 tc_slice-floorplan: $(TC_SLICE_BUILD)/floorplan.odb
 tc_slice-place: $(TC_SLICE_BUILD)/place.odb
+tc_slice-clock: $(TC_SLICE_BUILD)/clock.odb
+tc_slice-repair: $(TC_SLICE_BUILD)/repair.odb
+tc_slice-groute: $(TC_SLICE_BUILD)/groute.odb
+tc_slice-route: $(TC_SLICE_BUILD)/route.odb
+tc_slice-final: $(TC_SLICE_FINAL)
 tc_slice-views: $(TC_SLICE_VIEWS)
 tc_slice-ci: tc_slice-place tc_slice-check tc_slice-equiv tc_slice-equiv-place tc_slice-early
 
@@ -90,14 +108,56 @@ $(TC_SLICE_BUILD)/place.stamp: $(TC_SLICE_BUILD)/floorplan.odb FORCE
 $(TC_SLICE_BUILD)/place.odb: $(TC_SLICE_BUILD)/place.stamp
 	$(tc_slice_env) $(call timed,$(TC_SLICE_BUILD)/place,$(call LAYOUT_STAGE,flow/tc_slice/place.tcl,$(LAYOUT_CHECKS_PLACE)))
 
+# clock tree and scan chains by clock leaf
+$(TC_SLICE_BUILD)/clock.stamp: $(TC_SLICE_BUILD)/place.odb FORCE
+	@STAMP_TEXT="$(TC_SLICE_CLOCK_VT)" flow/stamp.sh $@ $(TC_SLICE_BUILD)/place.odb flow/tc_slice/clock.tcl \
+	  flow/tc_slice/restitch.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_BUILD)/clock.odb: $(TC_SLICE_BUILD)/clock.stamp
+	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/clock,$(call LAYOUT_STAGE,flow/tc_slice/clock.tcl,$(LAYOUT_CHECKS_CLOCK)))
+
+# repair at both corners against the tree
+$(TC_SLICE_BUILD)/repair.stamp: $(TC_SLICE_BUILD)/clock.odb FORCE
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/clock.odb flow/tc_slice/repair.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_BUILD)/repair.odb: $(TC_SLICE_BUILD)/repair.stamp
+	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/repair,$(call LAYOUT_STAGE,flow/tc_slice/repair.tcl,$(LAYOUT_CHECKS_CLOCK)))
+
+# global routing and repair on the routes
+$(TC_SLICE_BUILD)/groute.stamp: $(TC_SLICE_BUILD)/repair.odb FORCE
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/repair.odb flow/tc_slice/groute.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_BUILD)/groute.odb: $(TC_SLICE_BUILD)/groute.stamp
+	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/groute,$(call LAYOUT_STAGE,flow/tc_slice/groute.tcl,$(LAYOUT_CHECKS_CLOCK)))
+
+# detailed routing
+$(TC_SLICE_BUILD)/route.stamp: $(TC_SLICE_BUILD)/groute.odb FORCE
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/groute.odb flow/tc_slice/route.tcl $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_BUILD)/route.odb: $(TC_SLICE_BUILD)/route.stamp
+	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/route,$(call LAYOUT_STAGE,flow/tc_slice/route.tcl,$(LAYOUT_CHECKS_ROUTE)))
+
+# fill, the final database, its parasitics and timing on extracted wires, then
+# the GDS
+$(TC_SLICE_BUILD)/final.stamp: $(TC_SLICE_BUILD)/route.odb FORCE
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/route.odb flow/tc_slice/finish.tcl flow/merge_gds.py $(TC_SLICE_LAYOUT_COMMON)
+
+$(TC_SLICE_FINAL) &: $(TC_SLICE_BUILD)/final.stamp
+	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/final,$(call LAYOUT_STAGE,flow/tc_slice/finish.tcl,$(LAYOUT_CHECKS_ROUTE)))
+	$(call timed,$(TC_SLICE_BUILD)/gds,$(MERGE_GDS) -rd def=$(TC_SLICE_BUILD)/final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TC_SLICE_LEFS) $(TC_SLICE_CLOCK_LEFS)" \
+	  -rd gds="$(TC_SLICE_GDS)" -rd top=tc_slice -rd out=$(TC_SLICE_BUILD)/final.gds)
+
 # abstract and timing views
-$(TC_SLICE_BUILD)/views.stamp: $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb FORCE
+$(TC_SLICE_BUILD)/views.stamp: $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_VIEW_SPEF) FORCE
 	@STAMP_TEXT="$(TC_SLICE_VIEW_STAGE) $(TC_SLICE_CORNERS) $(TC_SLICE_INSERTION_PS)" \
-	  flow/stamp.sh $@ $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb flow/tc_slice/views.tcl $(TC_SLICE_LAYOUT_COMMON)
+	  flow/stamp.sh $@ $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_VIEW_SPEF) flow/tc_slice/views.tcl \
+	  $(TC_SLICE_LAYOUT_COMMON)
 
 $(TC_SLICE_VIEWS) &: $(TC_SLICE_BUILD)/views.stamp
-	$(foreach corner,$(TC_SLICE_CORNERS),$(tc_slice_env) VIEW_STAGE=$(TC_SLICE_VIEW_STAGE) VIEW_CORNER=$(corner) \
-	  VIEW_INSERTION_PS="$(call tc_slice_insertion,$(corner))" $(if $(filter SS,$(corner)),VIEW_LEF=$(TC_SLICE_BUILD)/tc_slice.lef) \
+	$(foreach corner,$(TC_SLICE_CORNERS),$(tc_slice_clocked_env) VIEW_STAGE=$(TC_SLICE_VIEW_STAGE) VIEW_CORNER=$(corner) \
+	  VIEW_INSERTION_PS="$(call tc_slice_insertion,$(corner))" $(if $(TC_SLICE_VIEW_SPEF),VIEW_SPEF=$(TC_SLICE_VIEW_SPEF)) \
+	  $(if $(filter SS,$(corner)),VIEW_LEF=$(TC_SLICE_BUILD)/tc_slice.lef) \
 	  $(call timed,$(TC_SLICE_BUILD)/views_$(corner),$(call LAYOUT_STAGE,flow/tc_slice/views.tcl,$(LAYOUT_CHECKS_VIEWS)));)
 
 # floorplan and scan targets on the placed design
@@ -121,6 +181,12 @@ tc_slice-early: $(TC_SLICE_BUILD)/place.odb
 tc_slice-picture: $(TC_SLICE_BUILD)/place.odb
 	PICTURE_LEFS="$(TC_SLICE_LEFS)" PICTURE_DEF=$(TC_SLICE_BUILD)/place.def PICTURE=doc/images/tc_slice_place.png PICTURE_WIDTH=380 \
 	  $(call timed,$(TC_SLICE_BUILD)/picture,$(call PICTURE,flow/picture.tcl))
+
+# picture of the routed slice, with its wires
+tc_slice-route-picture: $(TC_SLICE_FINAL)
+	PICTURE_LEFS="$(TC_SLICE_LEFS) $(TC_SLICE_CLOCK_LEFS)" PICTURE_DEF=$(TC_SLICE_BUILD)/final.def \
+	  PICTURE=doc/images/tc_slice_route.png PICTURE_WIDTH=380 PICTURE_WIRES=1 \
+	  $(call timed,$(TC_SLICE_BUILD)/route_picture,$(call PICTURE,flow/picture.tcl))
 
 FORCE:
 

@@ -9,7 +9,10 @@ built. Hold before the clock tree is with ideal clocks and is repaired at that
 stage. Cells are placed cells without fill, tap and decap. Utilization is the
 specification's: placed standard-cell area over the core less the SRAMs.
 Overflow and DRC count stay empty until a run reaches global and detailed
-routing.
+routing. Hold from the clock tree on is the worst of the slow and the fast
+corner, and timing of a routed run is on extracted wires. (1) Gcell edges
+over the adjusted capacity, none of them short of tracks (10 after the
+first routes, 8 after the incremental routes).
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +54,18 @@ routing.
      - 45.2%
      - 16,744
      - a73abcd
+   * - `slice-route-first`_
+     - tc_slice
+     - routed, GDS
+     - +36.4
+     - 0
+     - +9.0
+     - 8 (1)
+     - 0
+     - 29,095
+     - 47.7%
+     - 16,744
+     - 2818843+
    * - `cluster-place-first`_
      - tc_cluster
      - placement
@@ -66,4 +81,5 @@ routing.
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
+.. _slice-route-first: slice-route-first.rst
 .. _cluster-place-first: cluster-place-first.rst

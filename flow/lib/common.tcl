@@ -13,12 +13,15 @@ proc fail {message} {
 }
 
 # Technology, cells of each Vt flavour, macros and hardened blocks, with the
-# views of one corner (slow unless named). The first Liberty file sets the
-# units, so the cells come before the SRAM (ns), whose one view serves every
-# corner. A block's views come from its own flow, in block_dir.
-proc read_platform {{corner SS}} {
+# timing views of one corner (slow unless named) or of several. A block's
+# views come from its own flow, in block_dir.
+proc read_platform {{corners SS}} {
+  read_cell_views
+  read_timing_views $corners
+}
+
+proc read_cell_views {} {
   global platform_dir vt_flavours macro_masters blocks block_dir
-  set lib_dir $platform_dir/lib/NLDM
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $vt_flavours {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -29,19 +32,59 @@ proc read_platform {{corner SS}} {
   foreach block $blocks {
     read_lef $block_dir/$block.lef
   }
-  foreach vt $vt_flavours {
-    set name [dict get {R RVT L LVT SL SLVT} $vt]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
-    foreach group {AO_ OA_ SIMPLE_} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}${name}_${corner}_nldm_211120.lib.gz
+}
+
+# Liberty views, each corner a timing corner of its own where there are
+# several. The first file sets the units, so the cells come before the SRAM
+# (ns), whose one view serves every corner.
+proc read_timing_views {corners} {
+  global platform_dir build_dir vt_flavours macro_masters blocks block_dir
+  set lib_dir $platform_dir/lib/NLDM
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_flavours {
+      set name [dict get {R RVT L LVT SL SLVT} $vt]
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
+      foreach group {AO_ OA_ SIMPLE_} {
+        read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}${name}_${corner}_nldm_211120.lib.gz
+      }
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
     }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz
+    foreach block $blocks {
+      read_liberty {*}$scope $block_dir/${block}_$corner.lib
+    }
   }
   foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+    if {[llength $corners] == 1} {
+      read_liberty $lib_dir/$macro.lib
+      continue
+    }
+    # The timer takes each library name once, so with several corners each
+    # reads a copy of the SRAM's view under a name of its own
+    set file [open $lib_dir/$macro.lib]
+    set text [read $file]
+    close $file
+    foreach corner $corners {
+      set copy $build_dir/${macro}_$corner.lib
+      set file [open $copy w]
+      puts -nonewline $file [regsub {library\s*\(\s*\w+\s*\)} $text "library (${macro}_$corner)"]
+      close $file
+      read_liberty -corner $corner $copy
+    }
   }
-  foreach block $blocks {
-    read_liberty $block_dir/${block}_$corner.lib
+}
+
+# Cells of a Vt flavour that the database does not hold yet, such as the
+# clock tree's, which join after placement
+proc add_cell_flavours {flavours} {
+  global platform_dir
+  foreach vt $flavours {
+    if {[[ord::get_db] findLib asap7sc7p5t_28_${vt}_1x_220121a] eq "NULL"} {
+      read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
   }
 }
 
@@ -77,10 +120,13 @@ proc require_power_grid {args} {
   }
 }
 
-proc load_stage {stage} {
-  global build_dir
-  read_platform
+# A saved stage carries its own technology and cells; flavours that the stage
+# brings in join before the timing views
+proc load_stage {stage {corners SS}} {
+  global build_dir vt_flavours
   read_db $build_dir/$stage.odb
+  add_cell_flavours $vt_flavours
+  read_timing_views $corners
   read_constraints
 }
 
@@ -119,8 +165,18 @@ proc report_stage {stage} {
   set summary [open $build_dir/$stage.summary.txt w]
   puts $summary "cells $cells (fill, tap and decap left out), by Vt: $counts"
   puts $summary [format "standard-cell area %.1f um2" [cell_area]]
+  set clocks [expr {[[lindex [all_clocks] 0] is_propagated] ? "propagated" : "ideal"}]
   puts $summary [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-  puts $summary [format "hold worst slack %.1f ps (ideal clocks)" [sta::worst_slack -min]]
+  puts $summary [format "hold worst slack %.1f ps, tns %.1f ps (%s clocks)" [sta::worst_slack -min] \
+    [sta::total_negative_slack -min] $clocks]
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      set name [$scene name]
+      puts $summary [format "%s: setup wns %.1f ps, hold worst slack %.1f ps" $name \
+        [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+    }
+  }
   close $summary
   report_design_area
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/$stage.paths.txt

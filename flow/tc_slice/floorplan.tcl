@@ -64,12 +64,17 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# SRAM columns, flush with the west and east core edges, pins towards the centre
+# SRAM columns, flush with the west and east core edges, pins towards the centre.
+# The SRAMs of a column stand sram_gap apart. The lowest pin of each lies
+# 48 nm above its edge, and the wire into it must keep 72 nm from the SRAM
+# below, whose obstruction counts as wide metal; flush, those wires broke M4
+# spacing at every joint. The gaps come out of the top margin of the stack,
+# so the outline stays as it was.
 set west_x $core_lx
 set east_x [expr {$core_ux - $sram_width}]
 foreach sram $srams index {0 1 2 3 4 5 6 7} {
   set column [expr {$index / 4}]
-  set y [expr {$stack_top - ($index % 4 + 1) * $sram_height}]
+  set y [expr {$stack_top - ($index % 4 + 1) * $sram_height + (3 - $index % 4) * $sram_gap}]
   if {$column == 0} {
     place_macro -macro_name [$sram getName] -location [list $west_x $y] -orientation MY -exact
   } else {

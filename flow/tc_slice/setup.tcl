@@ -22,6 +22,7 @@ set growth_factor 1.15
 set sram_halo_x 2.0
 set sram_halo_y 1.0
 set sram_stack_margin 3.0
+set sram_gap 0.288
 set die_margin 1.08
 set pin_layer M5
 set pin_length 0.288
@@ -49,3 +50,35 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.60
+
+# clock tree
+# The slice's tree must stay within 200 ps from its pin at the slow corner.
+# Strong buffers alone left about 250 ps in LVT, so the tree takes its
+# buffers and the sizes of its clock gates from SLVT, which joins the cell
+# views here (about 500 cells, 2% of them). Every other SLVT cell stays barred.
+set clock_flavour_cells *_ASAP7_75t_SL
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_gate_cells ICG*_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_wire_layer M5
+
+# repair after the tree, at both corners
+# Hold keeps 8 ps in hand, because the slice's paths time 4 to 6 ps worse in
+# the cluster's flat timing. The HB delay cells, which the platform bars with
+# the other *xp* cells, serve hold repair alone.
+set repair_corners {SS FF}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_ready_cells {^(BUF|INV|HB|SDFH|fakeram)}
+set hold_margin 8
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# routing
+# Global routes keep a quarter of each layer's tracks back for detailed
+# routing, as the platform does, but only 15% on M4: the SRAM pins are on M4,
+# and with 25% the edges in front of them stayed over capacity.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25}
+
+# fill, in every Vt flavour of the design, since a gap takes the fill of its
+# neighbours' implant
+set fill_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -21,6 +21,9 @@ foreach sdc [glob constraints/${design}_*.sdc] {
   puts -nonewline $file [join $lines \n]
   close $file
 }
+if {$::env(VIEW_INSERTION_PS) eq ""} {
+  set ::clock_tree_built 1
+}
 foreach sdc $sdc_files {
   read_sdc $view_sdc_dir/[file tail $sdc]
 }
@@ -34,7 +37,12 @@ if {$::env(VIEW_INSERTION_PS) ne ""} {
   set_propagated_clock [get_clocks clk]
 }
 
-estimate_parasitics -placement
+# a routed slice with its extracted parasitics, a placed one with estimates
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -1,0 +1,56 @@
+# Repair after the clock tree, at the slow and the fast corner, with the port
+# budgets counted from the tree's mean arrival
+
+source flow/lib/common.tcl
+source flow/tc_slice/setup.tcl
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# SDC reads off the tree once clock_tree_built is set
+set ::clock_tree_built 1
+load_stage clock $repair_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $clock_flavour_cells
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A port that meets logic gets a buffer of its own. Registers, buffers,
+# inverters and the SRAM at a port need none. Behind an output's buffer only
+# the port stays; other loads go back to the driver's net.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {![llength [lsearch -all -inline -not -regexp $masters $port_ready_cells]]} continue
+  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set port_side [$bterm getNet]
+  set buffer [lsearch -inline -regexp [lmap iterm [$port_side getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] .]
+  set driver_side [[[$buffer getInst] findITerm A] getNet]
+  foreach iterm [$port_side getITerms] {
+    if {$iterm eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $driver_side
+  }
+}
+
+repair_design
+repair_timing -setup
+
+# Ports and SRAM pins take most of the hold cells: inputs have a minimum
+# delay of 0 ps against the mean arrival, and the SRAM asks 50 ps of hold
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+global_connect
+
+detailed_placement
+check_placement -verbose
+require_power_grid
+estimate_parasitics -placement
+require_constrained repair
+foreach corner $repair_corners {
+  report_clock_latency -scene $corner
+}
+report_stage repair
+save_stage repair
