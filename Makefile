@@ -6,6 +6,7 @@
 include flow/flow.mk
 include flow/cluster.mk
 include tb/sim.mk
+include tests/checks.mk
 
 .PHONY: help ci place model
 

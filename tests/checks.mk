@@ -1,0 +1,98 @@
+# Project checks beside the benches: a scan shift through every chain of the
+# netlists, and four-state runs in which no control output is unknown after
+# reset. Outputs go to build/checks. The netlists are variables, so that the
+# routed ones can stand in, for example
+#   make scan SCAN_SLICE_NETLIST=build/tc_slice/final.v
+
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv
+
+# Cell models from the typical Liberty of every Vt that the flows use. The
+# clock gates are left out there and come from the hand-written model.
+CHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
+CHECK_CELL_MODELS := $(CHECKS_DIR)/asap7_cells.v
+
+$(CHECK_CELL_MODELS): $(CHECK_CELL_LIBS)
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(CHECKS_DIR)/asap7_cells.log \
+	  -p '$(foreach lib,$(CHECK_CELL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib); )write_verilog -noattr $@'
+
+# scan shift: six chains a slice, 50 at the cluster, none above 2,000 flops,
+# shifted at the shift mode's 10 ns. The cluster's slices run as the slice's
+# netlist, which must be the one the cluster was built with. The netlists are
+# not prerequisites, so that a check never starts a layout stage; the scripts
+# fail on a missing one.
+SCAN_SLICE_NETLIST ?= build/tc_slice/place.v
+SCAN_CLUSTER_NETLIST ?= build/tc_cluster/place.v
+SCAN_CHAIN_LIMIT := 2000
+SCAN_CHECK = SCAN_THREADS=$(CHECKS_THREADS) SCAN_PERIOD_NS=10 tests/scan_check.sh
+
+.PHONY: checks scan scan-slice scan-cluster fourstate fourstate-slice fourstate-cluster \
+  fourstate-slice-netlist checks-bad scan-bad fourstate-bad
+
+checks: scan fourstate
+scan: scan-slice scan-cluster
+
+scan-slice: $(CHECK_CELL_MODELS)
+	$(SCAN_CHECK) $(CHECKS_DIR)/scan_tc_slice tc_slice 6 $(SCAN_CHAIN_LIMIT) $(CHECK_CELL_MODELS) \
+	  $(SCAN_SLICE_NETLIST)
+
+scan-cluster: $(CHECK_CELL_MODELS)
+	$(SCAN_CHECK) $(CHECKS_DIR)/scan_tc_cluster tc_cluster 50 $(SCAN_CHAIN_LIMIT) $(CHECK_CELL_MODELS) \
+	  $(SCAN_CLUSTER_NETLIST) $(SCAN_SLICE_NETLIST)
+
+# four-state runs: the RTL of both levels and the slice's synthesized netlist
+FOURSTATE_SEEDS ?= 1 2 3
+FOURSTATE_SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tc_slice.json"))["files"]))')
+FOURSTATE_CLUSTER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_SLICE_NETLIST ?= build/tc_slice/synth.v
+FOURSTATE = FOURSTATE_THREADS=$(CHECKS_THREADS) tools/fourstate.sh $(CHECKS_DIR)/fourstate
+
+fourstate: fourstate-slice fourstate-cluster fourstate-slice-netlist
+
+fourstate-slice:
+	$(FOURSTATE) tc_slice_rtl tc_slice_fourstate_tb "$(FOURSTATE_SEEDS)" $(FOURSTATE_SLICE_RTL) $(CHECK_MODELS) \
+	  tests/tc_slice_fourstate_tb.sv
+
+fourstate-cluster:
+	$(FOURSTATE) tc_cluster_rtl tc_cluster_fourstate_tb "$(FOURSTATE_SEEDS)" $(FOURSTATE_CLUSTER_RTL) $(CHECK_MODELS) \
+	  tests/tc_cluster_fourstate_tb.sv
+
+fourstate-slice-netlist: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/fourstate
+	python3 tests/scan_chains.py models --netlist $(FOURSTATE_SLICE_NETLIST) --cells $(CHECK_CELL_MODELS) $(CHECK_MODELS) \
+	  --clock-gate ICGx1_ASAP7_75t_R --output $(CHECKS_DIR)/fourstate/tc_slice_netlist_cells.v
+	$(FOURSTATE) tc_slice_netlist tc_slice_fourstate_tb "$(FOURSTATE_SEEDS)" $(FOURSTATE_SLICE_NETLIST) \
+	  $(CHECK_CELL_MODELS) $(CHECKS_DIR)/fourstate/tc_slice_netlist_cells.v $(CHECK_MODELS) tests/tc_slice_fourstate_tb.sv
+
+# Each check on its bad input from tests/cases: the target passes only when
+# the check fails for the expected reason.
+CHECKS_BAD := $(CHECKS_DIR)/bad
+FOURSTATE_BAD_RTL := $(CHECKS_BAD)/rtl
+
+checks-bad: scan-bad fourstate-bad
+
+scan-bad: $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECKS_BAD)
+	python3 tests/cases/scan_swap.py $(SCAN_SLICE_NETLIST) $(CHECKS_BAD)/tc_slice_swapped.v
+	$(SCAN_CHECK) $(CHECKS_BAD)/scan_tc_slice_swapped tc_slice 6 $(SCAN_CHAIN_LIMIT) $(CHECK_CELL_MODELS) \
+	  $(CHECKS_BAD)/tc_slice_swapped.v > $(CHECKS_BAD)/scan.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/scan.log; \
+	  if [ $$code -ne 0 ] && grep -q '^TRACE FAIL' $(CHECKS_BAD)/scan.log && grep -q '^FAIL scan_out' $(CHECKS_BAD)/scan.log; \
+	  then echo "scan check fails on the swapped chains, as it must"; else echo "scan check missed the swapped chains"; exit 1; fi
+
+fourstate-bad:
+	rm -rf $(FOURSTATE_BAD_RTL)
+	mkdir -p $(FOURSTATE_BAD_RTL)
+	cp $(FOURSTATE_SLICE_RTL) $(FOURSTATE_BAD_RTL)/
+	sed -f tests/cases/tc_scheduler_split_no_reset.sed rtl/tc_scheduler.sv > $(FOURSTATE_BAD_RTL)/tc_scheduler.sv
+	! cmp -s rtl/tc_scheduler.sv $(FOURSTATE_BAD_RTL)/tc_scheduler.sv
+	$(FOURSTATE) tc_slice_bad tc_slice_fourstate_tb 1 $(addprefix $(FOURSTATE_BAD_RTL)/,$(notdir $(FOURSTATE_SLICE_RTL))) \
+	  $(CHECK_MODELS) tests/tc_slice_fourstate_tb.sv > $(CHECKS_BAD)/fourstate.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/fourstate.log; \
+	  if [ $$code -ne 0 ] && grep -q 'ret_valid is unknown' $(CHECKS_BAD)/fourstate.log; \
+	  then echo "four-state check fails on the unreset register, as it must"; else echo "four-state check missed the unreset register"; exit 1; fi
