@@ -5,6 +5,7 @@
 
 include flow/flow.mk
 include flow/cluster.mk
+include flow/flat.mk
 include tb/sim.mk
 include tests/checks.mk
 

@@ -200,6 +200,8 @@ if {!$wrong} { passed "[llength [$block getBTerms]] ports on their edges on $pin
 
 # routing layers: no wire or via above the top layer
 set high 0
+set shapes [odb::dbWireShapeItr]
+set segment [odb::dbShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -210,9 +212,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high }
+    $shapes begin $wire
+    while {[$shapes next $segment]} {
+      if {[$segment isVia]} continue
+      if {[[$segment getTechLayer] getRoutingLevel] > $top_level} { incr high }
     }
   }
 }
