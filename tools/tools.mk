@@ -27,6 +27,10 @@ LAYOUT_CHECKS_VIEWS := timed
 # reachable: setup repair that cannot meet the clock still closes every end
 # within reach, instead of stopping at the worst one.
 LAYOUT_SETTING_reachable := set_opt_config -close_reachable 1
+# quiet_blocks: repair leaves out its cures against crosstalk on nets into and
+# over hardened blocks, which no sign-off limit asks for; on the cluster's
+# global routes they took about 2,200 buffers for no gain in slack.
+LAYOUT_SETTING_quiet_blocks := set_signoff_parts -noise_cures 0
 
 # Messages at which --no-guess lets a stage go on. STA-1122: with the slow and
 # the fast corner loaded together, the fast views of XNOR2 and XOR2 carry a
