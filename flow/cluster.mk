@@ -1,6 +1,7 @@
-# Stages of the tc_cluster top: synthesis, floorplan with power grid, placement
-# and their checks, on the views of the hardened slice from flow/flow.mk. A stage
-# is redone when the content of its inputs changes; stamps hold the hashes.
+# Stages of the tc_cluster top: synthesis, floorplan with power grid, placement,
+# clock tree, repair, routing and the GDS, with their checks, on the views of the
+# hardened slice from flow/flow.mk. A stage is redone when the content of its
+# inputs changes; stamps hold the hashes.
 
 # The slice's views and the tool commands come with flow/flow.mk
 ifndef TC_SLICE_BUILD
@@ -26,14 +27,33 @@ tc_cluster_env = DESIGN_TOP=tc_cluster BUILD_DIR=$(TC_CLUSTER_BUILD) \
   VT_FLAVOURS="$(TC_CLUSTER_VT)" MACRO_MASTERS="" BLOCKS="$(TC_CLUSTER_BLOCKS)" BLOCK_DIR=$(TC_SLICE_BUILD) \
   SDC_FILES="$(TC_CLUSTER_SDC)" DONT_USE_CELLS="$(TC_CLUSTER_DONT_USE)"
 
+# The clock tree takes SLVT cells, whose views join from the clock stage on
+TC_CLUSTER_CLOCK_VT := SL
+tc_cluster_clocked_env = $(tc_cluster_env) VT_FLAVOURS="$(TC_CLUSTER_VT) $(TC_CLUSTER_CLOCK_VT)"
+TC_CLUSTER_CLOCK_LEFS := $(foreach vt,$(TC_CLUSTER_CLOCK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The routed cluster: database, netlist, parasitics and the GDS, merged by
+# KLayout with the cells' own layout and the routed slice's GDS, which brings
+# the SRAMs as its own empty cells
+TC_CLUSTER_FINAL := $(addprefix $(TC_CLUSTER_BUILD)/final.,odb def v spef gds)
+TC_CLUSTER_SLICE_GDS := $(TC_SLICE_BUILD)/final.gds
+TC_CLUSTER_GDS := $(foreach vt,$(TC_CLUSTER_VT) $(TC_CLUSTER_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(TC_CLUSTER_SLICE_GDS)
+
 TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl flow/tc_cluster/scan.tcl \
   flow/tc_slice/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
 
-.PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-check tc_cluster-early \
-  tc_cluster-picture tc_cluster-ci
+.PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-clock tc_cluster-repair \
+  tc_cluster-groute tc_cluster-route tc_cluster-final tc_cluster-check tc_cluster-early \
+  tc_cluster-picture tc_cluster-route-picture tc_cluster-ci
 tc_cluster-synth: $(TC_CLUSTER_BUILD)/synth.v
 tc_cluster-floorplan: $(TC_CLUSTER_BUILD)/floorplan.odb
 tc_cluster-place: $(TC_CLUSTER_BUILD)/place.odb
+tc_cluster-clock: $(TC_CLUSTER_BUILD)/clock.odb
+tc_cluster-repair: $(TC_CLUSTER_BUILD)/repair.odb
+tc_cluster-groute: $(TC_CLUSTER_BUILD)/groute.odb
+tc_cluster-route: $(TC_CLUSTER_BUILD)/route.odb
+tc_cluster-final: $(TC_CLUSTER_FINAL)
 tc_cluster-ci: tc_cluster-place tc_cluster-check tc_cluster-early
 
 # synthesis, the spine flat and each slice a black box
@@ -61,6 +81,51 @@ $(TC_CLUSTER_BUILD)/place.stamp: $(TC_CLUSTER_BUILD)/floorplan.odb FORCE
 $(TC_CLUSTER_BUILD)/place.odb: $(TC_CLUSTER_BUILD)/place.stamp
 	$(tc_cluster_env) $(call timed,$(TC_CLUSTER_BUILD)/place,$(call LAYOUT_STAGE,flow/tc_cluster/place.tcl,$(LAYOUT_CHECKS_PLACE),reachable))
 
+# Clock structure: root buffer, trunk and balanced tree placed by the script,
+# local trees behind each slice's leaf buffer
+$(TC_CLUSTER_BUILD)/clock.stamp: $(TC_CLUSTER_BUILD)/place.odb FORCE
+	@STAMP_TEXT="$(TC_CLUSTER_CLOCK_VT)" flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/place.odb flow/tc_cluster/clock.tcl \
+	  flow/tc_cluster/clock_report.tcl $(TC_CLUSTER_LAYOUT_COMMON)
+
+$(TC_CLUSTER_BUILD)/clock.odb: $(TC_CLUSTER_BUILD)/clock.stamp
+	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/clock,$(call LAYOUT_STAGE,flow/tc_cluster/clock.tcl,$(LAYOUT_CHECKS_CLOCK)))
+
+# repair at both corners against the tree, the port budgets read off it
+$(TC_CLUSTER_BUILD)/repair.stamp: $(TC_CLUSTER_BUILD)/clock.odb FORCE
+	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/clock.odb flow/tc_cluster/repair.tcl flow/tc_cluster/clock_report.tcl \
+	  $(TC_CLUSTER_LAYOUT_COMMON)
+
+$(TC_CLUSTER_BUILD)/repair.odb: $(TC_CLUSTER_BUILD)/repair.stamp
+	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/repair,$(call LAYOUT_STAGE,flow/tc_cluster/repair.tcl,$(LAYOUT_CHECKS_CLOCK)))
+
+# global routing and repair on the routes, without the router's cures against
+# crosstalk into and over the slices
+$(TC_CLUSTER_BUILD)/groute.stamp: $(TC_CLUSTER_BUILD)/repair.odb FORCE
+	@STAMP_TEXT="quiet_blocks" flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/repair.odb flow/tc_cluster/groute.tcl flow/tc_cluster/clock_report.tcl \
+	  $(TC_CLUSTER_LAYOUT_COMMON)
+
+$(TC_CLUSTER_BUILD)/groute.odb: $(TC_CLUSTER_BUILD)/groute.stamp
+	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/groute,$(call LAYOUT_STAGE,flow/tc_cluster/groute.tcl,$(LAYOUT_CHECKS_CLOCK),quiet_blocks))
+
+# detailed routing up to M7
+$(TC_CLUSTER_BUILD)/route.stamp: $(TC_CLUSTER_BUILD)/groute.odb FORCE
+	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/groute.odb flow/tc_cluster/route.tcl $(TC_CLUSTER_LAYOUT_COMMON)
+
+$(TC_CLUSTER_BUILD)/route.odb: $(TC_CLUSTER_BUILD)/route.stamp
+	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/route,$(call LAYOUT_STAGE,flow/tc_cluster/route.tcl,$(LAYOUT_CHECKS_ROUTE),quiet_blocks))
+
+# fill, the final database, its parasitics and timing on extracted wires, then
+# the GDS
+$(TC_CLUSTER_BUILD)/final.stamp: $(TC_CLUSTER_BUILD)/route.odb $(TC_CLUSTER_SLICE_GDS) FORCE
+	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/route.odb $(TC_CLUSTER_SLICE_GDS) flow/tc_cluster/finish.tcl \
+	  flow/tc_cluster/clock_report.tcl flow/merge_gds.py $(TC_CLUSTER_LAYOUT_COMMON)
+
+$(TC_CLUSTER_FINAL) &: $(TC_CLUSTER_BUILD)/final.stamp
+	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/final,$(call LAYOUT_STAGE,flow/tc_cluster/finish.tcl,$(LAYOUT_CHECKS_ROUTE),quiet_blocks))
+	$(call timed,$(TC_CLUSTER_BUILD)/gds,$(MERGE_GDS) -rd def=$(TC_CLUSTER_BUILD)/final.def \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TC_CLUSTER_LEFS) $(TC_CLUSTER_CLOCK_LEFS))" \
+	  -rd gds="$(TC_CLUSTER_GDS)" -rd top=tc_cluster -rd out=$(TC_CLUSTER_BUILD)/final.gds)
+
 # floorplan and scan targets on the placed cluster
 tc_cluster-check: $(TC_CLUSTER_BUILD)/place.odb
 	$(tc_cluster_env) CHECK_DEF=$(TC_CLUSTER_BUILD)/place.def \
@@ -75,3 +140,9 @@ tc_cluster-early: $(TC_CLUSTER_BUILD)/place.odb
 tc_cluster-picture: $(TC_CLUSTER_BUILD)/place.odb
 	PICTURE_LEFS="$(TC_CLUSTER_LEFS)" PICTURE_DEF=$(TC_CLUSTER_BUILD)/place.def PICTURE=doc/images/tc_cluster_place.png PICTURE_WIDTH=3200 \
 	  $(call timed,$(TC_CLUSTER_BUILD)/picture,$(call PICTURE,flow/picture.tcl))
+
+# picture of the routed cluster, with its wires
+tc_cluster-route-picture: $(TC_CLUSTER_FINAL)
+	PICTURE_LEFS="$(TC_CLUSTER_LEFS) $(TC_CLUSTER_CLOCK_LEFS)" PICTURE_DEF=$(TC_CLUSTER_BUILD)/final.def \
+	  PICTURE=doc/images/tc_cluster_route.png PICTURE_WIDTH=3200 PICTURE_WIRES=1 \
+	  $(call timed,$(TC_CLUSTER_BUILD)/route_picture,$(call PICTURE,flow/picture.tcl))

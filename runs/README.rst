@@ -78,8 +78,21 @@ first routes, 8 after the incremental routes).
      - spine strip
      - 170,268
      - f589162
+   * - `cluster-route-first`_
+     - tc_cluster
+     - routed, GDS
+     - +53.0
+     - 0
+     - +17.5
+     - 5
+     - 0
+     - 17,405 own
+     - spine strip
+     - 172,751
+     - 5ae5233+
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
 .. _slice-route-first: slice-route-first.rst
 .. _cluster-place-first: cluster-place-first.rst
+.. _cluster-route-first: cluster-route-first.rst

@@ -99,24 +99,44 @@ if {$faults == $before} {
   passed [format "%d slices in one row under the north edge, R0, channels at most %.3f um" [llength $slices] $widest]
 }
 
-# spine in its strip: every cell below the slices, on a row of the strip
+# spine in its strip: every cell below the slices, on a row of the strip, but
+# taps and the north port buffers in the port band above the slices
 set strip_top $row_y
+set band_bottom [expr {[[[lindex $slices 0] getBBox] yMax] + round($port_clearance * $dbu)}]
 set outside 0
 set unplaced 0
+set in_band 0
 foreach inst $cells {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced; continue }
-  if {[[$inst getBBox] yMax] > $strip_top} {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $band_bottom && ([string match TAPCELL* [[$inst getMaster] getName]]
+      || [[$inst getMaster] isFiller] || [string match port_buffer* [$inst getName]])} {
+    incr in_band
+    continue
+  }
+  if {[$box yMax] > $strip_top} {
     if {$outside < 10} { fault "[$inst getName] lies above the spine strip" }
     incr outside
   }
 }
-set rows_outside [llength [lmap row [$block getRows] { if {[[$row getBBox] yMax] <= $strip_top} continue; set row }]]
+set band_rows 0
+set rows_outside 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom} {
+    incr band_rows
+  } elseif {[$box yMax] > $strip_top} {
+    incr rows_outside
+  }
+}
 if {$unplaced} { fault "$unplaced cells are not placed" }
-if {$rows_outside} { fault "$rows_outside rows stand outside the spine strip" }
+if {$rows_outside} { fault "$rows_outside rows stand outside the spine strip and the port band" }
+if {$band_rows < $port_rows} { fault "the port band holds $band_rows rows, not $port_rows" }
 if {$outside} {
   fault "$outside cells lie above the spine strip"
-} elseif {!$unplaced && !$rows_outside} {
-  passed [format "%d cells in the spine strip, %.3f um tall" [llength $cells] [um [expr {$strip_top - [$die yMin]}]]]
+} elseif {!$unplaced && !$rows_outside && $band_rows >= $port_rows} {
+  passed [format "%d cells in the spine strip, %.3f um tall, and %d taps and port buffers in %d rows of the port band" \
+    [expr {[llength $cells] - $in_band}] [um [expr {$strip_top - [$die yMin]}]] $in_band $band_rows]
 }
 
 # Vt mix: SLVT cells at most 32% of the cells, taps left out
@@ -247,6 +267,8 @@ if {!$wrong} {
 
 # routing layers: no wire or via above the top layer
 set high 0
+set shapes [odb::dbWireShapeItr]
+set segment [odb::dbShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
@@ -257,9 +279,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high }
+    $shapes begin $wire
+    while {[$shapes next $segment]} {
+      if {[$segment isVia]} continue
+      if {[[$segment getTechLayer] getRoutingLevel] > $top_level} { incr high }
     }
   }
 }

@@ -59,10 +59,13 @@ foreach slice $slices {
   set x [expr {$x + $slice_pitch}]
 }
 
-# Rows stand only in the spine strip. The channels between the slices are too
-# narrow for taps, so the strip holds every cell of the top.
+# Rows stand in the spine strip and in the port band above the slices. The
+# channels between the slices are too narrow for taps, so the strip holds every
+# cell of the top but the north port buffers.
+set band_bottom [expr {$slice_y + $slice_height + $port_clearance}]
 foreach row [$block getRows] {
-  if {[microns [[$row getBBox] yMax]] > $strip_top + 0.001} {
+  set box [$row getBBox]
+  if {[microns [$box yMax]] > $strip_top + 0.001 && [microns [$box yMin]] < $band_bottom - 0.001} {
     odb::dbRow_destroy $row
   }
 }
@@ -189,4 +192,15 @@ foreach port [$block getBTerms] {
 
 source flow/tc_cluster/pdn.tcl
 require_power_grid -floorplanning
+
+# The band is kept free of the spine's cells until the port buffers go in. The
+# blockage is soft, since the band's taps stand under it.
+set band_rows [lmap row [$block getRows] { expr {[microns [[$row getBBox] yMin]] >= $band_bottom - 0.001 ? $row : [continue]} }]
+if {[llength $band_rows] < $port_rows} {
+  fail "the port band holds [llength $band_rows] rows, not $port_rows"
+}
+set band [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [expr {round($band_bottom * $dbu)}] \
+  [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]]
+$band setSoft
+puts "floorplan: port band of [llength $band_rows] rows from y $band_bottom um, blocked for placement"
 save_stage floorplan

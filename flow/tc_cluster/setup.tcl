@@ -19,9 +19,16 @@ set slice_grid 0.432
 set channel_limit 10.0
 set side_margin [expr {11 * $slice_grid}]
 set core_margin 1.08
-set top_margin 2.0
 set strip_rows 81
 set strip_clearance 2.0
+
+# Every cluster port that meets a slice pin gets a buffer of its own. Those of
+# the north ports stand in a band of port_rows rows between the slices and the
+# north edge, port_clearance above the slices, clear of their tap halo. One
+# more row's height covers the rounding of the core to whole rows.
+set port_rows 6
+set port_clearance 2.0
+set top_margin [expr {$port_clearance + ($port_rows + 1) * 0.27 + $core_margin}]
 set pin_layer M5
 set pin_pitch 0.192
 set pin_clearance 0.144
@@ -53,3 +60,50 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # The strip is mostly empty, so a moderate density keeps each group of cells
 # near the slice pins that it serves.
 set place_density 0.60
+
+# clock tree
+# A root buffer beside the clk pin drives a trunk along the strip to its middle,
+# and a balanced binary tree from there reaches a leaf buffer under each slice
+# clock pin. Trunk and tree are placed by the script, on M6 and M7 with a wide
+# rule of double spacing; the tree builder then adds only the local trees
+# behind the leaf buffers. Trunk repeaters stand at most trunk_segment um apart.
+set clock_flavour_cells *_ASAP7_75t_SL
+set trunk_cell BUFx24_ASAP7_75t_SL
+set trunk_segment 150.0
+set trunk_y 11.0
+set trunk_layers M6-M7
+# M6 and M7 take only the widths of their table (0.032, 0.16 um and up), so
+# the trunk's wires are 0.16 um wide there, the next width above double. At
+# 0.064 um the router kept them at the least width, without the rule.
+set trunk_width {M1:M5 *1 M6:M7 0.16 M8:Pad *1}
+set leaf_cell BUFx16f_ASAP7_75t_SL
+set leaf_y 20.0
+set clock_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_gate_cells ICG*_ASAP7_75t_SL
+set clock_max_skew 30
+
+# repair after the tree, at both corners
+# Hold keeps 20 ps in hand at SS and FF. The flow's extraction gives the wide
+# trunk wires under a third of the resistance that sign-off's gives them, so
+# paths between two branches of the tree read up to 12 ps better here than at
+# sign-off. The HB delay cells, which the platform bars with the other
+# *xp* cells, serve hold repair alone.
+set repair_corners {SS FF}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+# The north inputs run straight into the slices, whose views ask about 94 ps
+# of hold at FF behind the clock pin. Against the spine's mean arrival, with
+# the derates on the longer clock paths of this level, a plain buffer left
+# them 2 ps short at sign-off and HB1xp67 1 ps over, so their port buffers
+# are HB2xp67, which leave 8 ps of hold and 100 ps of setup.
+set port_input_cell HB2xp67_ASAP7_75t_R
+set port_ready_cells {^(BUF|INV|HB|SDFH)}
+set hold_margin 20
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# routing
+# Global routes keep a quarter of each layer's tracks back for detailed routing,
+# as in the slice
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# fill, in every Vt flavour of the design
+set fill_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
