@@ -50,7 +50,9 @@
    "tb/tc_ref_pkg.sv",
    "tb/tc_cluster_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "timescale": "1ns/1ps",
@@ -61,7 +63,8 @@
    "+test=reset",
    "+test=merge",
    "+test=credits",
-   "+test=edges"
+   "+test=edges",
+   "+test=directory"
   ]
  },
  "spec": "doc/specification.rst",

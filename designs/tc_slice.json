@@ -27,11 +27,12 @@
   "bench": {
     "top": "tc_slice_tb",
     "files": ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/tc_ref_pkg.sv", "tb/tc_slice_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=merged", "+test=conflict", "+test=stress", "+test=reset",
-                 "+test=credits", "+test=edges", "+test=invalidate", "+test=uniform"]
+                 "+test=credits", "+test=edges", "+test=invalidate", "+test=uniform",
+                 "+test=directory"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tc_ref_pkg.sv",

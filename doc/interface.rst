@@ -278,7 +278,7 @@ by configuration packets or by the traffic itself, and no port reads them.
 
 The spine's merge table (16 entries, all free after reset) shows at the ports as
 the IDs of ``l2_req_data``. ``FIFO_DEPTH`` and ``RET_CREDITS`` are parameters of
-``tc_slice``, and the cluster uses their defaults.
+``tc_slice``, and the cluster uses their defaults, 8 and 8.
 
 Transfers
 =========
@@ -329,6 +329,10 @@ brings one miss per cycle to the merge table. A miss that starts a new entry
 leaves as one L2 request, which the spine keeps on ``l2_req_*`` unchanged until
 ``l2_req_ready``.
 
+A missing brick takes the directory's lowest invalid slot, or, when no slot is
+invalid, the first valid slot that no request references or is looking up,
+counting up from the slot after the one taken last and round from 15 to 0.
+
 Fills
 -----
 
@@ -336,6 +340,7 @@ A slice takes a data or uniform beat when ``fill_valid`` and ``fill_sel`` are
 high and its directory has an entry with key ``fill_key`` that has sent its miss
 and not completed its fill. Any other such beat is dropped. It takes a
 configuration packet when ``fill_valid`` is high, whatever ``fill_sel`` is.
+While ``fill_valid`` is low, it reads no other ``fill_*`` input.
 
 From the cluster's fill port, a beat sampled on ``l2_fill_*`` at edge 0 is
 sampled at the fill port of slices 7 and 6 at edge 2, 5 and 4 at edge 3, 3 and
@@ -407,6 +412,12 @@ free order means that a testbench must accept every outcome listed.
        that already referenced it; a new request on the brick waits until the
        stale entry's last beat, then misses again
      - nothing
+   * - an invalidate packet and a request that waits at the directory for
+       slots
+     - the request misses each of its bricks of that volume again, and those
+       of its earlier misses that have not been offered on ``miss_*`` are
+       dropped, apart from the one the slice has chosen to send next
+     - nothing
    * - an invalidate packet and the merge table
      - every requested entry of the volume is closed; a later miss on the brick
        makes a new L2 request, even in the cycle in which the packet passes
@@ -418,7 +429,7 @@ free order means that a testbench must accept every outcome listed.
    * - every slot referenced or pending
      - the request waits at the directory until older requests release slots;
        ``req_ready`` falls when the stages in front are full
-     - which slot is taken
+     - nothing
    * - reset
      - see `Reset`_
      - see `Reset`_
