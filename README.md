@@ -70,7 +70,7 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both
 levels, the slice flow through placement with its floorplan check,
 equivalence proofs and early sign-off checks, and the cluster flow through
 placement with its floorplan check and early sign-off checks. It ends with a
