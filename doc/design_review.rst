@@ -2,16 +2,20 @@
 Honeyberry-TC design review
 ============================
 
-The plan was reviewed twice, each time by working concrete cases through it
-by reading. Each row below is
-a fault shown with its failing case, the fix now in the specification (or the
-reason for none), and the test or run that covers it. Serious faults lose or corrupt data, deadlock, or miss a target
-of the specification. Minor ones cost margin or clarity.
+The plan was reviewed twice, each time by working concrete cases through it by
+reading. Each row below is a fault shown with its failing case, the fix now in
+the specification (or the reason for none), and the test or run that covers it.
+Serious faults lose or corrupt data, deadlock, or miss a target of the
+specification. Minor ones cost margin or clarity.
 
 The slice testbench is ``tb/tc_slice_tb.sv`` and the cluster testbench
 ``tb/tc_cluster_tb.sv``, each run as ``+test=NAME``. The Murphi models are in
-``model/murphi/``. Flow runs are recorded in ``runs/``. "Planned" means that the
-test or run does not exist yet.
+``model/murphi/``, and a rule named with a model is one that ``run_models.sh``
+switches off to see the model fail. Flow runs are recorded in ``runs/``. The
+project's checks ``make scan``, ``make fourstate``, ``make flat`` and
+``make final-floorplan`` are described, with their results, in the
+specification under "Checks and results". "Planned" means that the test or run
+does not exist yet.
 
 First review
 ============
@@ -44,7 +48,8 @@ First review
      - References are released when the crossbar stage has taken the request's
        last footprint.
      - slice ``+test=uniform`` (a read of a resident brick followed at once by
-       misses that take every slot); ``slice_pipeline.m`` (planned)
+       misses that take every slot); ``slice_pipeline.m`` (rule
+       ``RELEASE_AT_CROSSBAR``)
    * - R3
      - Returns are in order, so a hit queued behind a miss or a fill cannot
        return within 12 cycles (about 40 to 50 cycles behind a miss, up to 32
@@ -64,7 +69,7 @@ First review
      - A stale state: it matches no new lookup, serves the requests that hold
        references, lets a pending fill finish, and is freed at a count of 0.
      - slice ``+test=invalidate`` (referenced and pending bricks);
-       ``messages.m``; ``slice_pipeline.m`` (planned)
+       ``messages.m``; ``slice_pipeline.m`` (rule ``STALE_STATE``)
    * - R5
      - A reset in mid-traffic frees merge-table IDs while L2 still owes fills
        on them. After reset key B takes ID 0 and receives the old fill of key A.
@@ -91,21 +96,21 @@ First review
        before the slice's flops, which breaks the 100 ps skew limit and needs
        thousands of hold buffers on the fill bus.
      - serious
-     - The spine's local trees are balanced to the slice's internal latency
-       from its timing view, and the slice's south-edge minimum delays come
-       from the flat clock arrivals.
-     - the skew and insertion-delay script and flat timing across both levels
-       (planned, from the first full pass)
+     - The spine's registers join the leaf of their slice, and the tree
+       builder balances them to the slice's insertion delay from its timing
+       view. Hold across the slice boundary is checked in flat timing with
+       the real clock arrivals.
+     - ``make flat`` (flat timing and clock arrivals); clock structure and
+       arrivals in ``runs/cluster-route-first.rst``
    * - R8
      - Cells grow after synthesis, mostly from hold buffers on the 592 SRAM
        inputs of a slice and from the clock tree, so a depth chosen at
        synthesis overshoots 204,000 placed cells by about 13%.
      - serious
-     - ``FIFO_DEPTH`` is set from the first placed count. The registers that
-       drive SRAM inputs stand a few microns away, and delay cells are
-       allowed.
-     - cell counts of the first synthesis and placement in ``runs/``
-       (planned)
+     - ``FIFO_DEPTH`` is set from the placed counts, to 8, the accepted depth
+       nearest 24,000 cells. The slice stays 11% over. Delay cells are
+       allowed for hold.
+     - ``runs/slice-place-depth12.rst`` and ``runs/slice-place-depth8.rst``
    * - R9
      - The platform's ``fakeram_256x64`` model ORs new data into the old word,
        so a slot reused for another brick reads old OR new, and its output is
@@ -115,8 +120,8 @@ First review
        unknown output after an idle cycle, and bank registers load only after
        a read.
      - ``tb/models/fakeram_256x64.sv`` in every run; slice ``+test=uniform``
-       (slots refilled with other bricks and read back); the four-state reset
-       check (planned)
+       and ``+test=directory`` (slots refilled with other bricks and read
+       back); ``make fourstate``
    * - R10
      - Samples one texel apart in y or z never share a word, so only equal or
        x-offset pairs merge.
@@ -129,7 +134,7 @@ First review
      - minor
      - The fill completes only once the last write has reached the macro.
      - slice ``+test=uniform`` (a request on the brick at each offset from the
-       fill's last beat); ``slice_pipeline.m`` (planned)
+       fill's last beat); ``slice_pipeline.m`` (rule ``VALID_AFTER_WRITE``)
    * - R12
      - A miss compared while its key's first beat is still in the spine's
        input register sees "requested", joins, and misses beat 0.
@@ -142,27 +147,30 @@ First review
        value through reset unless the gate's enable includes reset.
      - minor
      - Every gate's enable includes reset.
-     - slice ``+test=reset``; the four-state reset check (planned)
+     - slice ``+test=reset``; ``make fourstate`` (RTL of both levels and the
+       slice's netlist)
    * - R14
      - The sign-off command's utilization counts the macros and reads about
        70% where the specification's definition gives 53%.
      - minor
-     - The specification defines its figure, and the project's script measures
-       it.
-     - the utilization script on the final layout (planned)
+     - The specification defines its figure, and the project's floorplan
+       check measures it.
+     - the final floorplan check (``make final-floorplan``, part of
+       ``make flat``) on the routed slice: 47.7%
    * - R15
      - Four chains of at most 2,000 flops fit a slice only up to a FIFO depth
        of 12.
      - minor
      - Six chains per slice.
-     - the scan shift simulation through every chain (planned)
+     - ``make scan`` (six chains of 1,246 and 1,247 flops a slice)
    * - R16
      - The trunk to a slice pin is estimated at 290 to 380 ps against a budget
        of 300 ps.
      - minor
      - Budget re-split as 330 ps trunk, 200 ps slice and 70 ps margin, on
-       double-width M6 and M7 with strong buffers.
-     - the insertion-delay script at the first clock tree (planned)
+       wide M6 and M7 with strong buffers.
+     - ``make flat`` (clock arrivals); ``runs/cluster-route-first.rst``
+       (262.3 to 265.6 ps at the slice pins)
 
 Second review
 =============
@@ -206,7 +214,7 @@ Second review
        and a lost match is handled as a miss. The pipeline model includes this
        bypass.
      - slice ``+test=invalidate`` (an invalidation in each cycle around the
-       lookup of a hit); ``slice_pipeline.m`` (planned)
+       lookup of a hit); ``slice_pipeline.m`` (rule ``REQUALIFY_MATCHES``)
    * - S4
      - A reset in mid-traffic restores all eight return credits while the
        receiver's buffer may still hold beats from before the reset, so new
@@ -223,7 +231,8 @@ Second review
        1,500 cells, and its outline cannot change.
      - serious
      - The outline is sized before RTL freeze for the slice with the ECO cells
-       at 53%, which is about 50% before the change (a centre column of about
-       51 um).
-     - first synthesis and placement in ``runs/`` (planned); the utilization
-       script on the ECO's layout (planned)
+       at 53%, which is about 50% before the change (a centre column of
+       59.2 um).
+     - ``runs/slice-place-depth8.rst`` (outline at 45.2%) and
+       ``runs/slice-route-first.rst`` (47.7%); the final floorplan check on the
+       ECO's layout (planned)

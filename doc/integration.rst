@@ -12,11 +12,11 @@ requests meet are in ``interface.rst``, and the design in
 Placement and pins
 ==================
 
-The block is a strip of about 776 x 204 um (a first estimate; the hand-off LEF
-gives the outline). Its north edge faces the SM array
-and carries the request and return ports of the eight texture units. Its south
-edge faces the L2 crossbar and carries the L2 ports at the east end, and the
-clock, reset and scan ports at the west end. Every pin is on M5.
+The block is a strip of 836.136 x 206.606 um (``runs/cluster-route-first.rst``).
+Its north edge faces the SM array and carries the request and return ports of
+the eight texture units. Its south edge faces the L2 crossbar and carries the
+L2 ports at the east end, the clock, reset and the spine's scan ports at the
+west end, and each slice's scan ports below that slice. Every pin is on M5.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +31,21 @@ clock, reset and scan ports at the west end. Every pin is on M5.
        and inside a slice ``req_valid``, ``req_ready``, ``req_data``,
        ``ret_credit``, ``ret_valid``, ``ret_data``, lowest bit first
    * - south, west end
-     - ``clk``, then ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``, then ``rst_n``, ``scan_en``, ``scan_in[48]``,
+       ``scan_out[48]``, ``scan_in[49]``, ``scan_out[49]``
      - ``clk`` 1.5 um from the southwest corner, the others from 3.0 um on,
-       0.192 um apart, lowest bit first
+       0.192 um apart
+   * - south, under each slice
+     - ``scan_in`` and ``scan_out`` bits 6k to 6k+5 of slice k
+     - each pin straight below its slice pin, ``scan_in`` under the west end
+       of the slice's pins and ``scan_out`` under the east end, lowest bit
+       first
    * - south, east end
-     - ``l2_fill_data``, ``l2_fill_id``, ``l2_fill_kind``, ``l2_fill_valid``,
-       ``l2_req_ready``, ``l2_req_valid``, ``l2_req_data``
-     - in that order from west to east, 0.192 um apart, ending 3.0 um from the
-       southeast corner, lowest bit first
+     - ``l2_req_valid``, ``l2_req_ready``, ``l2_req_data``,
+       ``l2_fill_valid``, ``l2_fill_kind``, ``l2_fill_id``, ``l2_fill_data``
+     - in that order from east to west, starting 3.0 um from the southeast
+       corner, 0.192 um apart and clear of slice 7's scan pins, lowest bit
+       first
 
 The exact positions are those of the hand-off LEF.
 
@@ -48,8 +55,9 @@ Clock and reset
 ``clk`` comes from the GPU's clock spine at the southwest corner and is the
 only clock. L2 and the texture units must be synchronous to it. The block's
 insertion delay from its ``clk`` pin is at most 600 ps at the slow corner, and
-its skew at most 100 ps. In scan shift the clock runs at 100 MHz with
-``scan_en`` high.
+its skew at most 100 ps. Flat timing of the routed layouts gave 513.7 ps and
+61.8 ps (the specification's "Checks and results" names the run). In scan
+shift the clock runs at 100 MHz with ``scan_en`` high.
 
 ``rst_n`` is active low and synchronous to ``clk``. It must be driven from a
 register on the clock spine and held low for at least 1,600 cycles. The block

@@ -8,8 +8,8 @@ sample it returns the eight texels around the sample point, their weights and
 the sample's tag. Texels live in bricks of 8x8x8 16-bit texels. Each texture
 unit has its own slice with a 16-brick cache, and the slices share a spine that
 merges their misses, talks to L2 and broadcasts fills. The cluster is built in
-ASAP7 at 1.0 GHz with about 204,000 cells and 64 SRAM macros as placed. The
-medical-imaging GPU carries twelve such clusters.
+ASAP7 at 1.0 GHz with 64 SRAM macros and 225,440 cells as placed, against the
+204,000 planned. The medical-imaging GPU carries twelve such clusters.
 
 The ports, the registers and the outcome wherever requests meet are given in
 ``interface.rst``.
@@ -19,27 +19,38 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 50 12
+   :widths: 11 12 41 12 12 12
 
    * - level
      - RTL top
      - contents
-     - cells
+     - cells planned
+     - placed
+     - routed
    * - partition
      - ``tc_slice``
      - one texture unit's cache with eight ``fakeram_256x64`` SRAMs
        (256 words of 64 bits)
      - 24,000
+     - 26,700
+     - 29,095
    * - top
      - ``tc_cluster``
      - eight ``tc_slice`` instances (``u_slice0`` to ``u_slice7``) and the
        spine
-     - 12,000 own, 204,000 in all
+     - 12,000 own
+     - 11,840 own
+     - 17,405 own
+
+Cell counts leave out fill, taps and decap. The placed counts come from the
+runs ``slice-place-depth8`` and ``cluster-place-first``, the routed ones from
+``slice-route-first`` and ``cluster-route-first`` (all in ``runs/``). The
+routed cluster holds 250,165 cells in all.
 
 The slice is hardened once and placed eight times. Its size is set by the
-parameter ``FIFO_DEPTH`` (8 to 16 accepted, set to 8), which is chosen from
-the first placed cell count as described under `Sizes and budgets`_. The second
-parameter, ``RET_CREDITS``, is 8.
+parameter ``FIFO_DEPTH`` (8 to 16 accepted, set to 8), which was chosen from
+the placed cell counts (see `FIFO depth`_). The second parameter,
+``RET_CREDITS``, is 8.
 
 There is one clock, ``clk``, and one reset, ``rst_n``, which is active low and
 synchronous to ``clk``. L2 is synchronous to the same clock, so the design has
@@ -254,13 +265,24 @@ in flight that reference it.
 
 The compare stage matches each entry against the base brick and its +1 neighbour
 on each axis, which covers all eight bricks of a footprint with six 9-bit
-compares per entry and sample besides the volume. A hit on a pending or valid
-entry takes a reference. A brick without a match allocates a slot, one per cycle,
+compares per entry and sample besides the volume. A hit is a match on a pending
+or valid entry. A brick without a match allocates a slot, one per cycle,
 from invalid entries first and otherwise from valid entries without references,
 chosen by a round-robin pointer. The new entry is pending, and its miss is
-queued. The allocating request takes a reference on it like any hit, and it
-waits at the result stage until every brick it needs has a slot. A request needs
-at most 16 distinct bricks, so it can always finish once older requests drain.
+queued. The allocating request waits at the result stage until every brick it
+needs has a slot, and takes its references, on hits and new entries alike, in
+the cycle in which it is pushed into the FIFO. A request needs at most 16
+distinct bricks, so it can always finish once older requests drain.
+
+The victim is never a slot that the waiting request has itself matched, even
+though the request holds no reference on it yet. Take a request that needs
+bricks A and B, with B valid and unreferenced in slot 0, A missing, and slot 1
+held by an older request. Slot 0 is the only candidate, so without the rule A
+is allocated there, and because every brick now has a slot the request is
+pushed in the same cycle with A and B both on slot 0. Re-qualification would
+drop the match on B one cycle too late. The first statement of
+re-qualification did not cover this case, and the pipeline model found it (see
+`Protocol models`_).
 
 Two bypasses keep the compare and result stages consistent:
 
@@ -490,49 +512,51 @@ The miss and fill protocol is a main job of the block, so it is model-checked in
 Murphi, at the smallest size at which requests collide: two slices, two keys,
 two slots, two merge-table entries, a FIFO of two and fills of two beats. Both
 models include invalidation and a reset in mid-traffic, and ``make model`` runs
-them outside CI.
+them outside CI. Both pass, in the run recorded in ``model/murphi/README.rst``
+(rumur 2025.02.02, two threads):
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 60
+   :widths: 24 52 12 8
 
    * - model
      - covers
+     - states
+     - time
    * - ``model/murphi/messages.m``
      - the messages between two slices, the merge table and L2: lookup, miss,
        merge, L2 request, fill beats, invalidate packets and reset. A message
        that a state does not expect is an error.
+     - 6,106,317
+     - 214 s
    * - ``model/murphi/slice_pipeline.m``
      - one slice cycle by cycle: lookup, allocation, the forwarding and
        re-qualification bypasses, FIFO, issue, fill writes and reference
-       release, with all of its tables and only the stalls and bypasses
-       stated here
+       release, with all of its tables
+     - 3,208,522
+     - 214 s
 
-The models check ownership (a referenced slot holds the key of its requests,
-one live entry per key, one entry per key awaiting a fill, one open merge entry
-per key, and reference counts equal to the waiting requests), data (every
-return carries words that a fill wrote for its own brick, and none that L2
-read before an invalidation that the request's lookup saw), order, and freedom
-from deadlock.
-Each of the protocol rules below is switched off once in the model to see its
-check fail:
-
-- an invalidate packet closes the requested merge entries of its volume,
-- a second miss on a key waits until the stale entry with that key is filled,
-- the merge compare sees a first beat in the fill input register,
-- reset lasts until L2 has delivered every fill it owes.
-
-To finish within five minutes, ``messages.m`` is cut down to one skid entry per
-slice instead of two, one fill-bus stage instead of four, and one invalidation
-per run. It therefore does not show a miss or a beat queued two deep on its way
-between a slice and the merge table, or an invalidation that overtakes another.
+The models check ownership (a referenced slot holds the key of its requests, one
+live entry per key, one entry per key awaiting a fill, one open merge entry per
+key, and reference counts equal to the waiting requests), data (every return
+carries words that a fill wrote for its own brick, and none that L2 read before
+an invalidation that the request's lookup saw), order, and freedom from
+deadlock. Eleven protocol rules are each switched off once, and every such run
+fails with the expected error. These are the rules of ``messages.m``
+(``CLOSE_ON_INVALIDATE``, ``HOLD_SECOND_MISS``, ``FIRST_BEAT_COMPARE``,
+``L2_DONE_BEFORE_RESET_END``) and of ``slice_pipeline.m``
+(``FORWARD_ALLOCATION``, ``SPARE_OWN_MATCHES``, ``REQUALIFY_MATCHES``,
+``STALE_STATE``, ``HOLD_SECOND_MISS``, ``RELEASE_AT_CROSSBAR``,
+``VALID_AFTER_WRITE``). ``SPARE_OWN_MATCHES`` is the allocation rule under
+`Directory`_.
 
 The models assume that L2 may return any data for a request from the moment it
 accepts it, that a volume's data are rewritten before its invalidate packet is
 sent, and that the spine enters and leaves reset ahead of the slices. The first
 two are requirements on L2 in ``interface.rst``, and the third holds by
-construction. Each counterexample is kept as a testbench case (see
-``design_review.rst``).
+construction. What the models leave out to finish within five minutes, the
+decisions taken to build them, and for each rule the counterexample without it
+and the testbench case that it calls for are in ``model/murphi/README.rst``.
 
 Modes
 =====
@@ -560,8 +584,9 @@ with ``scan_en`` as its test enable. Scan chains stay inside one level and hold
 at most 2,000 flops. A slice has six chains, and the spine has two, so the
 cluster's ``scan_in`` and ``scan_out`` are 50 bits wide. Slice k owns bits 6k+5
 to 6k, and the spine owns bits 49 and 48. The chains are stitched by location
-after the first global placement, so their order and lengths come from the
-stitched netlist. The ASAP7 scan flop has only an inverted output, so the
+after global placement, and the slice's again by clock leaf after its clock
+tree (see `Clocking`_), so their order and lengths come from the stitched
+netlist. The ASAP7 scan flop has only an inverted output, so the
 shifted value inverts at every flop, and a chain of odd length ends in an
 inverter.
 
@@ -571,86 +596,165 @@ Floorplan
 Slice
 -----
 
-The slice core is about 85 um wide and 174 um tall, in a die 1.08 um larger on
-every side (see `Slice outline`_). Its eight SRAMs stand in two columns of four
-along the west and east edges, flush with the core and with each other. The
-east column is in R0 and the west column in MY, so that every SRAM's pins, which
-lie along its west side, face the centre. The logic fills the centre column,
-about 51 um wide, in data-flow order from north to south: the request and return
-registers under the north-edge pins, then the address unit, the directory and
-the FIFO, then the scheduler and crossbar at the middle, and the fill input at
-the south end under the south-edge pins. Each bank register and write-data
-register sits near its SRAM's pins. The registers that drive SRAM inputs stand
-a few microns away from them, so that the hold buffers that the macro's 50 ps
-hold time needs find room. Rows stop 2 um short of the SRAMs at the sides and
-1 um at the ends.
+The slice die is 94.824 x 176.580 um, and its core 92.664 x 174.420 um (646
+rows), 1.08 um in from every edge. The sizes are derived under
+`Slice outline`_. The eight SRAMs stand in two columns of four, flush with the
+west and east core edges. The west column is in MY and the east column in R0,
+so that every SRAM's pins face the centre. The SRAMs of a column stand
+0.288 um apart. The lowest pin of each SRAM lies 48 nm above its edge, and
+with the SRAMs flush, the wire into that pin broke M4 spacing to the SRAM below
+at every joint (``runs/slice-route-first.rst``). The gaps come out of the
+margin above the stack, so the outline did not change. Rows stop 2 um short of
+the SRAMs at the sides and 1 um above and below them.
 
-Pins are on M5, over the centre column. The request and return pins are on the
-north edge, and the miss, fill, reset and scan pins on the south edge, with the
-clock pin in the middle of them.
+The logic fills the centre column, 59.2 um wide, and its placement follows no
+regions. On the routed slice the request and return ports sit under the north
+pins with the crossbar below them, the FIFO, scheduler and address unit in the
+middle, the directory and the fill input in the southern half, and the miss port
+over the south pins.
+
+Pins are on M5, over the centre column. The north edge carries the 467 request
+and return pins (142 request data, 320 return data, 2 return valid, request
+valid and ready, and the credit) at every second track (0.096 um), which take
+45 um. The south edge carries the 341 miss, fill, reset and scan pins at every
+third track, with the clock pin in the middle of them.
 
 Cluster
 -------
 
-The cluster is a strip of about 3.8 to 1, about 776 um wide and 204 um tall,
-with the SM array to the north and the L2 crossbar to the south. The slices sit
-in one row under the north edge, slice 0 at the west end, with channels of
-9.9 um between them, and they stand on a 0.432 um grid so that their pins fall
-on the cluster's M5 tracks. The cluster's request and return pins lie straight
-above the matching slice pins, so those nets are 2 um drops with no buffer. The
-spine is a strip of 81 rows (21.9 um) along the south edge, and it holds every
-standard cell of the top level, because the channels are too narrow for taps.
-It carries the fill bus on M4 and M6, with a register stage between every
-second pair of slices. The merge table, the L2 request port and the fill input
-register sit at its east end, under the L2 pins. ``clk`` is on the south edge
-at the southwest corner, and ``rst_n`` and the scan ports are next to it.
+The cluster is a strip of 836.136 x 206.606 um (4.05 to 1), with the SM array
+to the north and the L2 crossbar to the south. The slices sit in one row under
+the north edge, slice 0 at the west end, with channels of 9.72 um between them.
+They stand on a 0.432 um grid, a multiple of both the 0.054 um site and the
+0.048 um M5 track, so that their pins fall on the cluster's tracks, and the
+channel is what that grid leaves of 10 um.
+
+Every request and return pin stands straight above its slice pin. Each of
+these ports has a buffer of its own in a band of six rows between the slices
+and the north edge, 2 um above the slices. The inputs' buffers are HB2xp67
+delay cells, which give the hold that the slices ask for behind their clock
+pins (``runs/cluster-route-first.rst``). The band made the die 2.97 um taller
+than at the first placement.
+
+The spine is a strip of 81 rows (21.87 um) along the south edge. It holds every
+other standard cell of the top, because the channels are too narrow for taps.
+The merge table, the L2 request port, the fill input register and the root of
+the miss tree are held in the south half of its east end, under the L2 pins.
+
+On the south edge, ``clk`` is 1.5 um from the southwest corner, and ``rst_n``,
+``scan_en`` and the spine's chains (bits 49 and 48 of ``scan_in`` and
+``scan_out``) follow from 3.0 um on. The twelve scan inputs and outputs of each
+slice lie directly below that slice's own scan pins. A first placement had
+them at the west end, and the scan outputs of the far slices, 700 um away,
+missed the 400 ps functional budget by 35.5 ps
+(``runs/cluster-place-first.rst``). The L2 ports are at the east end.
 
 Clocking
 ========
 
-The single clock arrives from the GPU's clock spine at the southwest corner,
-about 0.7 mm from the clock pin of the far slice. A root buffer at the corner
-drives a trunk along the spine to the middle of the strip on M6 and M7, with
-double width and double spacing. From the middle a balanced binary tree of
-three levels reaches the clock pin in the middle of each slice's south edge, so
-every branch has about 730 um of wire (390 um of trunk and 340 um of tree).
+There is one clock tree, from the ``clk`` pin at the southwest corner to every
+register and SRAM of the cluster. Its buffers are SLVT cells at both levels, and
+so are the clock gates that the tree builder resized.
 
-The slice's own tree is balanced to its clock pin, and every copy has the same
-latency because it is the same layout. The spine's flops near each slice hang
-off that slice's leaf branch. Their local trees are balanced to the slice's
-internal latency as the slice's timing view gives it, so that a spine flop is
-clocked with the slice flops beside it. Left at the leaf, they would be clocked
-about 150 ps early, which breaks the skew limit and costs thousands of hold
-buffers on the fill bus. Spine-to-slice paths then share the clock tree down to
-the leaf branch, and only the last stages differ. Until the tree is built, the
-cluster's timing takes each slice's clock pin 200 ps early, the slice's
-insertion delay, to stand for this balance.
+Slice clock tree
+----------------
 
-The budgets, at the slow corner and measured from the corner:
+The slice's tree runs from its clock pin at the middle of the south edge
+through the clock gates to 7,479 registers and the eight SRAMs. It takes SLVT
+buffers (``BUFx12f`` to ``BUFx4f``) and SLVT sizes of the clock gates, 471
+cells or 1.6% of the slice, because a trial tree of strong LVT buffers came to
+about 250 ps. Each SRAM clock pin has a leaf of its own on the register tree.
+Arrivals from the pin on the routed slice, without derates
+(``runs/slice-route-first.rst``):
 
 .. list-table::
    :header-rows: 1
 
+   * - corner
+     - registers min (ps)
+     - mean
+     - max
+     - spread
+     - SRAM clock pins
+   * - SS
+     - 185.8
+     - 196.4
+     - 208.4
+     - 22.6
+     - 193.1 to 201.9
+   * - FF
+     - 119.0
+     - 126.4
+     - 136.1
+     - 17.1
+     - 127.2 to 130.3
+
+After the tree the scan chains are stitched again. Each chain keeps its band of
+the slice and takes the flops of one clock leaf after another, so that few
+shift steps cross from one leaf to another. Stitched by location alone, two
+thirds of the steps crossed leaves, and about 1,400 of them fell under the
+8 ps hold margin.
+
+Cluster clock tree
+------------------
+
+A root buffer (``BUFx24``) stands 2 um east of the ``clk`` pin. It drives a
+trunk of three 137 um segments, with a repeater after each, along the middle of
+the strip to its centre. From there a balanced binary tree reaches a leaf buffer
+(``BUFx16f``) under each slice's clock pin: 209 um to the middle of each half,
+104 um to the middle of each pair of slices, and 52 um and 9 um up to the leaf.
+Every branch from the corner to a leaf buffer is therefore alike, about 784 um
+of wire, almost all of it on M6. The flow places these buffers itself, and
+their nets are routed on M6 and M7 at 0.16 um width with double spacing and
+kept from repair.
+
+Each spine register and clock gate joins the leaf of the nearest slice. The tree
+builder runs first on the spine's 69 gated nets and then on the eight leaf
+nets, whose sinks are the slice's clock pin, carrying the insertion delay of the
+slice's timing view, and the spine's gates and flops. The spine's registers
+under a leaf therefore come out about as late as the slice's own, and not a
+slice's insertion delay ahead of them. Leaf 4 has no spine register, and leaf 7
+has 1,366 (merge table, L2 ports and fill input).
+
+The budgets at the slow corner, and what the routed layouts give
+(``runs/slice-route-first.rst``, ``runs/cluster-route-first.rst``, and the flat
+check under `Checks and results`_):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
    * - part
      - insertion delay
      - skew
+     - as built
    * - trunk and tree to each slice clock pin
      - 330 ps
      - 40 ps between slice pins
-   * - inside the slice, pin to flop or SRAM
+     - 262.3 to 265.6 ps
+   * - inside the slice, pin to register or SRAM
      - 200 ps
      - 40 ps
-   * - spine local trees against the slice's mean latency
+     - 185.8 to 208.4 ps, spread 22.6 ps
+   * - spine registers against the slice's mean
      - (within the slice's 200 ps)
      - 20 ps
+     - group means from about 26 ps before to 25 ps after the slice's
+       registers
    * - margin
      - 70 ps
      - 20 ps
+     -
    * - specification's limit
      - 600 ps
      - 100 ps
+     - 513.7 ps, skew 61.8 ps
 
-The derivation is under `Insertion delay and skew`_.
+The spine's local trees miss their 20 ps share, and the total stays inside the
+limit. Sign-off's extraction gives the wide trunk wires about 3.6 times the
+resistance that the flow's gives them. With its parasitics the slice pins see
+300.0 to 302.9 ps at SS, the latest arrival is 555.3 ps and the skew 65.1 ps,
+still inside the limits, and the slice pins inside their 330 ps.
 
 Power grid
 ==========
@@ -660,8 +764,8 @@ The slice grid has M1 and M2 followpin rails and M5 straps (0.12 um wide, on a
 straps meet by via. The M5 straps are the slice's power pins. The cluster has
 M6 straps on a 5.4 um pitch that land on the slice straps, and M7 straps on a
 10.8 um pitch as its own supply pins. In the spine strip, its own rails are
-tied up to M6 by M5 straps, which are left out over the slices. Partitions route
-M1 to M5, and the cluster routes signals up to M7.
+tied up to M6 by M5 straps, which are left out over the slices. The slice routes
+signals on M2 to M5, and the cluster up to M7.
 
 The specification's static IR drop limit is 2% per rail. The drops of the two
 levels add, so the limit is split: 1.0% (6.3 mV at 0.63 V) from the slice's
@@ -674,9 +778,9 @@ SLVT cells stay under 32% of the cells of each level and of the whole.
 Sizes and budgets
 =================
 
-The numbers here are first estimates. They are recomputed from the first
-synthesis and the first placement, and those runs are recorded in ``runs/``
-with the figures that replaced the estimates.
+The sizes here were first estimated from the plan. The slice outline and the
+FIFO depth were then set from the first synthesis and placement, and each
+measured figure names its run in ``runs/``.
 
 Utilization
 -----------
@@ -685,7 +789,7 @@ Partition utilization, as the specification uses it, is the placed standard-cell
 area (taps, tie cells, buffers and the clock tree included, fill and decap
 excluded) over the core area less the SRAMs, on the final layout. The target is
 53%. The sign-off command's own utilization figure counts the macros too, so
-the project's script computes the specification's figure.
+the project's floorplan check computes the specification's figure.
 
 Slice outline
 -------------
@@ -693,45 +797,43 @@ Slice outline
 The slice's outline, pins and macros are frozen at sign-off, and the late change
 then adds about 1,500 cells to the frozen slice. We therefore size the outline
 so that the slice with those cells stays at or under 53%, which puts the slice
-before the change at 50%.
+before the change at 50%. The floorplan script derives the outline from the
+synthesized netlist, which for the routed slice of commit 5ae5233 gives:
 
-- Cell area: about a third of the 24,000 cells are scan flops (an ``SDFHx1`` is
-  1.35 x 0.27 um, 0.36 um2), and the others average about 0.105 um2, which
-  gives about 4,600 um2, or 0.19 um2 per cell.
-- Late change: about 350 of its 1,500 cells are flops (a dozen bits per request
-  in the FIFO and the pipeline, and the eight 16-bit border values), and the
-  rest are small gates, about 245 um2 in all.
-- Area at 50% before the change: 4,600 / 0.50 = 9,200 um2 of core outside the
-  SRAMs. With the change, 4,845 / 9,200 = 52.7%, inside the 53%.
-- Height: a column of four SRAMs of 42 um is 168 um. About 3 um of margin at
-  each end, for the rows beside the halos, makes the core 174 um (646 rows of
-  0.27 um).
-- SRAM area: 8 x 16.72 x 42 = 5,618 um2.
-- Width: (9,200 + 5,618) / 174 = 85 um, of which 2 x 16.72 = 33.4 um are the
-  SRAM columns and about 51 um the centre column.
+- Cell area: 4,037.8 um2 synthesized, plus 545.2 um2 for the swap of every flop
+  to its scan twin, times 1.15 for taps, repair, the clock tree and hold
+  buffers, gives 5,270.5 um2.
+- Core outside the SRAMs at 50%: 10,541 um2.
+- SRAM area: 8 x 16.72 x 42 = 5,617.9 um2.
+- Height: a column of four SRAMs of 42 um is 168 um. With about 3 um of margin
+  at each end for the rows beside the halos, in whole rows of 0.27 um, the core
+  is 646 rows, 174.420 um. The three gaps of 0.288 um in each column come out
+  of the top margin.
+- Width: (10,541 + 5,618) / 174.42 = 92.64 um, rounded up to 1,716 sites of
+  0.054 um, 92.664 um. The SRAM columns take 2 x 16.72 = 33.44 um and the
+  centre column 59.22 um.
 
-The floorplan script computes the width the same way from the synthesized area:
-the area after scan-flop substitution, times 1.15 for taps, repair, the clock
-tree and hold buffers, over 50%, in whole sites. The factor of 1.15 is checked
-on the first placed slice.
-
-Pins: the north edge carries 467 signal pins (142 request data, 320 return
-data, 2 return valid, request valid and ready, and the credit) and the south
-edge 342 with the clock. Over the 51 um centre column, at every second M5 track
-(0.096 um), the north pins take 45 um.
+The core outside the SRAMs is 10,544.5 um2. The placed slice uses 45.2% of it
+(``runs/slice-place-depth8.rst``), and the routed slice 47.7%, 5,027.3 um2
+(``runs/slice-route-first.rst``), so the factor of 1.15 came out at 1.10. The
+late change adds about 350 flops (a dozen bits per request in the FIFO and the
+pipeline, and the eight 16-bit border values) and small gates, about 245 um2 in
+all, which brings the routed slice to about 50%.
 
 Cluster outline
 ---------------
 
-Eight slice dies of about 87 um, seven channels of 9.9 um and 4.8 um at each
-end make about 776 um. The height is 21.9 um of spine strip and its margin,
-about 3 um up to the slices, the 176.6 um slice die and 2 um above it, about
-204 um in all. The far slice starts about 684 um from the west edge, and its
-clock pin is about 0.73 mm from the corner.
+Eight slice dies of 94.824 um, seven channels of 9.72 um and 4.752 um at each
+end make 836.136 um. The height is 25.056 um up to the slices (1.08 um of core
+margin, the 21.87 um spine strip and 2 um of clearance, rounded up to the slice
+grid), the 176.580 um slice die, and 4.970 um above it (2 um of clearance, the
+port band of six rows with one row more for rounding, and the core margin),
+206.606 um in all. The far slice starts 736.56 um from the west edge.
 
 The north edge carries 3,736 signal pins, each above its slice pin. The south
-edge carries the 329 L2 pins at the east end and the 102 reset and scan pins
-at the west end, 0.192 um apart.
+edge carries 432: the clock, reset and the spine's scan pins at the west end,
+the twelve scan pins of each slice below it, and the 329 L2 pins at the east
+end. The cluster's own pins stand 0.192 um apart.
 
 FIFO depth
 ----------
@@ -739,10 +841,30 @@ FIFO depth
 ``FIFO_DEPTH`` moves the slice's size most, since a FIFO entry holds 274 bits.
 The requirements count cells as placed, and cells grow after synthesis, mostly
 from hold buffers on the 592 SRAM inputs of a slice (50 ps of hold, 55 ps with
-the derate) and from the clock tree. The depth is therefore set to the value
-from 8 to 16 that brings the placed slice nearest 24,000 cells (fill, tap and
-decap aside), from the cell counts of the first synthesis and the first
-placement.
+the derate) and from the clock tree. The depth is therefore the value from 8 to
+16 that brings the placed slice nearest 24,000 cells (fill, tap and decap
+aside). The same flow was run at three depths (``runs/slice-place-depth12.rst``
+and ``runs/slice-place-depth8.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - placed cells
+     - core width
+   * - 8
+     - 26,700
+     - 92.7 um
+   * - 10
+     - 27,366
+     - 95.9 um
+   * - 12
+     - 27,913
+     - 98.9 um
+
+Depth 8 is the accepted value nearest 24,000 and is the one taken. The slice
+still misses the planned count by 11%, because no function is cut and nothing
+is padded.
 
 Return credits
 --------------
@@ -770,12 +892,13 @@ from the scan ports.
      - derivation
    * - ``req_*``, ``ret_*`` (north edge, in and out)
      - 410 ps
-     - the cluster's 400 ps plus 10 ps for the straight drop of under 10 um
+     - the cluster's 400 ps plus 10 ps for the straight drop of about 5 um
        from the cluster pin to the slice pin
    * - ``fill_*``, ``miss_ready``, ``rst_n`` (south edge, in)
      - 300 ps
      - about 130 ps clock to output of the spine register at the slow corner
-       and about 150 ps for up to 120 um of repeated wire, with 5% derate
+       and about 150 ps for up to 120 um of wire with two repeaters, with 5%
+       derate
    * - ``miss_valid``, ``miss_key`` (south edge, out)
      - 150 ps
      - about 70 ps for 30 um of wire with one repeater to the spine's skid
@@ -784,11 +907,16 @@ from the scan ports.
      - 400 ps func, 4.0 ns shift
      - as at the cluster ports
 
+The port buffers that the cluster later put on the north drops take more than
+10 ps, the HB2xp67 on the inputs most. Flat timing covers them, and the north
+inputs keep 99.7 ps of setup at SS (``runs/cluster-route-first.rst``).
+
 Minimum delays are 0 ps on every slice port, as at the cluster. Hold across the
-south edge depends on how the spine's flops are clocked against the slice's, so
-it is checked in flat timing across both levels with the real clock arrivals,
-and not from the slice's budgets. The slice keeps 1,000 - 410 - 30 = 560 ps
-from a north pin to its register, and 670 ps from a south pin.
+slice boundary depends on how the spine's flops are clocked against the
+slice's, so it is checked in flat timing across both levels with the real clock
+arrivals, and not from the slice's budgets. The slice keeps
+1,000 - 410 - 30 = 560 ps from a north pin to its register, and 670 ps from a
+south pin.
 
 The cluster's L2 ports have 550 ps. The fill input register and the L2 request
 register stand under the L2 pins, so 1,000 - 550 - 30 = 420 ps covers the short
@@ -797,16 +925,12 @@ wire to them.
 Insertion delay and skew
 ------------------------
 
-The specification allows 600 ps of insertion delay from the corner and 100 ps of
-skew across both levels, at the slow corner.
-
-- Trunk and tree, 330 ps: about 730 um of wide M6 and M7 on every branch, with
-  strong buffers every 100 to 150 um, estimated at 290 to 380 ps. The tree is
-  balanced, so every slice pin sees the same count of buffers and about the
-  same wire.
-- Slice, 200 ps: from the south-edge pin through the clock gates to about
-  8,000 flops and eight SRAMs over 174 um.
-- Margin, 70 ps, for the trunk's spread beyond 330 ps.
+The specification allows 600 ps of insertion delay from the ``clk`` pin and
+100 ps of skew across both levels, at the slow corner. The budget gave 330 ps to
+the trunk and tree, first estimated at 290 to 380 ps for about 730 um of wide M6
+and M7 with strong buffers every 100 to 150 um. The slice took 200 ps from its
+south-edge pin through the clock gates to about 8,000 flops and eight SRAMs over
+174 um, and 70 ps was left as margin for the trunk's spread beyond 330 ps.
 
 We split the skew so that the worst pair stays inside 100 ps. Two flops in
 different slices differ by at most the 40 ps between slice pins plus the 40 ps
@@ -815,6 +939,79 @@ between pins, 20 ps for half the slice's internal skew, and 20 ps for the spine
 tree's match to the slice's mean, again 80 ps. The remaining 20 ps is margin.
 On-chip variation only acts on the parts of two paths that are not shared, which
 for spine-to-slice paths are the last stages below the leaf branch.
+
+Checks and results
+==================
+
+Besides the benches and the sign-off command, the project runs its own checks
+(``tests/checks.mk`` and ``flow/flat.mk``). Each of them is seen to fail on a
+bad input made with ``tests/cases/`` (``make checks-bad`` and
+``make flat-bad``): a netlist with the scan inputs of two flops in different
+chains swapped, a scheduler register left without reset, the slice's parasitics
+at 1.5 times, the wire of slice 7's clock leaf at 40 times, and a slice of SLVT
+cells alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - check
+     - what it does
+     - result
+   * - ``make scan``
+     - shifts a random pattern through every chain of a netlist in the
+       simulator at the shift mode's 100 MHz, and compares what comes out with
+       the chain traced in the netlist
+     - every chain intact. Slice: 6 chains of 1,246 and 1,247 flops, on the
+       placed and the routed netlist. Cluster: 50 chains, 62,993 flops, the
+       spine's of 1,553 and 1,608, on the placed netlists.
+   * - ``make fourstate``
+     - 1,600 cycles of reset from unknown flops and SRAM words, then random
+       traffic with packets, in a four-state simulator. No control output may
+       be unknown from the end of reset on.
+     - passes on the RTL of both levels and on the slice's synthesized
+       netlist, three seeds each
+   * - flat timing (``make flat``)
+     - setup and hold of both levels together, each slice with its own
+       netlist and parasitics, in ``func`` and ``shift`` at SS and FF
+     - met in both modes and corners. Worst setup +36.4 ps (``func`` at SS,
+       inside a slice), worst hold +4.7 ps (``func`` at FF, ``req_data[218]``
+       into the request port of ``u_slice1``).
+   * - flat clock (``make flat``)
+     - clock arrivals from the ``clk`` port at every register and SRAM clock
+       pin
+     - insertion delay 513.7 ps at SS (limit 600 ps), skew 61.8 ps at SS and
+       43.8 ps at FF over 62,993 registers (limit 100 ps)
+   * - cells and final floorplan (``make flat``)
+     - SLVT share of each level and of the whole, utilization and channels on
+       the final layouts
+     - SLVT 1.6% of the whole cluster, 1.6% of a slice and 1.9% of the spine
+       (limit 32%). Slice utilization 47.7% (target 53%). Channels 9.72 um
+       (at most 10 um).
+
+Skew is the spread, over every register of the cluster, of each register's
+mean of its early and late clock arrival. The 5% derates are applied
+symmetrically, so that mean is the nominal arrival. Insertion delay is the
+latest late arrival, derates included, at any register or SRAM clock pin. The
+SRAM clock pins lie within the registers' spread.
+
+The scan and four-state checks of commit f49c814 ran on the slice's netlists of
+commit 5ae5233 and the cluster's placed netlist of that time. The flat figures
+are from the first flat run, before the cluster's run record, on the routed
+slice of commit 5ae5233 and the fourth layout of the cluster's first routed run
+(17,449 own cells, with HB1xp67 buffers on the north inputs). In that run the
+cluster's floorplan check still predated the port band and failed on the band's
+cells. The check of commit 97f2fcf counts them.
+
+A whole sign-off run of ``tc_slice`` on the layout of ``slice-route-first``
+passed every check but ``record``, which wants the run's row in
+``runs/signoff.csv``, not yet written. Its static IR drop is 0.23% (1.64 mV on
+VSS), inside the slice's 1.0% share. At both levels the mutant draw (26 or more
+of 30 caught) and the control draw pass, and sign-off's line and branch
+coverage is 100%. Of the cluster's sign-off checks only slack, clocks and
+electrical have run (``runs/cluster-route-first.rst``). IR drop, DRC and LVS of
+the cluster and its whole sign-off run have not run yet, and the late change
+has not been made.
 
 Late change
 ===========
