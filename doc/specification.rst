@@ -261,7 +261,8 @@ in flight that reference it.
      - no
      - once the fill is complete, or if it never needed one
      - no
-     - to invalid when its count is 0 and its fill is complete
+     - to invalid when its count is 0 and its fill is complete, or at once
+       with a count of 0 if its miss has not left
 
 The compare stage matches each entry against the base brick and its +1 neighbour
 on each axis, which covers all eight bricks of a footprint with six 9-bit
@@ -306,9 +307,13 @@ footprint, not at issue. A slot's data and uniform value therefore cannot change
 under a request in flight.
 
 An invalidation of volume V turns every pending and valid entry of V stale. A
-stale entry matches no new lookup, still serves the requests that hold
-references to it, still sends its miss and takes its fill, and turns invalid
-when its count is 0 and its fill is complete.
+stale entry matches no new lookup and still serves the requests that hold
+references to it. If its miss has left the slice, it takes its fill and turns
+invalid when its count is 0 and the fill is complete. If its miss has not left
+yet, it sends the miss only while a request references it, and with a count of
+0 it turns invalid at once and its miss is dropped, because no request needs
+the data. A request still waiting at the directory for slots misses each of
+its bricks of V again (see ``interface.rst``).
 
 FIFO and scheduler
 ------------------
