@@ -2,19 +2,24 @@
 # Tool commands stand in tools/tools.mk; the stages in flow/*.mk.
 
 .DEFAULT_GOAL := help
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include flow/flow.mk
 include flow/cluster.mk
+include flow/handoff.mk
 include flow/flat.mk
 include tb/sim.mk
 include tests/checks.mk
 
-.PHONY: help ci place model
+.PHONY: help ci place model signoff
 
 help:
 	@echo "make sim           both benches under the simulator, every run"
 	@echo "make model         the Murphi protocol models (outside CI)"
 	@echo "make place         both levels through placement"
+	@echo "make handoff       the hand-off views of both levels in build/handoff"
+	@echo "make signoff       every level rebuilt, signed off and checked (outside CI)"
 	@echo "make ci            what CI runs (see .ci/run)"
 
 place: tc_slice-place tc_cluster-place
@@ -26,3 +31,37 @@ model:
 
 ci:
 	bash .ci/run
+
+# Sign-off of every level, outside CI: the layouts and their views, the
+# hand-off, the sign-off command on the slice and then on the cluster, whose
+# levels check reads the slice's whole run, and the project's own checks on
+# the routed netlists. A step runs even when an earlier one failed, and the
+# target fails at the end if any did. A sign-off step passes on SIGNOFF PASS
+# alone. Logs and the summary go to build/make_signoff.
+SIGNOFF_LOG_DIR := build/make_signoff
+SIGNOFF_JOBS := 8
+SIGNOFF_STEPS := slice-layout cluster-layout handoff slice-signoff cluster-signoff checks flat
+SIGNOFF_slice-layout := $(MAKE) --no-print-directory tc_slice-final tc_slice-views
+SIGNOFF_cluster-layout := $(MAKE) --no-print-directory tc_cluster-final tc_cluster-views
+SIGNOFF_handoff := $(MAKE) --no-print-directory handoff
+SIGNOFF_slice-signoff := signoff run signoff/tc_slice.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_cluster-signoff := signoff run signoff/tc_cluster.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_checks := $(MAKE) --no-print-directory checks \
+  SCAN_SLICE_NETLIST=$(TC_SLICE_BUILD)/final.v SCAN_CLUSTER_NETLIST=$(TC_CLUSTER_BUILD)/final.v
+SIGNOFF_flat := $(MAKE) --no-print-directory flat
+
+# $(call signoff_step,STEP): one step, logged in SIGNOFF_LOG_DIR/STEP.log, and
+# its line in the summary; a sign-off step's line carries the verdict
+signoff_verdict = $$(grep -E '^SIGNOFF [A-Z]+' $(1) | tail -n 1)
+signoff_step = start=$$(date +%s); log=$(SIGNOFF_LOG_DIR)/$(1).log; \
+  if $(SIGNOFF_$(1)) > $$log 2>&1 $(if $(filter %-signoff,$(1)),&& [ "$(call signoff_verdict,$$log)" = "SIGNOFF PASS" ]); \
+  then result="ok  "; else result=FAIL; failed=$$((failed + 1)); fi; \
+  echo "$$result $(1) ($$(( $$(date +%s) - start )) s)$(if $(filter %-signoff,$(1)),: $(call signoff_verdict,$$log)), \
+  see $$log" | tee -a $(SIGNOFF_LOG_DIR)/summary.txt
+
+# A clean checkout's build link may point at a folder not made yet
+signoff:
+	@mkdir -p "$$(readlink -m build)" && rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR)
+	@failed=0; $(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step));) \
+	  echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed" | tee -a $(SIGNOFF_LOG_DIR)/summary.txt; \
+	  [ $$failed -eq 0 ]

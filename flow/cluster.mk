@@ -40,11 +40,19 @@ TC_CLUSTER_SLICE_GDS := $(TC_SLICE_BUILD)/final.gds
 TC_CLUSTER_GDS := $(foreach vt,$(TC_CLUSTER_VT) $(TC_CLUSTER_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(TC_CLUSTER_SLICE_GDS)
 
+# Views of the routed cluster for the level above, written as the slice's are:
+# the abstract and a timing model at each corner from its extracted
+# parasitics, and the port constraints of each mode
+TC_CLUSTER_CORNERS := SS TT FF
+TC_CLUSTER_VIEWS := $(TC_CLUSTER_BUILD)/tc_cluster.lef \
+  $(foreach corner,$(TC_CLUSTER_CORNERS),$(TC_CLUSTER_BUILD)/tc_cluster_$(corner).lib)
+TC_CLUSTER_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_CLUSTER_BUILD)/tc_cluster_ports_$(mode).sdc)
+
 TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl flow/tc_cluster/scan.tcl \
   flow/tc_slice/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-clock tc_cluster-repair \
-  tc_cluster-groute tc_cluster-route tc_cluster-final tc_cluster-check tc_cluster-early \
+  tc_cluster-groute tc_cluster-route tc_cluster-final tc_cluster-views tc_cluster-check tc_cluster-early \
   tc_cluster-picture tc_cluster-route-picture tc_cluster-ci
 tc_cluster-synth: $(TC_CLUSTER_BUILD)/synth.v
 tc_cluster-floorplan: $(TC_CLUSTER_BUILD)/floorplan.odb
@@ -54,6 +62,7 @@ tc_cluster-repair: $(TC_CLUSTER_BUILD)/repair.odb
 tc_cluster-groute: $(TC_CLUSTER_BUILD)/groute.odb
 tc_cluster-route: $(TC_CLUSTER_BUILD)/route.odb
 tc_cluster-final: $(TC_CLUSTER_FINAL)
+tc_cluster-views: $(TC_CLUSTER_VIEWS)
 tc_cluster-ci: tc_cluster-place tc_cluster-check tc_cluster-early
 
 # synthesis, the spine flat and each slice a black box
@@ -125,6 +134,16 @@ $(TC_CLUSTER_FINAL) &: $(TC_CLUSTER_BUILD)/final.stamp
 	$(call timed,$(TC_CLUSTER_BUILD)/gds,$(MERGE_GDS) -rd def=$(TC_CLUSTER_BUILD)/final.def \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(TC_CLUSTER_LEFS) $(TC_CLUSTER_CLOCK_LEFS))" \
 	  -rd gds="$(TC_CLUSTER_GDS)" -rd top=tc_cluster -rd out=$(TC_CLUSTER_BUILD)/final.gds)
+
+# abstract and timing views, each corner in a session of its own on the
+# slice's views of that corner
+$(TC_CLUSTER_BUILD)/views.stamp: $(TC_CLUSTER_BUILD)/final.odb $(TC_CLUSTER_BUILD)/final.spef FORCE
+	@STAMP_TEXT="final $(TC_CLUSTER_CORNERS) $(VIEW_MODES)" flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/final.odb \
+	  $(TC_CLUSTER_BUILD)/final.spef flow/lib/views.tcl $(TC_CLUSTER_LAYOUT_COMMON)
+
+$(TC_CLUSTER_VIEWS) $(TC_CLUSTER_PORT_SDCS) &: $(TC_CLUSTER_BUILD)/views.stamp
+	$(foreach corner,$(TC_CLUSTER_CORNERS),$(call view_session,$(TC_CLUSTER_BUILD),tc_cluster,$(corner),,final,$(TC_CLUSTER_BUILD)/final.spef,\
+	  $(tc_cluster_clocked_env));)
 
 # floorplan and scan targets on the placed cluster
 tc_cluster-check: $(TC_CLUSTER_BUILD)/place.odb

@@ -44,6 +44,18 @@ TC_SLICE_VIEW_SPEF := $(TC_SLICE_BUILD)/final.spef
 TC_SLICE_CORNERS := SS TT FF
 TC_SLICE_VIEWS := $(TC_SLICE_BUILD)/tc_slice.lef $(foreach corner,$(TC_SLICE_CORNERS),$(TC_SLICE_BUILD)/tc_slice_$(corner).lib)
 
+# The slow corner's session also writes the port constraints of each mode as
+# the timer resolves them, for the hand-off's budgets
+VIEW_MODES := func shift
+TC_SLICE_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_SLICE_BUILD)/tc_slice_ports_$(mode).sdc)
+
+# $(call view_session,BUILD,TOP,CORNER,INSERTION,STAGE,SPEF,ENV): the views of
+# one level at one corner, from flow/lib/views.tcl; the slow corner also
+# writes the abstract and the port constraints
+view_session = $(7) VIEW_STAGE=$(5) VIEW_CORNER=$(3) VIEW_INSERTION_PS="$(4)" $(if $(6),VIEW_SPEF=$(6)) \
+  $(if $(filter SS,$(3)),VIEW_LEF=$(1)/$(2).lef VIEW_BUDGET_MODES="$(VIEW_MODES)") \
+  $(call timed,$(1)/views_$(3),$(call LAYOUT_STAGE,flow/lib/views.tcl,$(LAYOUT_CHECKS_VIEWS)))
+
 # Clock insertion delay of the slice from its clock pin to its registers, in ps
 # by corner, for views of a stage without a tree, such as the placed slice
 # (the plan's 200 ps at SS, scaled to TT and FF as the slice's clock-to-output
@@ -150,15 +162,13 @@ $(TC_SLICE_FINAL) &: $(TC_SLICE_BUILD)/final.stamp
 
 # abstract and timing views
 $(TC_SLICE_BUILD)/views.stamp: $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_VIEW_SPEF) FORCE
-	@STAMP_TEXT="$(TC_SLICE_VIEW_STAGE) $(TC_SLICE_CORNERS) $(TC_SLICE_INSERTION_PS)" \
-	  flow/stamp.sh $@ $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_VIEW_SPEF) flow/tc_slice/views.tcl \
+	@STAMP_TEXT="$(TC_SLICE_VIEW_STAGE) $(TC_SLICE_CORNERS) $(TC_SLICE_INSERTION_PS) $(VIEW_MODES)" \
+	  flow/stamp.sh $@ $(TC_SLICE_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_VIEW_SPEF) flow/lib/views.tcl \
 	  $(TC_SLICE_LAYOUT_COMMON)
 
-$(TC_SLICE_VIEWS) &: $(TC_SLICE_BUILD)/views.stamp
-	$(foreach corner,$(TC_SLICE_CORNERS),$(tc_slice_clocked_env) VIEW_STAGE=$(TC_SLICE_VIEW_STAGE) VIEW_CORNER=$(corner) \
-	  VIEW_INSERTION_PS="$(call tc_slice_insertion,$(corner))" $(if $(TC_SLICE_VIEW_SPEF),VIEW_SPEF=$(TC_SLICE_VIEW_SPEF)) \
-	  $(if $(filter SS,$(corner)),VIEW_LEF=$(TC_SLICE_BUILD)/tc_slice.lef) \
-	  $(call timed,$(TC_SLICE_BUILD)/views_$(corner),$(call LAYOUT_STAGE,flow/tc_slice/views.tcl,$(LAYOUT_CHECKS_VIEWS)));)
+$(TC_SLICE_VIEWS) $(TC_SLICE_PORT_SDCS) &: $(TC_SLICE_BUILD)/views.stamp
+	$(foreach corner,$(TC_SLICE_CORNERS),$(call view_session,$(TC_SLICE_BUILD),tc_slice,$(corner),$(call tc_slice_insertion,$(corner)),$(TC_SLICE_VIEW_STAGE),$(TC_SLICE_VIEW_SPEF),\
+	  $(tc_slice_clocked_env));)
 
 # floorplan and scan targets on the placed design
 tc_slice-check: $(TC_SLICE_BUILD)/place.odb

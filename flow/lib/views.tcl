@@ -1,16 +1,16 @@
-# Abstract and timing view of the slice at one corner, for the cluster
+# Abstract and timing view of a level at one corner, for the level above
 
 source flow/lib/common.tcl
-source flow/tc_slice/setup.tcl
+source flow/$::env(DESIGN_TOP)/setup.tcl
 
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 read_platform $corner
 read_db $build_dir/$stage.odb
 
-# The views are timed without the port drivers of the slice's own runs, because
-# the model would count the driving cell into every arc from clk. The cluster
-# drives these pins with its own cells.
+# The views are timed without the port drivers of the level's own runs, because
+# the model would count the driving cell into every arc from clk. The level
+# above drives these pins with its own cells.
 set view_sdc_dir $build_dir/views_sdc
 file mkdir $view_sdc_dir
 foreach sdc [glob constraints/${design}_*.sdc] {
@@ -29,7 +29,7 @@ foreach sdc $sdc_files {
 }
 source $platform_dir/setRC.tcl
 
-# Before the slice has a clock tree, the view carries the assumed insertion
+# Before the level has a clock tree, the view carries the assumed insertion
 # delay of its ideal clock; with no figure given, the tree's own.
 if {$::env(VIEW_INSERTION_PS) ne ""} {
   set_clock_latency $::env(VIEW_INSERTION_PS) [get_clocks clk]
@@ -37,7 +37,7 @@ if {$::env(VIEW_INSERTION_PS) ne ""} {
   set_propagated_clock [get_clocks clk]
 }
 
-# a routed slice with its extracted parasitics, a placed one with estimates
+# a routed level with its extracted parasitics, a placed one with estimates
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } else {
@@ -46,4 +46,15 @@ if {[info exists ::env(VIEW_SPEF)]} {
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# Port constraints of each mode as the timer resolves them, once the views are
+# written, for the budgets of the hand-off. The clock goes before each mode's
+# SDC, and every port delay with it, since a clock made anew stops the run.
+if {[info exists ::env(VIEW_BUDGET_MODES)]} {
+  foreach mode $::env(VIEW_BUDGET_MODES) {
+    delete_clock [all_clocks]
+    read_sdc $view_sdc_dir/${design}_$mode.sdc
+    write_sdc -no_timestamp $build_dir/${design}_ports_$mode.sdc
+  }
 }
