@@ -65,7 +65,7 @@ first routes, 8 after the incremental routes).
      - 29,095
      - 47.7%
      - 16,744
-     - 2818843+
+     - 5ae5233
    * - `cluster-place-first`_
      - tc_cluster
      - placement
@@ -89,7 +89,7 @@ first routes, 8 after the incremental routes).
      - 17,405 own
      - spine strip
      - 172,751
-     - 5ae5233+
+     - 97f2fcf
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst

@@ -4,7 +4,7 @@ tc_slice, first routed run
 
 The slice at ``FIFO_DEPTH`` 8 from placement to a routed layout and GDS, with
 the new stages ``clock``, ``repair``, ``groute``, ``route`` and ``final``
-(``make tc_slice-final``), on the working tree after commit 2818843. The
+(``make tc_slice-final``), on commit 5ae5233. The
 picture is doc/images/tc_slice_route.png (``make tc_slice-route-picture``). Each
 stage ran on six threads. Timing is at SS and FF with 5% derates and
 propagated clocks, on estimated wires up to the global routes and on
