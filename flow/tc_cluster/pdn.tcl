@@ -23,9 +23,13 @@ add_pdn_connect -grid cluster -layers {M5 M6}
 # pdngen's default V6 arrays break the cut spacing rule, so the cuts get a wider pitch
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# the M6 straps land on the slices' M5 supply pins
+# M6 straps run on over each slice and land on its M5 supply pins along their
+# whole length. Joined only at the slice's edges, the slice's current ran 88 um
+# along its own M5 straps and the drop at its middle was 2.9%.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tc_slice \
   -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
