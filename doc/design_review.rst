@@ -59,7 +59,9 @@ First review
        that meets an empty FIFO, no fill and a credit. ``interface.rst`` gives
        the waits behind misses and fills.
      - ``hit_latency_cycles`` in every run, qualifying hits only, held at 12
-       or less; a bench check of the waits (planned)
+       or less; slice ``+test=uniform`` checks the waits behind a miss (merged
+       and split, to the edge) and behind a fill's beats (a credit returned at
+       each offset around the fill)
    * - R4
      - An invalidate packet either deadlocks the slice (a request holding a
        reference to slot 5 waits at the FIFO head for a slot that the packet

@@ -442,8 +442,9 @@ credit. Since returns are in order, other requests wait as follows.
 
 A hit behind a miss waits for that miss's fill. If the last beat of the fill is
 sampled at the slice's fill port at edge 0, the missing request can issue at
-edge 5 and is on ``ret_valid`` at edge 9 at the earliest, and the hit follows
-in the next cycle or, when the miss or the hit splits, one or two cycles later.
+edge 5 and is on ``ret_valid`` at edge 9 at the earliest. The hit follows
+without a gap, so its last beat is at edge 10, at edge 11 when the miss or the
+hit splits, and at edge 12 when both do.
 At the cluster, with the last beat sampled on ``l2_fill`` at edge 0, that is
 edge 11 for slices 7 and 6, 12 for 5 and 4, 13 for 3 and 2, and 14 for 1 and
 0. A miss reaches ``l2_req_valid`` about 10 cycles after its request was
@@ -451,8 +452,9 @@ accepted when the miss tree and the merge table are free, and L2 then has up to
 1,000 cycles to deliver its last beat.
 
 A hit during a fill waits for the fill's beats. Every data beat written into
-the slice takes one issue cycle, so a request at the FIFO head is delayed by one
-cycle for each such beat before it issues: up to 32 for one fill, and 32 for each
+the slice takes one issue cycle (a beat sampled at the fill port at edge e
+takes the issue cycle of edge e+2), so a request at the FIFO head is delayed by
+one cycle for each such beat before it issues: up to 32 for one fill, and 32 for each
 further fill of the slice's own pending entries that arrives while it waits.
 Uniform beats, configuration packets and beats for other slices take no cycle.
 
