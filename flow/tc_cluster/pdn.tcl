@@ -14,21 +14,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name cluster -voltage_domains CORE -pins M7
 add_pdn_stripe -grid cluster -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The strip's M5 and the M7 straps stand at 5.4 um: at 10.8 um the spine's
+# clock buffers under the slices and the vias that carry each slice's current
+# up to M7 read 2.1% and 1.7% of static drop against the cluster's 1.0%.
+add_pdn_stripe -grid cluster -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
 # pdngen's default V6 arrays break the cut spacing rule, so the cuts get a wider pitch
 add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# M6 straps run on over each slice and land on its M5 supply pins along their
-# whole length. Joined only at the slice's edges, the slice's current ran 88 um
-# along its own M5 straps and the drop at its middle was 2.9%.
+# M6 straps run on over each slice, twice as dense as elsewhere, and land on
+# its M5 supply pins along their whole length. Joined only at the slice's
+# edges, the slice's current ran 88 um along its own M5 straps and the drop at
+# its middle was 2.9%; at the strip's 5.4 um pitch it was still 1.4%.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tc_slice \
   -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
