@@ -14,6 +14,11 @@ corner, and timing of a routed run is on extracted wires. (1) Gcell edges
 over the adjusted capacity, none of them short of tracks (10 after the
 first routes, 8 after the incremental routes).
 
+The RTL is frozen at commit a73abcd, its last change (``FIFO_DEPTH`` 8),
+after the routed runs and the whole sign-off run of the slice called for no
+further change. From here an RTL change needs a reason from a report, a
+review or a failing test, and a record here.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 10 8 8 8 8 6 10 9 10 10

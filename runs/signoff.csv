@@ -1,4 +1,20 @@
 name,figure,value
+tc_cluster,bench_conflict_footprints_per_cycle,1
+tc_cluster,bench_cycles,12239
+tc_cluster,bench_hit_latency_cycles,9
+tc_cluster,bench_merged_footprints_per_cycle,2
+tc_cluster,cell_area_um2,2425.54
+tc_cluster,core_area_um2,170456
+tc_cluster,die_area_um2,172751
+tc_cluster,excepted_endpoints,0
+tc_cluster,exceptions,2
+tc_cluster,hold_slack_ns,0.009998
+tc_cluster,period_ns,1
+tc_cluster,power_mw,340.806
+tc_cluster,setup_slack_ns,0.061196
+tc_cluster,synth_cells,8003
+tc_cluster,timed_endpoints,25272
+tc_cluster,wire_length_um,381401
 tc_slice,bench_conflict_footprints_per_cycle,1
 tc_slice,bench_cycles,14532
 tc_slice,bench_hit_latency_cycles,9
