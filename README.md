@@ -50,13 +50,15 @@ Open:
   21% over the planned 24,000 (`runs/slice-place-depth8.rst`)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
+- the slice's and the cluster's routing, finishing and floorplan-check
+  scripts repeat each other in places and are to be folded into `flow/lib/`
 
 ## Targets and results
 
 Figures are from the runs in `runs/` on the commits named there: the routed
 slice of commit 5ae5233, the routed cluster of commit b6e7e29 (its grid as
-changed in 4fa9067 for the IR figures), the benches of commit e6089f2. Timing is at sign-off's slow (SS, 0.63 V, 100 C) and fast
-corners with 5% derates, on extracted parasitics.
+changed in 4fa9067 for the IR figures), the benches of commit e6089f2.
+Timing is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
