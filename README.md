@@ -58,7 +58,8 @@ Open:
 Figures are from the runs in `runs/` on the commits named there: the routed
 slice of commit 5ae5233, the routed cluster of commit b6e7e29 (its grid as
 changed in 4fa9067 for the IR figures), the benches of commit e6089f2.
-Timing is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on extracted parasitics.
+Timing is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5%
+derates, on extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
