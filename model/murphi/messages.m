@@ -115,7 +115,7 @@ var
   phase: Phase;
   draining: boolean;
 
--- helpers
+-- functions
 
 procedure clear_entry(var e: Entry);
 begin
