@@ -32,7 +32,7 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$blackboxes {*}$::env(RTL_FILES)
 link_design
 
-# SDC files may source the sign-off helper and their neighbours
+# SDC files may source the sign-off procedures and their neighbours
 foreach sdc $::env(SDC_FILES) {
   read_sdc -read_dir /opt/signoff $sdc
 }
