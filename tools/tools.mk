@@ -52,3 +52,12 @@ LAYOUT_SCRIPT = $(LAYPNR) -threads $(NUM_THREADS) -no_splash -exit $(1)
 # proof of BUILD/STAGE.v against it. eqcheck refuses links in its paths and
 # inputs in its own folder, so it runs in the real folder with its inputs below.
 EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)"
+
+# Tools that the checks of every landing run, from the machine
+TOOLS_NEEDED := signoff verilator openroad $(GATESYN) $(LAYPNR) $(EQCHECK)
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOLS_NEEDED); do \
+	  command -v $$command > /dev/null || { echo "$$command is missing"; exit 1; }; \
+	done; echo "tools: $(TOOLS_NEEDED) found"
