@@ -20,7 +20,7 @@ help:
 	@echo "make place         both levels through placement"
 	@echo "make handoff       the hand-off views of both levels in build/handoff"
 	@echo "make signoff       every level rebuilt, signed off and checked (outside CI)"
-	@echo "make ci            what CI runs (see .ci/run)"
+	@echo "make ci            the test command: what CI runs on every landing"
 
 place: tc_slice-place tc_cluster-place
 
@@ -30,7 +30,7 @@ model:
 	MODEL_BUILD=$(CURDIR)/build/model model/murphi/run_models.sh
 
 ci:
-	bash .ci/run
+	tests/ci.sh
 
 # Sign-off of every level, outside CI: the layouts and their views, the
 # hand-off, the sign-off command on the slice and then on the cluster, whose

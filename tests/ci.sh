@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Checks of every landing (make ci): the function checks of both levels, the
+# slice flow through placement with its equivalence proofs, the cluster through
+# placement, and the early sign-off checks of both levels.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok   $name ($((SECONDS - start)) s)"
+    tail -n 3 "$out/$name.log"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 40 "$out/$name.log"
+  fi
+}
+
+step tools make --no-print-directory tools-check
+step slice-function signoff run signoff/tc_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/tc_slice.function"
+step cluster-function signoff run signoff/tc_cluster.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/tc_cluster.function"
+step slice-flow make --no-print-directory tc_slice-ci
+step cluster-flow make --no-print-directory tc_cluster-ci
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

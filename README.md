@@ -81,11 +81,13 @@ derates, on extracted parasitics.
 
 ## Use
 
-The test command, which CI runs on every landing:
+The test command, which CI runs on every landing (`.ci/run` installs the
+packages that the scripts use and then calls it):
 
-    bash .ci/run
+    make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both
+It checks that the tools are installed (`make tools-check`), runs the
+sign-off command's lock, design, bench, coverage and mutant checks on both
 levels, the slice flow through placement with its floorplan check,
 equivalence proofs and early sign-off checks, and the cluster flow through
 placement with its floorplan check and early sign-off checks. It ends with a
