@@ -49,7 +49,7 @@ TC_CLUSTER_VIEWS := $(TC_CLUSTER_BUILD)/tc_cluster.lef \
 TC_CLUSTER_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_CLUSTER_BUILD)/tc_cluster_ports_$(mode).sdc)
 
 TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl flow/tc_cluster/scan.tcl \
-  flow/tc_slice/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
+  flow/lib/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-clock tc_cluster-repair \
   tc_cluster-groute tc_cluster-route tc_cluster-final tc_cluster-views tc_cluster-check tc_cluster-early \
@@ -110,15 +110,15 @@ $(TC_CLUSTER_BUILD)/repair.odb: $(TC_CLUSTER_BUILD)/repair.stamp
 # global routing and repair on the routes, without the router's cures against
 # crosstalk into and over the slices
 $(TC_CLUSTER_BUILD)/groute.stamp: $(TC_CLUSTER_BUILD)/repair.odb FORCE
-	@STAMP_TEXT="quiet_blocks" flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/repair.odb flow/tc_cluster/groute.tcl flow/tc_cluster/clock_report.tcl \
-	  $(TC_CLUSTER_LAYOUT_COMMON)
+	@STAMP_TEXT="quiet_blocks" flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/repair.odb flow/tc_cluster/groute.tcl flow/lib/groute.tcl \
+	  flow/tc_cluster/clock_report.tcl $(TC_CLUSTER_LAYOUT_COMMON)
 
 $(TC_CLUSTER_BUILD)/groute.odb: $(TC_CLUSTER_BUILD)/groute.stamp
 	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/groute,$(call LAYOUT_STAGE,flow/tc_cluster/groute.tcl,$(LAYOUT_CHECKS_CLOCK),quiet_blocks))
 
 # detailed routing up to M7
 $(TC_CLUSTER_BUILD)/route.stamp: $(TC_CLUSTER_BUILD)/groute.odb FORCE
-	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/groute.odb flow/tc_cluster/route.tcl $(TC_CLUSTER_LAYOUT_COMMON)
+	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/groute.odb flow/tc_cluster/route.tcl flow/lib/route.tcl $(TC_CLUSTER_LAYOUT_COMMON)
 
 $(TC_CLUSTER_BUILD)/route.odb: $(TC_CLUSTER_BUILD)/route.stamp
 	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/route,$(call LAYOUT_STAGE,flow/tc_cluster/route.tcl,$(LAYOUT_CHECKS_ROUTE),quiet_blocks))
@@ -127,7 +127,7 @@ $(TC_CLUSTER_BUILD)/route.odb: $(TC_CLUSTER_BUILD)/route.stamp
 # the GDS
 $(TC_CLUSTER_BUILD)/final.stamp: $(TC_CLUSTER_BUILD)/route.odb $(TC_CLUSTER_SLICE_GDS) FORCE
 	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/route.odb $(TC_CLUSTER_SLICE_GDS) flow/tc_cluster/finish.tcl \
-	  flow/tc_cluster/clock_report.tcl flow/merge_gds.py $(TC_CLUSTER_LAYOUT_COMMON)
+	  flow/lib/finish.tcl flow/tc_cluster/clock_report.tcl flow/merge_gds.py $(TC_CLUSTER_LAYOUT_COMMON)
 
 $(TC_CLUSTER_FINAL) &: $(TC_CLUSTER_BUILD)/final.stamp
 	$(tc_cluster_clocked_env) $(call timed,$(TC_CLUSTER_BUILD)/final,$(call LAYOUT_STAGE,flow/tc_cluster/finish.tcl,$(LAYOUT_CHECKS_ROUTE),quiet_blocks))

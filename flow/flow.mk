@@ -80,7 +80,7 @@ TC_SLICE_FINAL := $(addprefix $(TC_SLICE_BUILD)/final.,odb def v spef gds)
 TC_SLICE_GDS := $(foreach vt,$(TC_SLICE_VT) $(TC_SLICE_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE_GDS = klayout -zz -r flow/merge_gds.py
 
-TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl flow/tc_slice/scan.tcl \
+TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl flow/tc_slice/scan.tcl flow/lib/scan.tcl \
   $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-clock tc_slice-repair tc_slice-groute \
@@ -137,14 +137,14 @@ $(TC_SLICE_BUILD)/repair.odb: $(TC_SLICE_BUILD)/repair.stamp
 
 # global routing and repair on the routes
 $(TC_SLICE_BUILD)/groute.stamp: $(TC_SLICE_BUILD)/repair.odb FORCE
-	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/repair.odb flow/tc_slice/groute.tcl $(TC_SLICE_LAYOUT_COMMON)
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/repair.odb flow/tc_slice/groute.tcl flow/lib/groute.tcl $(TC_SLICE_LAYOUT_COMMON)
 
 $(TC_SLICE_BUILD)/groute.odb: $(TC_SLICE_BUILD)/groute.stamp
 	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/groute,$(call LAYOUT_STAGE,flow/tc_slice/groute.tcl,$(LAYOUT_CHECKS_CLOCK)))
 
 # detailed routing
 $(TC_SLICE_BUILD)/route.stamp: $(TC_SLICE_BUILD)/groute.odb FORCE
-	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/groute.odb flow/tc_slice/route.tcl $(TC_SLICE_LAYOUT_COMMON)
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/groute.odb flow/tc_slice/route.tcl flow/lib/route.tcl $(TC_SLICE_LAYOUT_COMMON)
 
 $(TC_SLICE_BUILD)/route.odb: $(TC_SLICE_BUILD)/route.stamp
 	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/route,$(call LAYOUT_STAGE,flow/tc_slice/route.tcl,$(LAYOUT_CHECKS_ROUTE)))
@@ -152,7 +152,8 @@ $(TC_SLICE_BUILD)/route.odb: $(TC_SLICE_BUILD)/route.stamp
 # fill, the final database, its parasitics and timing on extracted wires, then
 # the GDS
 $(TC_SLICE_BUILD)/final.stamp: $(TC_SLICE_BUILD)/route.odb FORCE
-	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/route.odb flow/tc_slice/finish.tcl flow/merge_gds.py $(TC_SLICE_LAYOUT_COMMON)
+	@flow/stamp.sh $@ $(TC_SLICE_BUILD)/route.odb flow/tc_slice/finish.tcl flow/lib/finish.tcl flow/merge_gds.py \
+	  $(TC_SLICE_LAYOUT_COMMON)
 
 $(TC_SLICE_FINAL) &: $(TC_SLICE_BUILD)/final.stamp
 	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/final,$(call LAYOUT_STAGE,flow/tc_slice/finish.tcl,$(LAYOUT_CHECKS_ROUTE)))

@@ -3,16 +3,7 @@
 
 source flow/lib/common.tcl
 source flow/tc_cluster/setup.tcl
-
-set faults 0
-proc fault {message} {
-  global faults
-  puts "FAIL: $message"
-  incr faults
-}
-proc passed {message} {
-  puts "ok: $message"
-}
+source flow/lib/check_floorplan.tcl
 
 # targets of the specification
 set slice_target 8
@@ -26,31 +17,15 @@ set slice_chain_count 6
 set end_fraction 0.1
 set corner_distance 2.0
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach name $blocks {
-  read_lef $block_dir/$name.lef
-}
-read_def $::env(CHECK_DEF)
-
+read_check_layout $::env(CHECK_DEF)
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} { global dbu; expr {double($value) / $dbu} }
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # flow settings
-if {$top_routing_layer ne $top_layer || [lindex [split $signal_layers -] end] ne $top_layer
-    || [lindex [split $clock_layers -] end] ne $top_layer} {
-  fault "routing layers of the flow ($signal_layers, clock $clock_layers) must end at $top_layer"
-} else {
-  passed "routing layers $signal_layers, clock $clock_layers"
-}
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+check_routing_layers $top_layer
 
 # outline
 set aspect [expr {$die_width / $die_height}]
@@ -265,140 +240,9 @@ if {!$wrong} {
   passed "[llength [$block getBTerms]] ports on their edges on $pin_layer, $over_slice straight over their slice pins"
 }
 
-# routing layers: no wire or via above the top layer
-set high 0
-set shapes [odb::dbWireShapeItr]
-set segment [odb::dbShape]
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      set layer [$shape getTechLayer]
-      if {$layer eq "NULL" || [$shape isVia]} continue
-      if {[$layer getRoutingLevel] > $top_level} { incr high }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $shapes begin $wire
-    while {[$shapes next $segment]} {
-      if {[$segment isVia]} continue
-      if {[[$segment getTechLayer] getRoutingLevel] > $top_level} { incr high }
-    }
-  }
-}
-if {$high} { fault "$high wire shapes above $top_layer" } else { passed "no wire above $top_layer" }
+# wires, the spine's scan chains and scan enable to the spine and every slice
+check_wire_layers $top_layer
+check_scan_chains $spine_chain_ports $chain_length_limit "spine scan flops in chains"
+check_scan_enable $scan_enable_fanout "SE and slice pins"
 
-# spine scan chains: from scan_in through buffers, inverters and flops to scan_out
-proc next_in_chain {net} {
-  set found {}
-  set queue [list [list $net 0]]
-  set seen {}
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net parity
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $parity] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst $parity]
-      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [list [$out getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set flops [lmap inst $cells { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]
-set in_chain {}
-set lengths {}
-foreach chain $spine_chain_ports {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fault "scan_in\[$chain\] is not connected"; continue }
-  set net [$bterm getNet]
-  set length 0
-  set inversions 0
-  set end ""
-  while {1} {
-    set targets [next_in_chain $net]
-    if {[llength $targets] != 1} {
-      fault "chain $chain forks or ends after $length flops ([llength $targets] next stages)"
-      break
-    }
-    lassign [lindex $targets 0] kind object parity
-    set inversions [expr {$inversions + $parity}]
-    if {$kind eq "port"} { set end [$object getName]; break }
-    if {[dict exists $in_chain [$object getName]]} { fault "[$object getName] stands in two chains"; break }
-    dict set in_chain [$object getName] $chain
-    incr length
-    incr inversions
-    set net [[$object findITerm QN] getNet]
-    if {$net eq "NULL"} { fault "chain $chain stops at [$object getName]"; break }
-  }
-  lappend lengths $length
-  if {$end ne "scan_out\[$chain\]"} { fault "chain $chain from scan_in\[$chain\] ends at '$end'" }
-  if {$length > $chain_length_limit} { fault "chain $chain holds $length flops, over $chain_length_limit" }
-  if {$inversions % 2} { fault "chain $chain inverts the shifted data" }
-}
-set missing [expr {[llength $flops] - [dict size $in_chain]}]
-if {$missing} { fault "$missing scan flops stand in no chain" }
-set plain [lmap inst $cells {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} continue
-  $inst getName
-}]
-if {[llength $plain]} { fault "[llength $plain] flops are not scan flops, such as [lindex $plain 0]" }
-if {!$missing && ![llength $plain]} {
-  passed "[llength $flops] spine scan flops in chains of [join $lengths {, }]"
-}
-
-# scan enable: every SE pin of the spine and every slice's scan_en, through a buffer tree
-set reached {}
-set widest 0
-set queue [list [[$block findBTerm scan_en] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SE" || ([[$inst getMaster] isBlock] && $pin eq "scan_en")} {
-      dict set reached [$inst getName] 1
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} { lappend queue [$out getNet] }
-      }
-    } else {
-      fault "scan_en reaches [$inst getName]/$pin"
-    }
-  }
-  set widest [expr {max($widest, $loads)}]
-}
-set gates [llength [lmap inst $cells { if {![string match ICG* [[$inst getMaster] getName]]} continue; set inst }]]
-set expected [expr {[llength $flops] + $gates + [llength $slices]}]
-if {[dict size $reached] != $expected} {
-  fault "scan_en reaches [dict size $reached] of $expected SE and slice pins"
-} elseif {$widest > $scan_enable_fanout} {
-  fault "scan_en drives $widest pins from one net, over $scan_enable_fanout; it needs a buffer tree"
-} else {
-  passed "scan_en reaches [dict size $reached] SE and slice pins, at most $widest loads on a net"
-}
-
-if {$faults} {
-  puts "check_floorplan: $faults faults in $::env(CHECK_DEF)"
-  exit 1
-}
-puts "check_floorplan: all targets met in $::env(CHECK_DEF)"
+check_verdict $::env(CHECK_DEF)

@@ -3,24 +3,8 @@
 source flow/lib/common.tcl
 source flow/tc_cluster/setup.tcl
 source flow/tc_cluster/clock_report.tcl
+source flow/lib/finish.tcl
 
-set ::clock_tree_built 1
-load_stage route $repair_corners
-set_dont_use $clock_flavour_cells
-set_propagated_clock [all_clocks]
-
-# Every row of the strip is filled; the platform's fill cells carry only the rails
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-require_power_grid
-save_stage final
-
-# Parasitics come after the save, because extraction drops the router's
-# patches from the database
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrivals final $repair_corners
 report_stage final

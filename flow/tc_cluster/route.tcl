@@ -2,24 +2,4 @@
 
 source flow/lib/common.tcl
 source flow/tc_cluster/setup.tcl
-
-set ::clock_tree_built 1
-load_stage groute $repair_corners
-set_dont_use $clock_flavour_cells
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The router cures antenna violations as it goes. The platform's LEF has no
-# antenna rules and no diode cell, so there is no antenna check or repair to
-# run here.
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build_dir/route.drc.rpt -verbose 1
-
-require_power_grid
-save_stage route
-
-# Timing on extracted wires comes after the save, because extraction drops the
-# router's patches from the database
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage route
+source flow/lib/route.tcl

@@ -1,7 +1,6 @@
-# Scan of the spine: the flop swap, the enable tree and their procs come from
-# the slice's scan script; only the chain order differs
+# Scan chains of the spine, stitched by columns of the strip
 
-source flow/tc_slice/scan.tcl
+source flow/lib/scan.tcl
 
 # The spine's chains take the cluster's scan ports from first_port on, and
 # those ports stand at the west end. Each column of the strip is cut by height
@@ -9,10 +8,8 @@ source flow/tc_slice/scan.tcl
 # length of the strip, also past the east end, whose flops are packed low. Each
 # chain runs east through its lower band and back west through
 # its upper one, up and down columns, so that it starts and ends near its ports
-# and no single scan wire runs along the strip. As in the slice, a chain ends in
-# an inverter or a buffer, so that scan_out repeats scan_in.
+# and no single scan wire runs along the strip.
 proc stitch_spine_chains {chains first_port limit column} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
   set column_dbu [expr {int($column * [$block getDbUnitsPerMicron])}]
   set flops {}
@@ -52,26 +49,7 @@ proc stitch_spine_chains {chains first_port limit column} {
     if {[llength $ordered] > $limit} {
       fail "scan: chain $port holds [llength $ordered] flops, over $limit"
     }
-    set previous [$block findNet "scan_in\[$port\]"]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$port\]"]
-      [$block findBTerm "scan_in\[$port\]"] connect $previous
-    }
-    foreach item $ordered {
-      set inst [lindex $item 0]
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $inst QN]
-    }
-    set length [llength $ordered]
-    set tail [lindex $ordered end 0]
-    set driver [expr {$length % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-    set last [odb::dbInst_create $block [$db findMaster $driver] "scan_out_driver_$port"]
-    lassign [centre_of $tail] x y
-    $last setLocation $x $y
-    $last setPlacementStatus PLACED
-    [$last findITerm A] connect $previous
-    [$last findITerm Y] connect [port_net "scan_out\[$port\]"]
-    lappend lengths $length
+    lappend lengths [stitch_chain $port [lmap item $ordered { lindex $item 0 }]]
   }
   puts "scan: $count spine flops stitched into chains of [join $lengths {, }]"
 }

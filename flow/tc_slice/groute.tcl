@@ -3,34 +3,7 @@
 
 source flow/lib/common.tcl
 source flow/tc_slice/setup.tcl
+source flow/lib/groute.tcl
 
-set ::clock_tree_built 1
-load_stage repair $repair_corners
-set_dont_use $clock_flavour_cells
-set_propagated_clock [all_clocks]
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100 -verbose
-estimate_parasitics -global_routing
-report_stage groute_first
-
-# repair on the global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-global_connect
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-require_power_grid
-require_constrained groute
 report_stage groute
 save_stage groute
