@@ -773,10 +773,19 @@ tied up to M6 by M5 straps, which are left out over the slices. The slice routes
 signals on M2 to M5, and the cluster up to M7.
 
 The specification's static IR drop limit is 2% per rail. The drops of the two
-levels add, so the limit is split: 1.0% (6.3 mV at 0.63 V) from the slice's
-straps to its cells and SRAMs, and 1.0% from the cluster's supply pins to the
-slice straps and the spine's cells. Each SRAM is taken at 1.2 mW (9.6 mW per
-slice), and the logic at the activity of the testbench's workload run.
+levels add, so the limit is split: 0.5% from the slice's straps to its cells
+and SRAMs, and 1.5% from the cluster's supply pins to the slice straps and the
+spine's cells. The first split was 1.0% each. The routed slice then measured
+0.23% and the cluster's grid, which has to bring each slice's whole current to
+the slice's centre, 1.23%, so the budget moved to where the drop is, with the
+sum unchanged. Each SRAM is taken at 1.2 mW (9.6 mW per slice), and the logic
+at the activity of the testbench's workload run.
+
+Drops are stated as sign-off measures them, as a share of the nominal supply
+of 0.7 V at which sign-off's static analysis runs (the typical corner). The
+2% limit is therefore 14 mV per rail, the slice's share 3.5 mV and the
+cluster's 10.5 mV. For example, a drop of 20.1 mV reads as 2.87%. Against the
+slow corner's 0.63 V the same millivolts would read about 11% higher.
 
 SLVT cells stay under 32% of the cells of each level and of the whole.
 
@@ -800,40 +809,50 @@ Slice outline
 -------------
 
 The slice's outline, pins and macros are frozen at sign-off, and the late change
-then adds about 1,500 cells to the frozen slice. We therefore size the outline
-so that the slice with those cells stays at or under 53%, which puts the slice
-before the change at 50%. The floorplan script derives the outline from the
-synthesized netlist, which for the routed slice of commit 5ae5233 gives:
+then adds its cells to the frozen slice. We therefore size the outline so that
+the slice with the change stays at or under 53%. The first outline was sized
+from the synthesized area with an assumed growth of 1.15 for taps, repair, the
+clock tree and hold buffers. The routed slice of that outline
+(``runs/slice-route-first.rst``) measured 5,027.3 um2 of cells, a growth of
+1.10, so the frozen outline is derived from that measured area instead:
 
-- Cell area: 4,037.8 um2 synthesized, plus 545.2 um2 for the swap of every flop
-  to its scan twin, times 1.15 for taps, repair, the clock tree and hold
-  buffers, gives 5,270.5 um2.
-- Core outside the SRAMs at 50%: 10,541 um2.
+- Cell area: 5,027.3 um2 routed, plus the late change, taken at 300 um2 (its
+  estimate of about 350 flops and small gates is 245 um2, and the rest is margin
+  for that estimate), gives 5,327.3 um2.
+- Core outside the SRAMs at 53%: 10,051.5 um2.
 - SRAM area: 8 x 16.72 x 42 = 5,617.9 um2.
 - Height: a column of four SRAMs of 42 um is 168 um. With about 3 um of margin
   at each end for the rows beside the halos, in whole rows of 0.27 um, the core
   is 646 rows, 174.420 um. The three gaps of 0.288 um in each column come out
   of the top margin.
-- Width: (10,541 + 5,618) / 174.42 = 92.64 um, rounded up to 1,716 sites of
-  0.054 um, 92.664 um. The SRAM columns take 2 x 16.72 = 33.44 um and the
-  centre column 59.22 um.
+- Width: (10,051.5 + 5,617.9) / 174.42 = 89.84 um, rounded up to 1,664 sites of
+  0.054 um, 89.856 um. The SRAM columns take 2 x 16.72 = 33.44 um and the
+  centre column 56.42 um, 2.8 um narrower than in the first outline.
+- Die: the core and 1.08 um of margin on each side, 92.016 x 176.580 um,
+  16,248 um2, within the goal of 16,250 um2 in the limits.
 
-The core outside the SRAMs is 10,544.5 um2. The placed slice uses 45.2% of it
-(``runs/slice-place-depth8.rst``), and the routed slice 47.7%, 5,027.3 um2
-(``runs/slice-route-first.rst``), so the factor of 1.15 came out at 1.10. The
-late change adds about 350 flops (a dozen bits per request in the FIFO and the
-pipeline, and the eight 16-bit border values) and small gates, about 245 um2 in
-all, which brings the routed slice to about 50%.
+The core outside the SRAMs is 10,054.8 um2. The floorplan script takes the
+measured area and the change's 300 um2 as settings, so a rebuild gives the same
+outline. The routed slice on this outline (``runs/slice-route-shrink.rst``)
+uses 5,038.2 um2, 50.1% before the change. That is 10.9 um2 more than the
+area the outline was sized from, mostly hold buffers and a clock tree of 547
+buffers against 423 before, so 290.8 um2 of cells fit under 53%. The ECO
+layout's own floorplan check holds the slice with the change to 53%.
 
 Cluster outline
 ---------------
 
-Eight slice dies of 94.824 um, seven channels of 9.72 um and 4.752 um at each
-end make 836.136 um. The height is 25.056 um up to the slices (1.08 um of core
+Eight slice dies of 92.016 um, seven channels and 4.752 um at each end make
+the width. The slices stand on a 0.432 um grid, a multiple of the 0.054 um site
+and the 0.048 um M5 pitch, so the slice pitch is the largest multiple of 0.432
+um up to 102.016 um (a die and 10 um), 101.952 um, and each channel is 9.936
+um. The die is 815.184 um wide and 168,425 um2, within the goal of 168,450 um2.
+The height is 25.056 um up to the slices (1.08 um of core
 margin, the 21.87 um spine strip and 2 um of clearance, rounded up to the slice
 grid), the 176.580 um slice die, and 4.970 um above it (2 um of clearance, the
 port band of six rows with one row more for rounding, and the core margin),
-206.606 um in all. The far slice starts 736.56 um from the west edge.
+206.606 um in all, 3.95 to 1. The far slice starts 718.416 um from the west
+edge.
 
 The north edge carries 3,736 signal pins, each above its slice pin. The south
 edge carries 432: the clock, reset and the spine's scan pins at the west end,

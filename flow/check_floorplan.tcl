@@ -114,11 +114,26 @@ foreach macro $macros {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 if {$unplaced} { fault "$unplaced cells are not placed" }
+
+# The limit holds for the slice with the late change. On a layout without it
+# the figure with the change's 300 um2 is a forecast and is printed beside.
+# A layout that has the change sets CHECK_RESERVE_UM2=0.
+set reserve $late_change_area
+if {[info exists ::env(CHECK_RESERVE_UM2)]} {
+  set reserve $::env(CHECK_RESERVE_UM2)
+}
+set free_area [expr {$core_area - $macro_area}]
+set utilization_reserved [expr {($cell_area + $reserve) / $free_area}]
+set room [expr {$utilization_limit * $free_area - $cell_area}]
 if {$utilization > $utilization_limit} {
   fault [format "utilization %.1f%%, above %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 } else {
   passed [format "utilization %.1f%% (%.1f um2 of cells over %.1f um2), %d cells without taps" \
-    [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}] $counted]
+    [expr {100 * $utilization}] $cell_area $free_area $counted]
+}
+if {$reserve > 0} {
+  puts [format "note: %.1f%% with %.0f um2 more; %.1f um2 fit under %.0f%%" [expr {100 * $utilization_reserved}] \
+    $reserve $room [expr {100 * $utilization_limit}]]
 }
 
 # Vt mix: SLVT cells (suffix _SL) at most 32% of the cells, taps left out

@@ -1,4 +1,4 @@
-# Floorplan of the slice: outline from the synthesized area, SRAM columns,
+# Floorplan of the slice: outline from the routed cell area, SRAM columns,
 # taps, pins by interface, power grid and the scan flop swap
 
 source flow/lib/common.tcl
@@ -35,9 +35,8 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_area [expr {8 * $sram_width * $sram_height}]
 set synth_area [cell_area]
 
-# The scan swap grows every flop to its scan twin, so count that before sizing
 set scan_growth [scan_swap_growth]
-set final_area [expr {($synth_area + $scan_growth) * $growth_factor}]
+set final_area [expr {$routed_cell_area + $late_change_area}]
 set free_area [expr {$final_area / $utilization_final}]
 
 # The core is as tall as the SRAM stack with its margins, in whole rows, and the
@@ -54,7 +53,7 @@ set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $die_margin}]
 set die_uy [expr {$core_uy + $die_margin}]
-puts [format "floorplan: synthesized cell area %.1f um2, scan growth %.1f, expected final %.1f" \
+puts [format "floorplan: synthesized cell area %.1f um2, scan growth %.1f, sized for %.1f with the late change" \
   $synth_area $scan_growth $final_area]
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
   $core_width $core_height $rows $sites $die_ux $die_uy]

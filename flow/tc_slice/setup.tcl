@@ -12,13 +12,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DL
 
 # floorplan
 # Utilization is placed standard-cell area over core area less the SRAMs. The
-# final layout is aimed at 50%, so that about 1,500 cells of a later change
-# still fit under the 53% of the specification. Beyond the scan swap, which is
-# counted exactly, taps, repair, the clock tree and hold buffers are taken to
-# add growth_factor to the cell area. Taps and repair added 2% up to placement
-# on the first slice; the rest is an estimate until the clock tree is built.
-set utilization_final 0.50
-set growth_factor 1.15
+# outline is frozen at sign-off and the late change must fit in it, so the
+# specification's 53% applies to the slice with the change. The core is sized
+# from the cell area of the routed slice (run slice-route-first, about 50% of
+# this core) plus the late change, taken at 300 um2.
+set utilization_final 0.53
+set routed_cell_area 5027.3
+set late_change_area 300
 set sram_halo_x 2.0
 set sram_halo_y 1.0
 set sram_stack_margin 3.0
