@@ -75,11 +75,14 @@ puts "repair: $port_buffers port buffers"
 
 # Each slice's scan_en pin takes a buffer of its own under the pin. On a leaf
 # of the scan enable tree, its input edge was slower than the view allows.
+# Repair may take a buffer out again where its own estimate sees no need, as
+# it did for slice 3's, so each is kept from repair.
 foreach slice $slices {
   set box [[$slice findITerm scan_en] getBBox]
-  insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins [$slice getName]/scan_en] \
+  set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins [$slice getName]/scan_en] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$slice_bottom / $dbu - $strip_clearance - 0.5}]] \
-    -buffer_name scan_en_slice -net_name scan_en_slice_net
+    -buffer_name scan_en_slice -net_name scan_en_slice_net]
+  [$block findInst [get_name $buffer]] setDoNotTouch 1
 }
 
 repair_design
