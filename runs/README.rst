@@ -10,9 +10,10 @@ stage. Cells are placed cells without fill, tap and decap. Utilization is the
 specification's: placed standard-cell area over the core less the SRAMs.
 Overflow and DRC count stay empty until a run reaches global and detailed
 routing. Hold from the clock tree on is the worst of the slow and the fast
-corner, and timing of a routed run is on extracted wires. (1) Gcell edges
-over the adjusted capacity, none of them short of tracks (10 after the
-first routes, 8 after the incremental routes).
+corner, and timing of a routed run is on extracted wires, by the flow's
+extraction or, in a sign-off row, by sign-off's. (1) Gcell edges over the
+adjusted capacity after the incremental routes, none of them short of
+tracks.
 
 The RTL is frozen at commit a73abcd, its last change (``FIFO_DEPTH`` 8),
 after the routed runs and the whole sign-off run of the slice called for no
@@ -95,9 +96,48 @@ review or a failing test, and a record here.
      - spine strip
      - 172,751
      - 97f2fcf
+   * - `slice-route-shrink`_
+     - tc_slice
+     - routed, GDS
+     - +65.8
+     - 0
+     - +12.1
+     - 3 (1)
+     - 0
+     - 29,443
+     - 50.1%
+     - 16,248
+     - 6ec7c5f
+   * - `signoff-tc_slice-shrink`_
+     - tc_slice
+     - sign-off, PASS
+     - +74.9
+     - 0
+     - +10.3
+     -
+     - 0
+     - 29,443
+     - 50.1%
+     - 16,248
+     - 6ec7c5f
+   * - `cluster-route-shrink`_
+     - tc_cluster
+     - routed, GDS
+     - +63.9
+     - 0
+     - +11.8
+     - 22 (1)
+     - 0
+     - 17,867 own
+     - spine strip
+     - 168,425
+     - d982fa6
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
 .. _slice-route-first: slice-route-first.rst
 .. _cluster-place-first: cluster-place-first.rst
 .. _cluster-route-first: cluster-route-first.rst
+.. _slice-route-shrink: slice-route-shrink.rst
+.. _signoff-tc_slice-shrink: signoff-tc_slice-shrink.rst
+.. _cluster-route-shrink: cluster-route-shrink.rst

@@ -1,0 +1,82 @@
+=======================================================
+tc_cluster, whole sign-off runs on the frozen outline
+=======================================================
+
+``signoff run signoff/tc_cluster.toml -j 8 --record`` on the layouts of
+``cluster-route-shrink``, after the slice's own whole run had passed on the
+same slice GDS (``signoff-tc_slice-shrink``). The cluster's share of the
+static drop is now 1.5%, and its die area is held to 168,450 um2.
+
+The first run, on the layout of commit 6ec7c5f, failed one check:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 338 s
+          fail slew/func/SS: 1 pins over; worst u_slice3/scan_en 0.2838 ns (at most 0.2304)
+          fail slew/shift/SS: 1 pins over; worst u_slice3/scan_en 0.2838 ns (at most 0.2304)
+  SIGNOFF FAIL tc_cluster (not signed off): 28 passed; failed: electrical
+
+Repair had removed the buffer under slice 3's ``scan_en`` pin
+(``cluster-route-shrink.rst``). With the eight buffers kept from repair
+(commit d982fa6), the second run passed:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 260 s
+          pass slew/func/SS: 0 pins over; worst u_spine.u_fill_broadcast.u_stage2.u_payload_gate.u_icg/SE 0.2743 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 260 s
+          pass setup/func/SS: 0.079748 ns (at least 0), l2_fill_data[91] to u_spine.u_fill_broadcast.input_data_q[91]$_DFF_P_/D
+          pass hold/func/SS: 0.029813 ns (at least 0), scan_in[48] to u_spine.gen_skid[0].u_miss_skid.spare_data_q[15]$_DFF_P_/SI
+  PASS  ir           2 of 2 items passed, 860 s
+          pass drop/VDD: 1.0013 % (at most 1.5), 7.01 mV at u_slice4 (458.032, 113.346)
+          pass drop/VSS: 1.2466 % (at most 1.5), 8.73 mV at u_slice5 (559.792, 113.346)
+  PASS  mutants      2 of 2 items passed, 1586 s
+  PASS  drc          3 of 3 items passed, 2072 s
+  PASS  levels       1 of 1 items passed, 0 s
+          pass tc_slice: build/signoff/tc_slice/report.json says PASS
+  PASS  goals        4 of 4 items passed, 0 s
+          pass die_area_um2: 1.6842e+05 (at most 1.6845e+05)
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first outline (``signoff-tc_cluster-first``)
+     - frozen outline, second run
+   * - die area
+     - 172,751 um2
+     - 168,425 um2
+   * - setup, hold slack
+     - +61.2 ps, +10.0 ps
+     - +79.7 ps, +9.1 ps
+   * - static drop, VDD and VSS
+     - 0.99%, 1.23% (against 1.0%)
+     - 1.00%, 1.25% (against 1.5%)
+   * - power with the slices
+     - 340.8 mW
+     - 341.2 mW
+   * - port register skew at SS
+     - 32.0 ps
+     - 36.3 ps
+   * - mutants caught (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+The drop still peaks where sign-off feeds each slice's power in, at one node
+near the slice's centre, and VSS reads about a quarter more than VDD on the
+same grid. Across the eight slices VDD read 4.6 to 6.9 mV and VSS 7.2 to
+8.6 mV on the first outline's layout (commit 4fa9067), so the peak moves
+with each slice's place against the cluster's strap pitch. Why VSS reads
+more was not settled: the nearest M6 strap of each rail lies within 0.1 um
+of the feed node, and the distance to the nearest M7 strap does not follow
+the drop. The grid was not changed, because both rails are within the
+cluster's share.
+
+The project's checks on these layouts (commit d982fa6): ``make checks``
+(scan shift through the 6 slice chains and the 50 cluster chains on the
+routed netlists, and the four-state check) and ``make flat`` passed. Flat
+timing: setup +65.8 ps (``func``, SS), hold +9.7 ps (``func``, FF);
+insertion 513.0 ps and skew 58.9 ps at SS over 62,993 registers; SLVT 2.0%
+of each level and of the whole.
