@@ -132,6 +132,18 @@ review or a failing test, and a record here.
      - spine strip
      - 168,425
      - d982fa6
+   * - `signoff-tc_cluster-shrink`_
+     - tc_cluster
+     - sign-off, PASS
+     - +79.7
+     - 0
+     - +9.1
+     -
+     - 0
+     - 17,867 own
+     - spine strip
+     - 168,425
+     - d982fa6
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -141,3 +153,4 @@ review or a failing test, and a record here.
 .. _slice-route-shrink: slice-route-shrink.rst
 .. _signoff-tc_slice-shrink: signoff-tc_slice-shrink.rst
 .. _cluster-route-shrink: cluster-route-shrink.rst
+.. _signoff-tc_cluster-shrink: signoff-tc_cluster-shrink.rst

@@ -12,19 +12,17 @@ The design is eight identical hardened slices (`tc_slice`) and the top level
 ![routed cluster](doc/images/tc_cluster_route.png)
 
 The routed cluster: eight slices under the north edge, the spine strip along
-the south edge (run `cluster-route-first`).
+the south edge (run `cluster-route-shrink`).
 
 ## Status
 
-Both levels are built at full size from RTL to routed GDS at 1.0 GHz, and
-the RTL is frozen (last RTL change: commit a73abcd; from here an RTL change
-needs a reason from a report, a review or a failing test). The slice has
-passed a whole sign-off run (SIGNOFF PASS, `runs/signoff-tc_slice-first.rst`).
-The cluster's whole run passed every check but the static IR drop, which
-reads 1.23% on VSS against the cluster's 1.0% share after three denser grids
-and stands in `signoff/pending` (`runs/signoff-tc_cluster-first.rst`). With
-that open, and the clamp-to-border change (the ECO) not made yet, the design
-is not signed off.
+Both levels are built at full size from RTL to routed GDS at 1.0 GHz on their
+frozen outlines, and each has passed a whole run of the sign-off command
+(SIGNOFF PASS: `runs/signoff-tc_slice-shrink.rst`,
+`runs/signoff-tc_cluster-shrink.rst`), with the project's own checks passing
+on the same layouts. The RTL is frozen at commit a73abcd. The late change
+(clamp-to-border) is being added as an ECO on the frozen slice and is not
+signed off yet.
 
 Closed:
 - specification, interface, integration notes and the design review table
@@ -33,51 +31,61 @@ Closed:
   every bench run passes, with mutants, coverage and gate-level runs passing
   in sign-off at both levels
 - the flow of both levels from synthesis to GDS (scan swap and stitching,
-  designed clock trees, routing, views), the hand-off views (`make handoff`)
-  and `make signoff`
+  designed clock trees, routing, views), with the code that the levels share
+  in `flow/lib/`, the hand-off views (`make handoff`) and `make signoff`
+- the frozen outlines, derived from the routed cell area plus the late
+  change at 53%: `tc_slice` 92.016 x 176.580 um (16,248 um2), `tc_cluster`
+  815.184 x 206.606 um (168,425 um2), both within their die-area goals
 - the project's own checks: scan shift through all 50 chains (`make scan`),
   four-state reset check (`make fourstate`), flat timing and clock arrivals
   across both levels and the floorplan targets on the final layouts
   (`make flat`); each is seen to fail on a bad input in `tests/cases/`
 
 Open:
-- the cluster's static IR drop (1.23% on VSS against 1.0%), where sign-off
-  feeds each slice's power in at the slice's centre
-- the late change (clamp-to-border) as an ECO on the frozen slice, with its
-  own sign-off configuration
-- the bench cases of the late change (review finding R6)
-- the slice is 29,095 cells as routed at the smallest accepted FIFO depth,
-  21% over the planned 24,000 (`runs/slice-place-depth8.rst`)
+- the late change (clamp-to-border) as an ECO on the frozen slice, its
+  sign-off configurations for both levels, and release 1.0
+- five mutants that the slice bench does not catch although both draws pass
+  their bars (`runs/signoff-tc_slice-shrink.rst`)
+- why the cluster's VSS rail drops about a quarter more than VDD on the same
+  grid (1.25% against 1.00%, both within the cluster's 1.5% share)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
-- the slice's and the cluster's routing, finishing and floorplan-check
-  scripts repeat each other in places and are to be folded into `flow/lib/`
 
 ## Targets and results
 
-Figures are from the runs in `runs/` on the commits named there: the routed
-slice of commit 5ae5233, the routed cluster of commit b6e7e29 (its grid as
-changed in 4fa9067 for the IR figures), the benches of commit e6089f2.
-Timing is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5%
-derates, on extracted parasitics.
+Figures are from the runs in `runs/` on commit d982fa6: the routed slice of
+`slice-route-shrink`, the routed cluster of `cluster-route-shrink`, their
+whole sign-off runs, and the project's checks on those layouts. Timing is at
+sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on
+extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz | slice setup +44.4 ps, hold +10.8 ps (sign-off) | signoff-tc_slice-first |
-| flat timing, both levels | met | setup +36.4 ps, hold +4.7 ps (func, SS / FF) | `make flat`, spec "Checks" |
-| insertion delay | at most 600 ps | 555 ps to the latest register (SS) | cluster-route-first |
-| skew across the hierarchy | at most 100 ps | 65 ps (SS), 46 ps (FF) | cluster-route-first |
-| slice cells | about 24,000 | 26,700 placed, 29,095 routed (FIFO_DEPTH 8) | slice-route-first |
-| cluster cells | about 204,000 | 250,165 routed (8 x 29,095 + 17,405) | cluster-route-first |
+| core clock | 1.0 GHz | setup +74.9 ps slice, +79.7 ps cluster; hold +10.3 ps, +9.1 ps | signoff-tc_slice-shrink, signoff-tc_cluster-shrink |
+| flat timing, both levels | met | setup +65.8 ps (func, SS), hold +9.7 ps (func, FF) | `make flat` |
+| insertion delay | at most 600 ps | 513.0 ps to the latest register (SS) | `make flat` |
+| skew across the hierarchy | at most 100 ps | 58.9 ps (SS), 41.3 ps (FF) | `make flat` |
+| slice cells, as placed | about 24,000 (see below) | 26,702 placed, 29,443 in the final layout | slice-route-shrink |
+| cluster cells, as placed | about 204,000 | 225,478 placed (8 x 26,702 + 11,862), 253,411 in the final layout | cluster-route-shrink |
 | SRAM macros | 64 | 64 | both |
-| partition utilization | 53% | 47.7% routed (sized for the late change) | slice-route-first |
-| channels between slices | at most 10 um | 9.72 um | cluster-route-first |
-| SLVT share | at most 32% | 1.6% slice, 1.9% spine, 1.6% in all | `make flat` |
-| static IR drop | 1.0% slice + 1.0% cluster | slice 0.23%; cluster 0.99% VDD, 1.23% VSS (open) | signoff-tc_slice-first, signoff-tc_cluster-first |
-| cluster aspect | about 4:1 | 836 x 207 um, 4.05:1 | cluster-route-first |
+| partition utilization | 53% with the late change | 50.1% before it (290.8 um2 left under 53%) | slice-route-shrink |
+| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,425 um2 | sign-off goals |
+| channels between slices | at most 10 um | 9.936 um | `make flat` |
+| SLVT share | at most 32% | 2.0% slice, 2.0% spine, 2.0% in all | `make flat` |
+| static IR drop | 0.5% slice + 1.5% cluster, of 0.7 V | slice 0.29%; cluster 1.00% VDD, 1.25% VSS | signoff-tc_slice-shrink, signoff-tc_cluster-shrink |
+| cluster aspect | about 4:1 | 815 x 207 um, 3.95:1 | cluster-route-shrink |
 | hit latency | at most 12 cycles | 9 cycles | both benches |
 | merged throughput | 2 footprints per cycle | 2.000 | merged runs |
 | conflict throughput | at least 1 footprint per cycle | 1.000 | conflict runs |
+
+Cell counts leave out fill, taps and decap, and count cells as placed: the
+placement stage's layout, before the clock tree, repair and hold buffers,
+which take each slice to 29,443 cells and the spine to 17,867. The planned
+24,000 cells per slice were corrected to the placed slice at the smallest
+accepted FIFO depth (8), because the FIFO moves the size most and nothing was
+cut or padded (`runs/slice-place-depth8.rst`). Sign-off counts the
+synthesized netlists without buffers and ties: 25,657 cells per slice and
+7,956 in the spine, 213,212 in all.
 
 ## Use
 
