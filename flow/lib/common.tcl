@@ -130,6 +130,16 @@ proc load_stage {stage {corners SS}} {
   read_constraints
 }
 
+# A stage behind the clock tree, at every repair corner and with the tree's
+# own cells kept out of repair
+proc load_routed_stage {stage} {
+  global repair_corners clock_flavour_cells
+  set ::clock_tree_built 1
+  load_stage $stage $repair_corners
+  set_dont_use $clock_flavour_cells
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

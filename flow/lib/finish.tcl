@@ -1,9 +1,6 @@
 # Fill, the final database and its parasitics, after the level's setup
 
-set ::clock_tree_built 1
-load_stage route $repair_corners
-set_dont_use $clock_flavour_cells
-set_propagated_clock [all_clocks]
+load_routed_stage route
 
 # Every row is filled; the platform's fill cells carry only the rails
 filler_placement $fill_cells

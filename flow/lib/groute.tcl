@@ -1,9 +1,6 @@
 # Global routing and repair on the global routes, after the level's setup
 
-set ::clock_tree_built 1
-load_stage repair $repair_corners
-set_dont_use $clock_flavour_cells
-set_propagated_clock [all_clocks]
+load_routed_stage repair
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {

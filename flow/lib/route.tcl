@@ -1,9 +1,6 @@
 # Detailed routing on the level's signal layers, after its setup
 
-set ::clock_tree_built 1
-load_stage groute $repair_corners
-set_dont_use $clock_flavour_cells
-set_propagated_clock [all_clocks]
+load_routed_stage groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The router cures antenna violations as it goes. The platform's LEF has no
