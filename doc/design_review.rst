@@ -88,11 +88,15 @@ First review
        the same clamped i0 and flags), so the change cannot sit beside the
        crossbar alone.
      - serious
-     - The ECO carries those bits from the address unit through the FIFO, about
-       1,500 cells. The frozen RTL does not carry them ahead of time, since
-       every cell must serve the function it has.
-     - the ECO's sign-off configuration with its [frozen] figures and the
-       bench's clamp-to-border cases on the patched RTL (planned)
+     - The ECO carries each sample's volume and wholly-outside flags, 12 bits
+       a request, from the address unit through the FIFO to the crossbar
+       (``eco/clamp_to_border.patch``, 595 cells as synthesized against the
+       estimate of about 1,500). The frozen RTL does not carry them ahead of
+       time, since every cell must serve the function it has.
+     - ``+test=border`` on both benches with the patched RTL (``make eco-sim``;
+       u = 64.0 and u = 100.0 on an axis of 64 among the edge samples), run
+       by ``signoff/tc_slice_eco.toml`` and ``signoff/tc_cluster_eco.toml``,
+       whose [frozen] figures hold the 97% of instances in place
    * - R7
      - Spine flops hung off a slice's leaf branch are clocked about 150 ps
        before the slice's flops, which breaks the 100 ps skew limit and needs

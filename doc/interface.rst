@@ -249,6 +249,17 @@ spine numbers the beats of a data fill itself, so L2 must send them in order,
 and a data fill must not be interleaved with another fill or packet. Gaps
 between beats are allowed.
 
+Border packet (ECO version)
+---------------------------
+
+The frozen design addresses clamp-to-edge. The ECO version (the
+specification's "Late change") addresses clamp-to-border and adds a
+configuration packet with opcode 4'h3: vol = data[6:4] and the border value in
+data[23:8]. Each slice then returns the volume's border value at every position
+of a footprint that lies outside the volume, by the border rule of the
+specification, and the in-range texels as before. The frozen design ignores
+the opcode.
+
 Registers
 =========
 
@@ -267,6 +278,10 @@ by configuration packets or by the traffic itself, and no port reads them.
      - 12 bits, size - 1
      - 4095 (size 4096)
      - configuration opcode 4'h1
+   * - border value, per volume (8 in all), ECO version only
+     - 16 bits
+     - 0
+     - configuration opcode 4'h3
    * - return credits
      - 4 bits
      - ``RET_CREDITS`` (8)
@@ -402,6 +417,13 @@ free order means that a testbench must accept every outcome listed.
        size
      - old or new size for requests accepted earlier; software changes a size
        only while the volume has no requests in flight
+   * - a border packet and footprints of that volume in flight (ECO version)
+     - with the packet sampled at the slice's fill port at edge 0, every
+       footprint on ``ret_valid`` at edge 4 or later carries the new value at
+       its border positions, and every earlier one the old value. With the
+       packet sampled on ``l2_fill`` at edge 0, the new value starts at edge 6
+       for slices 7 and 6, 7 for 5 and 4, 8 for 3 and 2, and 9 for 1 and 0.
+     - nothing; the two beats of a split request can carry different values
    * - an invalidate packet and requests of that volume in flight
      - requests accepted at least 16 cycles after the packet was sampled on
        ``l2_fill`` (4 cycles after ``fill_valid`` at the slice) return data

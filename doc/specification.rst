@@ -8,7 +8,7 @@ sample it returns the eight texels around the sample point, their weights and
 the sample's tag. Texels live in bricks of 8x8x8 16-bit texels. Each texture
 unit has its own slice with a 16-brick cache, and the slices share a spine that
 merges their misses, talks to L2 and broadcasts fills. The cluster is built in
-ASAP7 at 1.0 GHz with 64 SRAM macros and 225,440 cells as placed, against the
+ASAP7 at 1.0 GHz with 64 SRAM macros and 225,478 cells as placed, against the
 204,000 planned. The medical-imaging GPU carries twelve such clusters.
 
 The ports, the registers and the outcome wherever requests meet are given in
@@ -32,20 +32,24 @@ Levels
      - one texture unit's cache with eight ``fakeram_256x64`` SRAMs
        (256 words of 64 bits)
      - 24,000
-     - 26,700
-     - 29,095
+     - 26,702
+     - 29,443
    * - top
      - ``tc_cluster``
      - eight ``tc_slice`` instances (``u_slice0`` to ``u_slice7``) and the
        spine
      - 12,000 own
-     - 11,840 own
-     - 17,405 own
+     - 11,862 own
+     - 17,867 own
 
-Cell counts leave out fill, taps and decap. The placed counts come from the
-runs ``slice-place-depth8`` and ``cluster-place-first``, the routed ones from
-``slice-route-first`` and ``cluster-route-first`` (all in ``runs/``). The
-routed cluster holds 250,165 cells in all.
+Cell counts leave out fill, taps and decap. Placed counts are those of the
+placement stage, before the clock tree, repair and hold buffers, and routed
+counts those of the final layout, both from the runs ``slice-route-shrink``
+and ``cluster-route-shrink`` in ``runs/``. The cluster holds 225,478 cells as
+placed (8 x 26,702 + 11,862) and 253,411 routed. The planned 24,000 per
+slice was corrected to the placed slice at the smallest accepted FIFO depth
+(see `FIFO depth`_). Sign-off counts the synthesized netlists without
+buffers and ties, 25,657 cells per slice and 7,956 in the spine.
 
 The slice is hardened once and placed eight times. Its size is set by the
 parameter ``FIFO_DEPTH`` (8 to 16 accepted, set to 8), which was chosen from
@@ -442,6 +446,10 @@ A configuration packet is one beat of kind configuration. Its opcode is in bits
    * - 4'h2
      - invalidate volume
      - vol = data[6:4]
+   * - 4'h3
+     - border value, in the ECO version only (see `Late change`_)
+     - vol = data[6:4], border value = data[23:8]; the frozen design ignores
+       the opcode
    * - other
      - none
      - ignored
@@ -601,7 +609,7 @@ Floorplan
 Slice
 -----
 
-The slice die is 94.824 x 176.580 um, and its core 92.664 x 174.420 um (646
+The slice die is 92.016 x 176.580 um, and its core 89.856 x 174.420 um (646
 rows), 1.08 um in from every edge. The sizes are derived under
 `Slice outline`_. The eight SRAMs stand in two columns of four, flush with the
 west and east core edges. The west column is in MY and the east column in R0,
@@ -612,7 +620,7 @@ at every joint (``runs/slice-route-first.rst``). The gaps come out of the
 margin above the stack, so the outline did not change. Rows stop 2 um short of
 the SRAMs at the sides and 1 um above and below them.
 
-The logic fills the centre column, 59.2 um wide, and its placement follows no
+The logic fills the centre column, 56.4 um wide, and its placement follows no
 regions. On the routed slice the request and return ports sit under the north
 pins with the crossbar below them, the FIFO, scheduler and address unit in the
 middle, the directory and the fill input in the southern half, and the miss port
@@ -627,9 +635,9 @@ third track, with the clock pin in the middle of them.
 Cluster
 -------
 
-The cluster is a strip of 836.136 x 206.606 um (4.05 to 1), with the SM array
+The cluster is a strip of 815.184 x 206.606 um (3.95 to 1), with the SM array
 to the north and the L2 crossbar to the south. The slices sit in one row under
-the north edge, slice 0 at the west end, with channels of 9.72 um between them.
+the north edge, slice 0 at the west end, with channels of 9.936 um between them.
 They stand on a 0.432 um grid, a multiple of both the 0.054 um site and the
 0.048 um M5 track, so that their pins fall on the cluster's tracks, and the
 channel is what that grid leaves of 10 um.
@@ -767,9 +775,11 @@ Power grid
 The slice grid has M1 and M2 followpin rails and M5 straps (0.12 um wide, on a
 5.4 um pitch) over the whole core, including the SRAMs, whose M4 supply pins the
 straps meet by via. The M5 straps are the slice's power pins. The cluster has
-M6 straps on a 5.4 um pitch that land on the slice straps, and M7 straps on a
-10.8 um pitch as its own supply pins. In the spine strip, its own rails are
-tied up to M6 by M5 straps, which are left out over the slices. The slice routes
+M6 straps (0.288 um) on a 5.4 um pitch, and on a 2.7 um pitch over the slices,
+where they land on the slice straps along their whole length, and M7 straps
+(0.544 um) on a 5.4 um pitch as its own supply pins. In the spine strip, its
+own rails are tied up to M6 by M5 straps (0.216 um on a 5.4 um pitch), which
+are left out over the slices. The slice routes
 signals on M2 to M5, and the cluster up to M7.
 
 The specification's static IR drop limit is 2% per rail. The drops of the two
@@ -986,9 +996,9 @@ cells alone.
      - shifts a random pattern through every chain of a netlist in the
        simulator at the shift mode's 100 MHz, and compares what comes out with
        the chain traced in the netlist
-     - every chain intact. Slice: 6 chains of 1,246 and 1,247 flops, on the
-       placed and the routed netlist. Cluster: 50 chains, 62,993 flops, the
-       spine's of 1,553 and 1,608, on the placed netlists.
+     - every chain intact. Slice: 6 chains of 1,246 and 1,247 flops. Cluster:
+       50 chains, 62,993 flops, the spine's of 1,548 and 1,613. Both on the
+       routed netlists.
    * - ``make fourstate``
      - 1,600 cycles of reset from unknown flops and SRAM words, then random
        traffic with packets, in a four-state simulator. No control output may
@@ -998,20 +1008,19 @@ cells alone.
    * - flat timing (``make flat``)
      - setup and hold of both levels together, each slice with its own
        netlist and parasitics, in ``func`` and ``shift`` at SS and FF
-     - met in both modes and corners. Worst setup +36.4 ps (``func`` at SS,
-       inside a slice), worst hold +4.7 ps (``func`` at FF, ``req_data[218]``
-       into the request port of ``u_slice1``).
+     - met in both modes and corners. Worst setup +65.8 ps (``func`` at SS),
+       worst hold +9.7 ps (``func`` at FF).
    * - flat clock (``make flat``)
      - clock arrivals from the ``clk`` port at every register and SRAM clock
        pin
-     - insertion delay 513.7 ps at SS (limit 600 ps), skew 61.8 ps at SS and
-       43.8 ps at FF over 62,993 registers (limit 100 ps)
+     - insertion delay 513.0 ps at SS (limit 600 ps), skew 58.9 ps at SS and
+       41.3 ps at FF over 62,993 registers (limit 100 ps)
    * - cells and final floorplan (``make flat``)
      - SLVT share of each level and of the whole, utilization and channels on
        the final layouts
-     - SLVT 1.6% of the whole cluster, 1.6% of a slice and 1.9% of the spine
-       (limit 32%). Slice utilization 47.7% (target 53%). Channels 9.72 um
-       (at most 10 um).
+     - SLVT 2.0% of the whole cluster, of a slice and of the spine (limit
+       32%). Slice utilization 50.1% before the late change (53% with it).
+       Channels 9.936 um (at most 10 um).
 
 Skew is the spread, over every register of the cluster, of each register's
 mean of its early and late clock arrival. The 5% derates are applied
@@ -1019,44 +1028,331 @@ symmetrically, so that mean is the nominal arrival. Insertion delay is the
 latest late arrival, derates included, at any register or SRAM clock pin. The
 SRAM clock pins lie within the registers' spread.
 
-The scan and four-state checks of commit f49c814 ran on the slice's netlists of
-commit 5ae5233 and the cluster's placed netlist of that time. The flat figures
-are from the first flat run, before the cluster's run record, on the routed
-slice of commit 5ae5233 and the fourth layout of the cluster's first routed run
-(17,449 own cells, with HB1xp67 buffers on the north inputs). In that run the
-cluster's floorplan check still predated the port band and failed on the band's
-cells. The check of commit 97f2fcf counts them.
-
-A whole sign-off run of ``tc_slice`` on the layout of ``slice-route-first``
-passed every check but ``record``, which wants the run's row in
-``runs/signoff.csv``, not yet written. Its static IR drop is 0.23% (1.64 mV on
-VSS), inside the slice's 1.0% share. At both levels the mutant draw (26 or more
-of 30 caught) and the control draw pass, and sign-off's line and branch
-coverage is 100%. Of the cluster's sign-off checks only slack, clocks and
-electrical have run (``runs/cluster-route-first.rst``). IR drop, DRC and LVS of
-the cluster and its whole sign-off run have not run yet, and the late change
-has not been made.
+The checks ran on the routed layouts of commit d982fa6 (``slice-route-shrink``
+and ``cluster-route-shrink``), on which both levels also passed a whole
+sign-off run (``signoff-tc_slice-shrink``, ``signoff-tc_cluster-shrink``).
+The slice's static IR drop there is 0.29% of 0.7 V (2.06 mV on VDD), inside
+its 0.5% share, and the cluster's 1.00% on VDD and 1.25% on VSS, inside its
+1.5%. At both levels the mutant draw (27 or more of 30 caught) and the control
+draw pass, and sign-off's line and branch coverage is 100%.
 
 Late change
 ===========
 
-After sign-off, clamp-to-border addressing is added. A texel position outside
-its volume takes the volume's 16-bit border value instead of its edge
-neighbour's texel. A new configuration packet (opcode 4'h3, vol = data[6:4],
-border value = data[23:8]) sets the values, so no pins change. The border value
-is 0 after reset.
+The design as frozen at sign-off uses clamp-to-edge addressing, as described
+under `Address arithmetic`_. Clamp-to-border addressing was added after
+sign-off as an ECO on the frozen slice. In the ECO version a texel position
+outside its volume returns the volume's 16-bit border value instead of its
+in-range neighbour's texel. A new configuration packet sets the values, so no
+pins change. The outline, pins and macros stay fixed, at least 97% of
+instances stay in place, the hit still returns at edge 9, and the same limits
+hold in all eight contexts and flat. The outline was sized for the change (see
+`Slice outline`_).
 
-The substitution sits after the crossbar, beside the return register. It needs
-each request's volume and, per axis, a flag for a sample that lies wholly
-outside (i0 beyond size-1 before clamping), because the clamped i0 cannot tell
-u = 64.0 from u = 100.0 on an axis of 64. The frozen slice carries neither,
-since clamp-to-edge has no use for them. The change therefore adds about a dozen
-bits per request from the address unit through the FIFO to the crossbar, the
-eight border registers, the packet decode and the substitution, about 1,500
-cells.
+The RTL and testbench changes are the patch ``eco/clamp_to_border.patch``.
+``make eco-src`` copies the sources to ``build/eco/src`` and applies it there,
+and stops if a hunk does not apply exactly. The frozen sources and scripts are
+not touched, so ``make`` still rebuilds the frozen database.
 
-The change lands as an ECO on the frozen slice. Outline, pins and macros stay
-fixed, at least 97% of instances stay in place, and the hit still returns at
-edge 9. The same limits hold in all eight contexts and flat. The outline was
-sized for it (see `Slice outline`_), so every region of the centre column keeps
-whitespace for the new cells.
+Border rule
+-----------
+
+The address arithmetic, the range flags and the clamp of i0 are unchanged. An
+axis is wholly outside when i0 before the clamp is above size-1, so that both
+texels of the pair lie beyond the last index. Coordinates are unsigned, so i0 is
+never below -1 and no sample lies wholly below the volume.
+
+Footprint position p = {dz, dy, dx} returns the border value when any axis is
+wholly outside, or when some axis has its low flag set and offset 0 there, or
+its high flag set and offset 1 there. Every other position returns its texel,
+or the brick's uniform value when its brick is uniform, as before. A position
+outside the volume takes the border value even when the brick that its clamped
+index names is uniform. Weights and tags do not change.
+
+The clamped i0 and the flags alone cannot tell u = 64.0 from u = 100.0 on an
+axis of 64, which is why the wholly-outside flag is needed. Examples on an axis
+of size 64 and on one of size 1, with the texels returned at dx = 0 and dx = 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - c
+     - t
+     - i0 (clamped)
+     - flags
+     - wholly outside
+     - clamp-to-edge
+     - clamp-to-border
+   * - 64
+     - 0.0
+     - -0.5
+     - -1
+     - low
+     - no
+     - 0, 0
+     - border, 0
+   * - 64
+     - 0.5
+     - 0.0
+     - 0
+     - none
+     - no
+     - 0, 1
+     - 0, 1
+   * - 64
+     - 63.5
+     - 63.0
+     - 63
+     - high
+     - no
+     - 63, 63
+     - 63, border
+   * - 64
+     - 64.0
+     - 63.5
+     - 63
+     - high
+     - no
+     - 63, 63
+     - 63, border
+   * - 64
+     - 64.5
+     - 64.0
+     - 63
+     - high
+     - yes
+     - 63, 63
+     - border, border
+   * - 64
+     - 100.0
+     - 99.5
+     - 63
+     - high
+     - yes
+     - 63, 63
+     - border, border
+   * - 1
+     - 0.25
+     - -0.25
+     - -1
+     - low
+     - no
+     - 0, 0
+     - border, 0
+   * - 1
+     - 0.5
+     - 0.0
+     - 0
+     - high
+     - no
+     - 0, 0
+     - 0, border
+   * - 1
+     - 1.25
+     - 0.75
+     - 0
+     - high
+     - no
+     - 0, 0
+     - 0, border
+   * - 1
+     - 1.5
+     - 1.0
+     - 0
+     - high
+     - yes
+     - 0, 0
+     - border, border
+
+A sample can straddle the low edge on one axis and the high edge on another.
+At u = 0.25, v = 63.75 and w = 10.5 in a volume of 64 on every axis, x has the
+low flag and y the high flag. Positions 1 and 5 return the texels (0, 63, 10)
+and (0, 63, 11), and the six positions with dx = 0 or dy = 1 return the border
+value. On an axis of size 1 every pair straddles an edge, so one of its two
+offsets always returns the border value.
+
+The change does not alter which texels are looked up and read. A position with
+its range flag set is still neither looked up nor read. A sample that is wholly
+outside on an axis still looks up and reads the texels of its clamped index on
+that axis, as the frozen design does, and then returns the border value in all
+eight positions. Such a sample can still miss and can still split a request.
+
+Border packet
+-------------
+
+The border packet is a configuration packet with opcode 4'h3 (see
+`Configuration packets`_), with vol = data[6:4] and the border value in
+data[23:8]. The slice holds eight 16-bit border registers, one per volume, and
+every one is 0 after reset. A packet during reset is ignored, as every fill
+beat is.
+
+A border packet applies to the footprints whose SRAM stage (edge 6) runs after
+the slice has registered the new value, which it does one edge after its fill
+port samples the packet. Every other footprint takes the old value. The value
+is taken per footprint, so the two beats of a split request can take different
+values. Unlike a size, a border value may be changed while requests of its
+volume are in flight. The edges at the ports are given in ``interface.rst``.
+
+Implementation
+--------------
+
+The crossbar stage needs each sample's volume and its three wholly-outside
+flags, which the frozen slice does not carry. These 6 bits per sample, 12 per
+request, go from the address stage through the directory's result stage, the
+FIFO, the scheduler's issue register and the crossbar's read register, beside
+the stage that they ride with. In the FIFO entry they stand above the frozen
+fields, so every frozen register keeps its bit numbers, and elsewhere they are
+registers of their own.
+
+Beside the SRAM read, the crossbar forms each position's border select from the
+range and wholly-outside flags and looks up the volume's border value, and
+registers both beside the bank registers. At the crossbar stage a 2:1 mux in
+front of the footprint register replaces the selected positions, one mux level
+on the stage's path, so the hit latency stays at 9 cycles. The packet decode and
+the border registers stand in a new module, ``tc_border``, next to
+``tc_config_decode``, each volume's register behind its own clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - new register
+     - bits
+     - reset
+     - module
+   * - border value, per volume
+     - 8 x 16
+     - 0
+     - ``tc_border``
+   * - wholly-outside flags, address stage
+     - 6
+     - none
+     - ``tc_addr_unit`` (``out_outside``)
+   * - wholly-outside flags, directory result stage
+     - 6
+     - none
+     - ``tc_directory`` (``result_outside``)
+   * - volume and flags, FIFO entries and head register
+     - 9 x 12
+     - none
+     - ``tc_fifo`` (field ``border`` of the entry)
+   * - volume and flags, issue register
+     - 12
+     - none
+     - ``tc_scheduler`` (``beat_border``)
+   * - volume and flags, read register
+     - 12
+     - none
+     - ``tc_crossbar`` (``read_border``)
+   * - border selects and values, bank stage
+     - 2 x (8 + 16)
+     - none
+     - ``tc_crossbar`` (``bank_border``, ``bank_border_value``)
+
+The registers that hold only data are not reset, as elsewhere in the slice. The
+patched RTL was synthesized with the frozen slice's script and settings
+(``make tc_slice-synth`` with ``TC_SLICE_RTL`` set to the patched files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - registers
+     - clock gates
+     - area (um2)
+   * - frozen slice
+     - 25,672
+     - 7,479
+     - 101
+     - 9,541.6
+   * - with the change
+     - 26,267
+     - 7,799
+     - 109
+     - 9,683.8
+   * - difference
+     - 595
+     - 320
+     - 8
+     - 142.2
+
+This is well inside the estimate of about 1,500 cells and 245 um2, and the
+300 um2 that the outline keeps for it. Every register and clock gate of the
+frozen synthesis is found under its own name in the new one.
+
+Verification
+------------
+
+The reference model returns the border value by the rule above, and both
+testbenches take, for each returned footprint, the value that is in effect at
+the edge at which it is on ``ret_valid``. The clamp-to-edge expectations of the
+frozen runs therefore turn into clamp-to-border ones where a position is
+outside, with the checks as strict as before. Each bench has a new run,
+``+test=border``, which does the following:
+
+- gives every volume an axis of 64 and an axis of 1 and its own border value,
+  then the complement of that value;
+- sends samples on every edge of every axis (the faces, the first and last
+  texel centres, u = 64.0, the last coordinate before a sample is wholly
+  outside and the first one after it, u = 100.0 and the largest coordinate),
+  at corners where a sample lies partly below one axis and partly above
+  another, and at random edges, with uniform bricks among them;
+- changes the value in each cycle around a request of the volume, on each
+  slice in turn at the cluster, and fails unless footprints were seen within
+  four edges on each side of a change;
+- sends data, uniform and reserved beats that carry the border opcode, which
+  must change nothing;
+- changes values at random in random traffic around the edges;
+- resets the design in mid-traffic, with border packets during the reset, and
+  sends a request that is accepted in the first cycle after reset and must
+  return 0 at its border positions.
+
+``make eco-sim`` runs every run of both benches on the patched copy. The ECO's
+sign-off configurations, ``signoff/tc_slice_eco.toml`` and
+``signoff/tc_cluster_eco.toml``, hold the same locked limits as the frozen ones
+and read the patched copy and the ECO's own netlists and layouts in
+``build/eco``. On the patched sources they give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - tc_slice
+     - tc_cluster
+   * - ``make eco-sim``
+     - 11 of 11 runs pass
+     - 9 of 9 runs pass
+   * - merged, conflict (footprints per cycle)
+     - 2.000, 1.000
+     - 2.000, 1.000
+   * - hit latency (cycles), border run included
+     - 9
+     - 9
+   * - sign-off lock, design and bench
+     - pass, ``bench_cycles`` 14,532
+     - pass, ``bench_cycles`` 12,239
+   * - sign-off coverage (lines, branches)
+     - 100%, 100%
+     - 100%, 100%
+   * - sign-off mutants caught (all, control)
+     - 27 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+
+Every figure is the frozen design's. The mutants that fall in the new logic
+(a border select and the border registers' gate enables at the slice, a border
+register bit at the cluster) are caught, by the conflict, stress and border
+runs at the slice and the workload run at the cluster. The slice's five
+survivors and the cluster's one are those that survive on the frozen design.
+The checks that need the ECO's netlists and layouts (gate simulation,
+equivalence, the [frozen] figures, timing, layout, DRC and LVS) are not part of
+these results.
+
+One frozen check lost strength with the change and was strengthened. The
+directory runs set each volume's size and read its far corner, which showed
+every bit of the size in the edge texel under clamp-to-edge but lies wholly
+outside under clamp-to-border. Those runs now also read the centre of the last
+texel, whose position 0 is that texel in either mode. Without it, a size
+register bit stuck at 1 in one slice survived in the cluster's draw.
