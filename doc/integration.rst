@@ -9,14 +9,25 @@ up to M7. The ports, their formats, the transfers and the rules wherever
 requests meet are in ``interface.rst``, and the design in
 ``specification.rst``.
 
+The block comes in two versions with the same outline and pins: the signed-off
+design, and the design after the clamp-to-border change, which was made as an
+ECO on the frozen layouts. Both are handed off, and the chip can take either.
+The sections below hold for both unless `The two versions`_ says otherwise.
+
 Placement and pins
 ==================
 
-The block is a strip of 836.136 x 206.606 um (``runs/cluster-route-first.rst``).
-Its north edge faces the SM array and carries the request and return ports of
-the eight texture units. Its south edge faces the L2 crossbar and carries the
+The block is a strip of 815.184 x 206.606 um. Its eight slices, each
+92.016 x 176.580 um, stand in one row under the north edge with channels of
+9.936 um between them, and the spine runs along the south edge. These are the
+frozen outlines (``runs/slice-route-shrink.rst`` and
+``runs/cluster-route-shrink.rst``).
+
+The north edge faces the SM array and carries the request and return ports of
+the eight texture units. The south edge faces the L2 crossbar and carries the
 L2 ports at the east end, the clock, reset and the spine's scan ports at the
-west end, and each slice's scan ports below that slice. Every pin is on M5.
+west end, and each slice's scan ports below that slice. Every signal pin is on
+M5.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +44,8 @@ west end, and each slice's scan ports below that slice. Every pin is on M5.
    * - south, west end
      - ``clk``, then ``rst_n``, ``scan_en``, ``scan_in[48]``,
        ``scan_out[48]``, ``scan_in[49]``, ``scan_out[49]``
-     - ``clk`` 1.5 um from the southwest corner, the others from 3.0 um on,
-       0.192 um apart
+     - ``clk`` 1.5 um from the southwest corner, the others from about 3.0 um
+       on, 0.192 um apart
    * - south, under each slice
      - ``scan_in`` and ``scan_out`` bits 6k to 6k+5 of slice k
      - each pin straight below its slice pin, ``scan_in`` under the west end
@@ -47,7 +58,8 @@ west end, and each slice's scan ports below that slice. Every pin is on M5.
        corner, 0.192 um apart and clear of slice 7's scan pins, lowest bit
        first
 
-The exact positions are those of the hand-off LEF.
+The exact positions are those of the hand-off LEF and of the pin order file
+(``tc_cluster_pins.txt``), which lists all 4,168 signal pins by edge.
 
 Clock and reset
 ===============
@@ -55,22 +67,57 @@ Clock and reset
 ``clk`` comes from the GPU's clock spine at the southwest corner and is the
 only clock. L2 and the texture units must be synchronous to it. The block's
 insertion delay from its ``clk`` pin is at most 600 ps at the slow corner, and
-its skew at most 100 ps. Flat timing of the routed layouts gave 513.7 ps and
-61.8 ps (the specification's "Checks and results" names the run). In scan
-shift the clock runs at 100 MHz with ``scan_en`` high.
+its skew at most 100 ps. Flat timing (``make flat``) of the frozen layouts,
+the slice of commit 6ec7c5f and the cluster of commit d982fa6, gave an
+insertion delay of 513.0 ps and a skew of 58.9 ps at SS, and 340.4 ps and
+41.3 ps at FF, over all 62,993 registers. The cluster's timing views carry the
+tree as the clock pin's clock tree path, 404.8 to 476.4 ps at SS and 268.8 to
+318.9 ps at FF at zero input slew, and the chip's clock tree should balance
+``clk`` against that. In scan shift the clock runs at 100 MHz with
+``scan_en`` high.
+
+A slice alone takes its clock at ``clk`` in the middle of its south edge
+(45.948 um from its west edge). The frozen slice's views give 164.8 to
+198.3 ps at SS and 105.7 to 133.4 ps at FF from that pin to its registers,
+also at zero input slew.
 
 ``rst_n`` is active low and synchronous to ``clk``. It must be driven from a
-register on the clock spine and held low for at least 1,600 cycles. The block
-registers it four times before its slices leave reset, so the first request is
-taken four cycles after ``rst_n`` is sampled high.
+register on the clock spine and held low for at least 1,600 cycles, for the
+cluster and for a slice alone. The block registers it four times before its
+slices leave reset, so the first request is taken four cycles after ``rst_n``
+is sampled high. The length covers L2's longest completion time of 1,000
+cycles, 16 queued fills of 32 beats on the one fill bus and the reset
+pipeline, as the specification derives it.
+
+Supplies and IR drop
+====================
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal, and no power
+domains. Its supply pins are the M7 straps on a 5.4 um pitch across the whole
+strip (150 ``VDD`` and 151 ``VSS`` shapes in the LEF). The chip grid must land
+on every one of them. A slice alone has its supply pins on its M5 straps
+(33 shapes each), on which the cluster's M6 straps land.
+
+The specification allows a static drop of 2% per rail. The drops of the two
+levels add, so the limit is shared out: 0.5% to the slice, from its straps to
+its cells and SRAMs, and 1.5% to the cluster, from its M7 pins to the slice
+straps and the spine's cells. Sign-off states a drop as a share of the nominal
+0.7 V, so the shares are 3.5 mV and 10.5 mV, and the 2% is 14 mV per rail. The
+chip's own grid must deliver 0.7 V at the block's M7 pins within its own
+budget, which these figures leave out. The frozen slice measured 0.29%
+(2.06 mV on ``VDD``) in its whole sign-off run
+(``runs/signoff-tc_slice-shrink.rst``). The cluster's grid measured 1.00% on
+``VDD`` and 1.25% on ``VSS`` on the frozen outline
+(``runs/signoff-tc_cluster-shrink.rst``). Neither level has been measured
+after the change.
 
 Budgets
 =======
 
 The budgets are external delays counted from the mean clock arrival at the
-block's port registers, at the slow corner, with minimum delays of 0 ps. Every
-input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded
-with 5 fF.
+block's port registers, at the slow corner, with minimum delays of 0 ps. They
+are the specification's targets. Every input is taken as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +135,52 @@ with 5 fF.
      - 400 ps
      - 4.0 ns
 
-The setup uncertainty is 30 ps and the hold uncertainty 8 ps. The slice's own
-budgets, for integration of the slice alone, are derived in the specification.
+The setup uncertainty is 30 ps and the hold uncertainty 8 ps. In the hand-off,
+``tc_cluster_budgets_func.sdc`` and ``tc_cluster_budgets_shift.sdc`` give every
+port delay as the timer resolves it on the routed layout, counted from the
+register whose clock arrival is nearest that mean. The chip's timing of the
+block's ports should start from those files.
+
+The slice's own budgets, for integration of the slice alone, are derived from
+the cluster's in the specification ("Slice port budgets"): 410 ps on the
+north ports, which adds 10 ps for the drop from the cluster pin, 300 ps on the
+south inputs and 150 ps on ``miss_valid`` and ``miss_key``, which allow for
+the spine's registers and up to 120 um of wire. Hold across the slice boundary
+is checked in flat timing, not by these budgets. Flat timing of the frozen
+layouts met every mode and corner, with a worst setup slack of +65.8 ps
+(``func`` at SS) and a worst hold slack of +9.7 ps (``func`` at FF).
+
+Scan
+====
+
+Every flop is a scan flop, and every clock gate takes ``scan_en`` as its test
+enable. In ``shift`` mode ``scan_en`` is high and the clock runs at 100 MHz.
+In ``func`` mode ``scan_en`` must be held low. The cluster has 50 chains on
+``scan_in[49:0]`` and ``scan_out[49:0]``. Bits 6k to 6k+5 are the six chains
+of slice k, and bits 48 and 49 the spine's. Every chain is stitched so that
+``scan_out`` repeats the value shifted into ``scan_in``, although each scan
+flop inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops, frozen
+     - flops, after the change
+   * - slice k, six chains
+     - ``scan_in`` and ``scan_out`` bits 6k to 6k+5
+     - 1,246 or 1,247 each, 7,479 a slice
+     - 1,246 to 1,442 each, 7,799 a slice
+   * - spine, two chains
+     - bits 48 and 49
+     - 1,548 and 1,613
+     - the same
+
+The lengths are those of the floorplan checks on the final layouts in
+``make flat`` and ``make flat-eco``. A chain holds at most 2,000 flops. The
+chip's test controller should shift at least as many cycles as the longest
+chain.
 
 Requirements on the neighbours
 ==============================
@@ -103,31 +194,119 @@ The full list is at the end of ``interface.rst``. In short:
   reset.
 - The return receiver for each slice buffers 8 beats and returns one credit
   per beat, at most one cycle after it sees the beat for full rate. During
-  ``rst_n`` it empties its buffer and drops the credits it owes.
+  ``rst_n`` it empties its buffer and drops the credits it owes, and after
+  the release it sends no credit for a beat from before the reset, since the
+  slice restores all of its credits when reset ends.
+
+The two versions
+================
+
+The late change adds clamp-to-border addressing. A texel outside its volume
+then takes the volume's 16-bit border value, which a new configuration packet
+sets. The frozen version ignores that packet, as it ignores every opcode that
+it does not know, and clamps to the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - frozen
+     - after the change
+   * - configuration opcode 4'h3 (vol = data[6:4], border value = data[23:8])
+     - ignored
+     - sets the volume's border value, which is 0 after reset
+   * - outline, pins, pin order, macros
+     - as above
+     - the same
+   * - slice layout, netlist and parasitics
+     - frozen
+     - 1,119 cells added and 268 removed, 99.15% of the frozen instances in
+       place (at least 97% required)
+   * - slice timing views
+     - from the frozen slice
+     - written again from the changed slice, one corner per session, as the
+       frozen ones were
+   * - cluster layout
+     - frozen
+     - the frozen cluster, timed on the changed slice's views and repaired
+       only where it missed
+
+The changed slice's abstract has the frozen one's size and every pin with the
+same shapes, which ``make tc_slice_eco-lef`` compares. The chip's floorplan
+and routing therefore stay as they are, and only the GDS, netlists,
+parasitics and timing views are exchanged.
+
+On the changed slice's views the frozen cluster met setup and hold at SS and
+FF and every slew, capacitance and fanout limit, so
+``make tc_cluster_eco-final`` left it as it was. Its worst setup slack stayed
+at +63.9 ps (SS) and its worst hold slack went from +11.8 to +12.2 ps (FF).
+The cluster after the change therefore has the frozen DEF, netlist and
+parasitics, and differs only in its GDS, which holds the changed slices, and
+in its timing views. Flat timing with every slice on the changed netlist
+(``make flat-eco``) met every mode and corner, with a worst setup slack of
++51.4 ps (``func`` at SS) and a worst hold slack of +10.0 ps (``func`` at
+FF), an insertion delay of 513.9 ps and a skew of 64.3 ps at SS, and the
+changed slice's utilization is 51.9% against the target of 53%. Sign-off's
+slack, electrical and clocks checks passed on the cluster after the change,
+with a setup slack of +63.6 ps and a hold slack of +9.1 ps. Its whole sign-off
+run has not been made. These figures come from the changed slice that
+``make tc_slice_eco-final`` builds on the frozen slice of commit 6ec7c5f.
+
+The change adds 320 flops to each slice, which join four of its chains, so
+the slice's chains hold 1,246 to 1,442 flops (7,799 a slice). Its budget
+files name another reference register, because the mean clock arrival at
+the slice's registers moved, but every port delay is the same.
 
 Hand-off views
 ==============
 
-The hand-off holds these views for ``tc_slice`` and ``tc_cluster``, once for the
-signed-off design and once after the clamp-to-border ECO. The ECO changes no
-pin, so the LEF outline and pin order are the same in both.
+``make handoff`` writes the views of both levels and both versions. The
+frozen ones go to ``build/handoff/tc_slice`` and ``build/handoff/tc_cluster``,
+and those after the change to ``build/handoff/eco/tc_slice`` and
+``build/handoff/eco/tc_cluster``. Each folder has a ``MANIFEST.txt`` with the
+size and checksum of every file. ``make handoff-eco-tc_cluster`` and its kin
+build one folder.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 72
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the layout, with the slices merged into the cluster
-   * - LEF
+   * - ``LEVEL.gds``
+     - the layout; the cluster's has the slices merged in, and the SRAMs stay
+       empty cells of their own name
+   * - ``LEVEL.lef``
      - outline, pins and obstructions
-   * - Liberty
-     - timing views at the slow (SS, 0.63 V, 100 C) and fast corners
-   * - netlist
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views at the slow (0.63 V, 100 C), typical and fast corners,
+       each written in a session with that corner alone
+   * - ``LEVEL.v``
      - the routed Verilog netlist
-   * - SPEF
+   * - ``LEVEL.spef``
      - parasitics extracted from the routed layout
-   * - SDC
-     - the constraints of each mode, ``func`` and ``shift``
-   * - pin order
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode (the slice also has
+       ``tc_slice_interface.sdc``, which both read)
+   * - ``LEVEL_budgets_func.sdc``, ``LEVEL_budgets_shift.sdc``
+     - the port budgets of each mode as resolved on the routed layout
+   * - ``LEVEL_pins.txt``
      - every pin with its edge, layer and position, from the routed layout
+
+The constraints are the same in both versions, because the change touches no
+constraint. The views come from the layout stages of ``flow/flow.mk``,
+``flow/cluster.mk``, ``flow/eco.mk``, ``flow/eco_views.mk`` and
+``flow/eco_cluster.mk``, and ``make handoff`` runs whatever stage is out of
+date.
+
+Estimates
+=========
+
+The SRAM, ``fakeram_256x64``, comes as an abstract LEF and one typical timing
+view that serves every corner. Whatever passes through it is therefore an
+estimate: the slice's SS and FF views of paths through the SRAMs, flat timing
+of those paths (which takes 10% of derate on the SRAM in place of 5%), the
+1.2 mW taken for each SRAM in the IR drop analysis, and the power figures.
+The GDS has no layout inside the SRAMs, so DRC and LVS stop at their
+boundary.

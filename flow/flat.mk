@@ -14,6 +14,10 @@ FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_BUILD)/final.v
 FLAT_CLUSTER_DEF ?= $(FLAT_CLUSTER_BUILD)/final.def
 FLAT_SLICE_DEF ?= $(FLAT_SLICE_BUILD)/final.def
 
+# The slice's floorplan check counts the late change's area on a layout
+# without it; a layout with the change gives 0
+FLAT_SLICE_RESERVE_UM2 ?=
+
 # Parasitics by corner: slow with maximum RC, fast with minimum RC. The kit
 # has one set of extraction rules, so the flow's one SPEF of each level serves
 # both; sign-off's own extraction can stand in, for example
@@ -46,9 +50,17 @@ flat_session = start=$$(date +%s); rm -f $(FLAT_DIR)/$(5); \
   grep -s -v '^FAIL' $(FLAT_DIR)/$(5); \
   grep -E '^(FAIL|flat |Error)' $(FLAT_DIR)/$(4).log || { echo "$(4): no result, see $(FLAT_DIR)/$(4).log"; status=1; }
 
-.PHONY: flat flat-timing flat-clock flat-cells final-floorplan final-floorplan-slice final-floorplan-cluster flat-bad
+.PHONY: flat flat-timing flat-clock flat-cells final-floorplan final-floorplan-slice final-floorplan-cluster flat-bad \
+  flat-eco
 
 flat: flat-timing flat-clock flat-cells final-floorplan
+
+# The same checks after the late change, every slice instance on the changed
+# slice's netlist and parasitics, in the cluster that was timed on its views
+FLAT_ECO_DIR ?= build/flat-eco
+flat-eco:
+	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_ECO_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_ECO_BUILD) \
+	  FLAT_SLICE_BUILD=$(TC_SLICE_ECO_BUILD) FLAT_SLICE_RESERVE_UM2=0
 
 flat-timing flat-clock flat-cells final-floorplan-slice final-floorplan-cluster: NUM_THREADS = $(FLAT_THREADS)
 
@@ -75,13 +87,13 @@ final-floorplan: final-floorplan-slice final-floorplan-cluster
 
 final-floorplan-slice:
 	@mkdir -p $(FLAT_DIR)
-	$(tc_slice_env) CHECK_DEF=$(FLAT_SLICE_DEF) \
+	$(tc_slice_env) CHECK_DEF=$(FLAT_SLICE_DEF) $(if $(FLAT_SLICE_RESERVE_UM2),CHECK_RESERVE_UM2=$(FLAT_SLICE_RESERVE_UM2)) \
 	  $(call timed,$(FLAT_DIR)/floorplan_slice,$(call LAYOUT_SCRIPT,flow/check_floorplan.tcl))
 	@grep -E '^(ok|FAIL|check_floorplan)' $(FLAT_DIR)/floorplan_slice.log
 
 final-floorplan-cluster:
 	@mkdir -p $(FLAT_DIR)
-	$(tc_cluster_env) CHECK_DEF=$(FLAT_CLUSTER_DEF) \
+	$(tc_cluster_env) BLOCK_DIR=$(FLAT_SLICE_BUILD) CHECK_DEF=$(FLAT_CLUSTER_DEF) \
 	  $(call timed,$(FLAT_DIR)/floorplan_cluster,$(call LAYOUT_SCRIPT,flow/tc_cluster/check_floorplan.tcl))
 	@grep -E '^(ok|FAIL|check_floorplan)' $(FLAT_DIR)/floorplan_cluster.log
 
