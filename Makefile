@@ -7,9 +7,13 @@ export FLOW_HOME
 
 include flow/flow.mk
 include flow/cluster.mk
+include flow/eco.mk
+include flow/eco_views.mk
+include flow/eco_cluster.mk
 include flow/handoff.mk
 include flow/flat.mk
 include tb/sim.mk
+include eco/eco.mk
 include tests/checks.mk
 
 .PHONY: help ci place model signoff
@@ -32,29 +36,39 @@ model:
 ci:
 	tests/ci.sh
 
-# Sign-off of every level, outside CI: the layouts and their views, the
-# hand-off, the sign-off command on the slice and then on the cluster, whose
-# levels check reads the slice's whole run, and the project's own checks on
-# the routed netlists. A step runs even when an earlier one failed, and the
-# target fails at the end if any did. A sign-off step passes on SIGNOFF PASS
-# alone. Logs and the summary go to build/make_signoff.
+# Sign-off of every level and both versions, outside CI: the frozen layouts
+# and their views, the ECO of the late change on the frozen slice and the
+# cluster with the changed slices, the hand-off of both versions, the sign-off
+# command on each configuration (a cluster's levels check reads its slice's
+# whole run, so each slice goes first), and the project's own checks on the
+# routed netlists of both versions. A step runs even when an earlier one
+# failed, and the target fails at the end if any did. A sign-off step passes
+# on SIGNOFF PASS alone. Logs and the summary go to build/make_signoff.
 SIGNOFF_LOG_DIR := build/make_signoff
 SIGNOFF_JOBS := 8
-SIGNOFF_STEPS := slice-layout cluster-layout handoff slice-signoff cluster-signoff checks flat
+SIGNOFF_STEPS := slice-layout cluster-layout eco-slice-layout eco-cluster-layout handoff \
+  slice-signoff cluster-signoff eco-slice-signoff eco-cluster-signoff checks eco-checks flat flat-eco
 SIGNOFF_slice-layout := $(MAKE) --no-print-directory tc_slice-final tc_slice-views
 SIGNOFF_cluster-layout := $(MAKE) --no-print-directory tc_cluster-final tc_cluster-views
+SIGNOFF_eco-slice-layout := $(MAKE) --no-print-directory tc_slice_eco-final tc_slice_eco-views tc_slice_eco-share
+SIGNOFF_eco-cluster-layout := $(MAKE) --no-print-directory tc_cluster_eco-final tc_cluster_eco-views
 SIGNOFF_handoff := $(MAKE) --no-print-directory handoff
 SIGNOFF_slice-signoff := signoff run signoff/tc_slice.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_cluster-signoff := signoff run signoff/tc_cluster.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_eco-slice-signoff := signoff run signoff/tc_slice_eco.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_eco-cluster-signoff := signoff run signoff/tc_cluster_eco.toml -j $(SIGNOFF_JOBS)
 SIGNOFF_checks := $(MAKE) --no-print-directory checks \
   SCAN_SLICE_NETLIST=$(TC_SLICE_BUILD)/final.v SCAN_CLUSTER_NETLIST=$(TC_CLUSTER_BUILD)/final.v
+SIGNOFF_eco-checks := $(MAKE) --no-print-directory eco-checks
 SIGNOFF_flat := $(MAKE) --no-print-directory flat
+SIGNOFF_flat-eco := $(MAKE) --no-print-directory flat-eco
 
 # $(call signoff_step,STEP): one step, logged in SIGNOFF_LOG_DIR/STEP.log, and
-# its line in the summary; a sign-off step's line carries the verdict
+# its line in the summary; a sign-off step's line carries the verdict line,
+# and the step passes when that line starts with SIGNOFF PASS
 signoff_verdict = $$(grep -E '^SIGNOFF [A-Z]+' $(1) | tail -n 1)
 signoff_step = start=$$(date +%s); log=$(SIGNOFF_LOG_DIR)/$(1).log; \
-  if $(SIGNOFF_$(1)) > $$log 2>&1 $(if $(filter %-signoff,$(1)),&& [ "$(call signoff_verdict,$$log)" = "SIGNOFF PASS" ]); \
+  if $(SIGNOFF_$(1)) > $$log 2>&1 $(if $(filter %-signoff,$(1)),&& [ "$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d ' ' -f 1-2)" = "SIGNOFF PASS" ]); \
   then result="ok  "; else result=FAIL; failed=$$((failed + 1)); fi; \
   echo "$$result $(1) ($$(( $$(date +%s) - start )) s)$(if $(filter %-signoff,$(1)),: $(call signoff_verdict,$$log)), \
   see $$log" | tee -a $(SIGNOFF_LOG_DIR)/summary.txt

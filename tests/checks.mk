@@ -96,3 +96,52 @@ fourstate-bad:
 	  code=$$?; cat $(CHECKS_BAD)/fourstate.log; \
 	  if [ $$code -ne 0 ] && grep -q 'ret_valid is unknown' $(CHECKS_BAD)/fourstate.log; \
 	  then echo "four-state check fails on the unreset register, as it must"; else echo "four-state check missed the unreset register"; exit 1; fi
+
+# The ECO's share of frozen instances in place, on a copy of the routed slice
+# with a third of its gates mirrored, and on a cut-off copy that it cannot read
+ECO_SHARE_FROZEN_DEF ?= build/tc_slice/final.def
+ECO_SHARE_CHECK = python3 flow/eco/check_frozen_share.py $(ECO_SHARE_FROZEN_DEF)
+.PHONY: eco-share-bad
+checks-bad: eco-share-bad
+
+eco-share-bad:
+	@mkdir -p $(CHECKS_BAD)
+	sed -f tests/cases/tc_slice_eco_moved.sed $(ECO_SHARE_FROZEN_DEF) > $(CHECKS_BAD)/tc_slice_moved.def
+	head -c 1000000 $(ECO_SHARE_FROZEN_DEF) > $(CHECKS_BAD)/tc_slice_cut.def
+	$(ECO_SHARE_CHECK) $(CHECKS_BAD)/tc_slice_moved.def > $(CHECKS_BAD)/eco_share.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/eco_share.log; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL: .* of the frozen instances in place' $(CHECKS_BAD)/eco_share.log; \
+	  then echo "share check fails on the mirrored gates, as it must"; else echo "share check missed the mirrored gates"; exit 1; fi
+	$(ECO_SHARE_CHECK) $(CHECKS_BAD)/tc_slice_cut.def > $(CHECKS_BAD)/eco_share_cut.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/eco_share_cut.log; \
+	  if [ $$code -ne 0 ] && grep -q 'COMPONENTS section does not end' $(CHECKS_BAD)/eco_share_cut.log; \
+	  then echo "share check fails on the cut-off layout, as it must"; else echo "share check read the cut-off layout"; exit 1; fi
+
+# The netlist change of the ECO on a synthesis whose FIFO registers were
+# renamed: it must stop at the share of frozen cells that it may remove
+ECO_DIFF_FROZEN ?= build/tc_slice
+.PHONY: eco-diff-bad
+checks-bad: eco-diff-bad
+
+eco-diff-bad:
+	@mkdir -p $(CHECKS_BAD)
+	sed -f tests/cases/tc_slice_eco_renamed.sed $(ECO_DIFF_FROZEN)/synth.v > $(CHECKS_BAD)/tc_slice_renamed.v
+	! cmp -s $(ECO_DIFF_FROZEN)/synth.v $(CHECKS_BAD)/tc_slice_renamed.v
+	python3 flow/eco/netlist_diff.py --frozen $(ECO_DIFF_FROZEN)/synth.v --routed $(ECO_DIFF_FROZEN)/route.v \
+	  --eco $(CHECKS_BAD)/tc_slice_renamed.v --lib $(TC_SLICE_LIBS) --output $(CHECKS_BAD)/eco_change.txt \
+	  --report $(CHECKS_BAD)/eco_change.report.txt > $(CHECKS_BAD)/eco_diff.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/eco_diff.log; \
+	  if [ $$code -ne 0 ] && grep -q 'synthesis restructured beyond the change' $(CHECKS_BAD)/eco_diff.log; \
+	  then echo "netlist change stops on the renamed registers, as it must"; else echo "netlist change took the renamed registers"; exit 1; fi
+
+# The same checks on the version with the late change: its routed netlists,
+# the patched RTL and its synthesized slice, with outputs in build/checks-eco
+ECO_CHECK_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+.PHONY: eco-checks
+eco-checks: eco-src
+	$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks-eco \
+	  SCAN_SLICE_NETLIST=build/eco/tc_slice/final.v SCAN_CLUSTER_NETLIST=build/eco/tc_cluster/final.v \
+	  FOURSTATE_SLICE_RTL="$(call ECO_CHECK_FILES,designs/tc_slice_eco.json)" \
+	  FOURSTATE_CLUSTER_RTL="$(call ECO_CHECK_FILES,designs/tc_cluster_eco.json)" \
+	  FOURSTATE_SLICE_NETLIST=build/eco/tc_slice/synth.v

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Checks of every landing (make ci): the function checks of both levels, the
-# slice flow through placement with its equivalence proofs, the cluster through
-# placement, and the early sign-off checks of both levels.
+# Checks of every landing (make ci): the function checks of both levels, those
+# of both levels with the late change applied, the slice flow through
+# placement with its equivalence proofs, the cluster through placement, and
+# the early sign-off checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,6 +32,9 @@ step() {
 step tools make --no-print-directory tools-check
 step slice-function signoff run signoff/tc_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/tc_slice.function"
 step cluster-function signoff run signoff/tc_cluster.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/tc_cluster.function"
+step eco-source make --no-print-directory eco-src
+step slice-eco-function signoff run signoff/tc_slice_eco.toml --only lock,design,bench -j "$jobs" --out "$out/tc_slice_eco.function"
+step cluster-eco-function signoff run signoff/tc_cluster_eco.toml --only lock,design,bench -j "$jobs" --out "$out/tc_cluster_eco.function"
 step slice-flow make --no-print-directory tc_slice-ci
 step cluster-flow make --no-print-directory tc_cluster-ci
 

@@ -96,7 +96,8 @@ packages that the scripts use and then calls it):
 
 It checks that the tools are installed (`make tools-check`), runs the
 sign-off command's lock, design, bench, coverage and mutant checks on both
-levels, the slice flow through placement with its floorplan check,
+levels, its lock, design and bench checks on both levels with the late
+change applied (`make eco-src`), the slice flow through placement with its floorplan check,
 equivalence proofs and early sign-off checks, and the cluster flow through
 placement with its floorplan check and early sign-off checks. It ends with a
 line `ci: N passed, M failed`.
