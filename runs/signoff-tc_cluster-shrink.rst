@@ -64,15 +64,32 @@ Repair had removed the buffer under slice 3's ``scan_en`` pin
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
 
-The drop still peaks where sign-off feeds each slice's power in, at one node
-near the slice's centre, and VSS reads about a quarter more than VDD on the
-same grid. Across the eight slices VDD read 4.6 to 6.9 mV and VSS 7.2 to
-8.6 mV on the first outline's layout (commit 4fa9067), so the peak moves
-with each slice's place against the cluster's strap pitch. Why VSS reads
-more was not settled: the nearest M6 strap of each rail lies within 0.1 um
-of the feed node, and the distance to the nearest M7 strap does not follow
-the drop. The grid was not changed, because both rails are within the
-cluster's share.
+Why VSS reads a quarter more than VDD on the same grid was then traced from
+the layout and from sign-off's per-node voltages and per-segment currents.
+The grid is alike for both rails: over the slices each has 65 M6 straps on a
+2.7 um pitch, every crossing of a slice pin with an M6 strap of its rail has
+a two-cut V5 (8,840 per rail, none missing), every M6 and M7 crossing a
+six-cut V6, and the M7 pins number 150 and 151. The difference is where
+sign-off feeds the current: each slice pin takes its share at its middle,
+88.29 um up the slice (y = 113.346 um). At the M6 offset of 1.5 um the VDD
+strap lies 6 nm from that row, so the VDD feed sits on a V5 via, while the
+nearest VSS strap lies 0.39 um away and the next 2.31 um on the other side.
+Each VSS pin's current therefore runs along the 0.12 um M5 pin (3.86 ohm/um)
+before it reaches M6. A resistor model fitted to sign-off's currents (2.3%
+RMS) reproduces the peaks (8.76 and 7.05 mV) and splits the worst VSS drop
+into 5.19 mV on the M5 pins, 1.12 mV in V5, 1.38 mV on M6 and 1.07 mV in V6,
+against 2.71, 1.37, 1.67 and 1.30 mV for VDD. The spread over the slices
+has another cause: it follows each slice's distance to the nearest M7 strap
+of the rail, about 0.9 mV per um, because the slice pitch of 101.952 um is
+18.88 M7 pitches.
+
+An M6 offset of 1.698 um puts the feed row halfway between a VSS and a VDD
+strap, and with it both rails read 7.00 mV (1.00%) in a scratch build
+(``--only grid,power,ir,routing``), with VDD unchanged on every slice. The
+change was not taken. It moves the straps to where the analysis feeds its
+current, and a slice draws its current along the whole length of its pins,
+so it would lower the figure without lowering the drop in silicon. Both
+rails are within the cluster's 1.5%, and the grid stays as signed off.
 
 The project's checks on these layouts (commit d982fa6): ``make checks``
 (scan shift through the 6 slice chains and the 50 cluster chains on the

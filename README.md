@@ -46,8 +46,10 @@ Open:
   sign-off configurations for both levels, and release 1.0
 - five mutants that the slice bench does not catch although both draws pass
   their bars (`runs/signoff-tc_slice-shrink.rst`)
-- why the cluster's VSS rail drops about a quarter more than VDD on the same
-  grid (1.25% against 1.00%, both within the cluster's 1.5% share)
+- the cluster's VSS rail reads 1.25% against 1.00% on VDD (both within the
+  cluster's 1.5%); the cause is traced to where sign-off feeds each slice's
+  current against the M6 strap phase, and the grid was left as signed off
+  (`runs/signoff-tc_cluster-shrink.rst`)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
 
