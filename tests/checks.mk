@@ -97,6 +97,35 @@ fourstate-bad:
 	  if [ $$code -ne 0 ] && grep -q 'ret_valid is unknown' $(CHECKS_BAD)/fourstate.log; \
 	  then echo "four-state check fails on the unreset register, as it must"; else echo "four-state check missed the unreset register"; exit 1; fi
 
+# Bad inputs for the benches (make bench-bad): the slice bench's gate checks on
+# a crossbar whose bank register gate stays open, and the cluster bench's
+# directory run on a stale entry that is never freed while its miss has not left
+BENCH_BAD_RTL := $(CHECKS_BAD)/bench_rtl
+bench_bad_rtl = $(addprefix $(BENCH_BAD_RTL)/$(1)/,$(notdir $(SIM_RTL)))
+
+.PHONY: bench-bad
+checks-bad: bench-bad
+
+bench-bad:
+	rm -rf $(BENCH_BAD_RTL)
+	mkdir -p $(BENCH_BAD_RTL)/crossbar $(BENCH_BAD_RTL)/entry
+	cp $(SIM_RTL) $(BENCH_BAD_RTL)/crossbar/
+	cp $(SIM_RTL) $(BENCH_BAD_RTL)/entry/
+	sed -f tests/cases/tc_crossbar_bank_gate_open.sed rtl/tc_crossbar.sv > $(BENCH_BAD_RTL)/crossbar/tc_crossbar.sv
+	sed -f tests/cases/tc_directory_entry_retire_unsent.sed rtl/tc_directory_entry.sv > $(BENCH_BAD_RTL)/entry/tc_directory_entry.sv
+	! cmp -s rtl/tc_crossbar.sv $(BENCH_BAD_RTL)/crossbar/tc_crossbar.sv
+	! cmp -s rtl/tc_directory_entry.sv $(BENCH_BAD_RTL)/entry/tc_directory_entry.sv
+	$(MAKE) --no-print-directory sim-slice SIM_RTL="$(call bench_bad_rtl,crossbar)" SIM_DIR=$(CHECKS_BAD)/sim_crossbar \
+	  SIM_SLICE_RUNS=conflict > $(CHECKS_BAD)/bench_crossbar.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/bench_crossbar.log; \
+	  if [ $$code -ne 0 ] && grep -q 'opened without its cause' $(CHECKS_BAD)/sim_crossbar/tc_slice_tb/conflict.log; \
+	  then echo "slice bench fails on the open bank gate, as it must"; else echo "slice bench missed the open bank gate"; exit 1; fi
+	$(MAKE) --no-print-directory sim-cluster SIM_RTL="$(call bench_bad_rtl,entry)" SIM_DIR=$(CHECKS_BAD)/sim_entry \
+	  SIM_CLUSTER_RUNS=directory > $(CHECKS_BAD)/bench_entry.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/bench_entry.log; \
+	  if [ $$code -ne 0 ] && grep -q 'BENCH FAIL' $(CHECKS_BAD)/sim_entry/tc_cluster_tb/directory.log; \
+	  then echo "cluster bench fails on the entry that is never freed, as it must"; else echo "cluster bench missed the entry that is never freed"; exit 1; fi
+
 # The ECO's share of frozen instances in place, on a copy of the routed slice
 # with a third of its gates mirrored, and on a cut-off copy that it cannot read
 ECO_SHARE_FROZEN_DEF ?= build/tc_slice/final.def

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Checks of every landing (make ci): the function checks of both levels, those
-# of both levels with the late change applied, the slice flow through
+# Checks of every landing (make ci): the function checks of both levels, the
+# benches with their bound gate checks, the function checks of both levels
+# with the late change applied, the slice flow through
 # placement with its equivalence proofs, the cluster through placement, and
 # the early sign-off checks of both levels.
 set -uo pipefail
@@ -32,6 +33,7 @@ step() {
 step tools make --no-print-directory tools-check
 step slice-function signoff run signoff/tc_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/tc_slice.function"
 step cluster-function signoff run signoff/tc_cluster.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/tc_cluster.function"
+step benches make --no-print-directory sim
 step eco-source make --no-print-directory eco-src
 step slice-eco-function signoff run signoff/tc_slice_eco.toml --only lock,design,bench -j "$jobs" --out "$out/tc_slice_eco.function"
 step cluster-eco-function signoff run signoff/tc_cluster_eco.toml --only lock,design,bench -j "$jobs" --out "$out/tc_cluster_eco.function"
