@@ -1356,3 +1356,26 @@ every bit of the size in the edge texel under clamp-to-edge but lies wholly
 outside under clamp-to-border. Those runs now also read the centre of the last
 texel, whose position 0 is that texel in either mode. Without it, a size
 register bit stuck at 1 in one slice survived in the cluster's draw.
+
+ECO on the layout
+-----------------
+
+``make tc_slice_eco-final`` brings the change into the frozen routed slice
+(``runs/slice-eco-first.rst``). Synthesis of the patched RTL keeps every
+frozen register's name but maps the rest of the logic anew, so the netlist
+change is found by function: nets of the two synthesized netlists are
+matched by simulation from the registers and ports, and each match of unlike
+cells is proved. It adds 978 cells and removes the 256 gates of the texel
+select's last stage, which the substitution replaces. The ECO stage places
+the new registers in regions around the frozen registers they ride with,
+stitches them into the scan chains, repairs at SS and FF with every frozen
+cell locked, and routes the changed nets again. 99.14% of the frozen
+instances keep their place (at least 97% asked), utilization is 51.8%
+(53% asked), and the outline, pins, pin order and macros are unchanged
+(``make tc_slice_eco-share`` and the LEF comparison of
+``make tc_slice_eco-views``).
+
+On the changed slice's views the frozen cluster meets setup, hold and every
+electrical limit at both corners, so the cluster with the change keeps the
+frozen layout, netlist and parasitics, and only its GDS and timing views
+change (``make tc_cluster_eco-final``).

@@ -91,6 +91,15 @@ current, and a slice draws its current along the whole length of its pins,
 so it would lower the figure without lowering the drop in silicon. Both
 rails are within the cluster's 1.5%, and the grid stays as signed off.
 
+The one surviving mutant of the control draw, ``tc_directory_entry.sv:98``
+(``miss_sent`` stuck at 1 in ``~miss_sent``, in one slice's entry), keeps a
+stale entry whose miss never left from being freed. The cluster bench's
+directory run now fills the merge table and the miss tree, invalidates a
+volume whose misses are still queued, and expects one L2 request per brick;
+with it the control draw catches 20 of 20 (``--only mutants`` runs after this
+record's sign-off run), and ``make bench-bad`` shows the run failing on the
+mutant (``tests/cases/tc_directory_entry_retire_unsent.sed``).
+
 The project's checks on these layouts (commit d982fa6): ``make checks``
 (scan shift through the 6 slice chains and the 50 cluster chains on the
 routed netlists, and the four-state check) and ``make flat`` passed. Flat

@@ -61,13 +61,32 @@ result registers. The drop peaks at hold buffers at x = 72 um, in the rows
 beside the east SRAM column.
 
 Three mutants of the draw and two of the control draw survived (one more
-was proved equivalent), so the bench still misses them although both draws
-pass their bars:
+was proved equivalent), although both draws pass their bars. Each was then
+worked through afterwards, reproduced by hand in a copy of the RTL, and
+given a test or a proof:
 
-- ``tc_addr_unit.sv:70``, the load enable ``in_valid | out_valid`` stuck at 1
-- ``tc_clock_gate.sv:9``, an entry's key gate clock inverted at the value gate
-- ``tc_ret_port.sv:35``, ``~rst_n`` stuck at 1 in a return lane's gate enable
-- ``tc_directory_entry.sv:89``, ``awaiting_fill`` stuck at 1 (control)
-- ``tc_crossbar.sv:59``, the bank register's gate enable stuck at 1 (control)
+- ``tc_ret_port.sv:35``, ``~rst_n`` stuck at 1 in a return lane's gate
+  enable, and ``tc_crossbar.sv:59``, the bank register's gate enable stuck
+  at 1 (control): nothing changes at the ports, but the first breaks the
+  rule that every clock gate's enable includes reset and the second the
+  rule that the bank registers load only after a read. Checkers bound into
+  every clock gate of the RTL (``tb/tc_bound_checks.sv``) now fail on both.
+- ``tc_clock_gate.sv:9``, an entry's key gate clock inverted at the value
+  gate: the value register loads half a cycle early with the same data. The
+  bound checkers fail on a gated clock that rises while ``clk`` is low.
+- ``tc_addr_unit.sv:70``, the load enable ``in_valid | out_valid`` stuck at
+  1: the stage's data register also loads while the stage is empty, and is
+  read only with ``out_valid``, which is unchanged. No stated rule covers
+  that load, and the frozen RTL loads invalid data too when the stage
+  drains, so no check was added.
+- ``tc_directory_entry.sv:89``, ``awaiting_fill`` stuck at 1 (control): the
+  state term is redundant, because an invalid or valid entry never has a
+  miss sent and not filled; a k-induction proof of that invariant passed
+  (it fails without the assumption that a miss is sent only to the chosen
+  candidate), so the mutant is equivalent.
 
-They are open items in ``runs/README.rst``.
+The bound checkers run in ``make sim`` (and so in CI), but not in sign-off's
+own bench, which simulates a flattened design without the names they bind
+to, so sign-off still counts these mutants as surviving. ``make bench-bad``
+shows the checkers failing on the open bank gate
+(``tests/cases/tc_crossbar_bank_gate_open.sed``).

@@ -44,8 +44,11 @@ Closed:
 Open:
 - the late change (clamp-to-border) as an ECO on the frozen slice, its
   sign-off configurations for both levels, and release 1.0
-- five mutants that the slice bench does not catch although both draws pass
-  their bars (`runs/signoff-tc_slice-shrink.rst`)
+- sign-off's own bench still counts five slice mutants as surviving: three
+  are caught by the checkers that `make sim` binds into the clock gates,
+  which sign-off's flattened bench cannot bind, one is shown equivalent by a
+  proof and one changes only a register that nothing reads while it is
+  invalid (`runs/signoff-tc_slice-shrink.rst`)
 - the cluster's VSS rail reads 1.25% against 1.00% on VDD (both within the
   cluster's 1.5%); the cause is traced to where sign-off feeds each slice's
   current against the M6 strap phase, and the grid was left as signed off
@@ -98,7 +101,8 @@ packages that the scripts use and then calls it):
 
 It checks that the tools are installed (`make tools-check`), runs the
 sign-off command's lock, design, bench, coverage and mutant checks on both
-levels, its lock, design and bench checks on both levels with the late
+levels, both benches with their bound checks on the clock gates
+(`make sim`), its lock, design and bench checks on both levels with the late
 change applied (`make eco-src`), the slice flow through placement with its floorplan check,
 equivalence proofs and early sign-off checks, and the cluster flow through
 placement with its floorplan check and early sign-off checks. It ends with a
