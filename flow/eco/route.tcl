@@ -113,6 +113,7 @@ close $file
 # flops on one gate saw 0.39 ns of clock slew at the slow corner, over the
 # 0.32 ns limit.
 set new_clock_gate ICGx3_ASAP7_75t_SL
+set eco_clock_buffer BUFx12f_ASAP7_75t_SL
 
 set added {}
 set removed 0
@@ -688,8 +689,15 @@ dict for {leaf members} $groups {
 }
 dict for {chain count} $gained {
   if {$count % 2 == 0} continue
+  # The twin keeps the driver's strength, which repair of the frozen slice may
+  # have raised: the cluster's scan_out nets need it.
   set driver [$block findInst scan_out_driver_$chain]
-  set master [expr {[string match INV* [[$driver getMaster] getName]] ? "BUFx2_ASAP7_75t_R" : "INVx2_ASAP7_75t_R"}]
+  set frozen_master [[$driver getMaster] getName]
+  regexp {x([0-9]+)} $frozen_master - strength
+  set master [expr {[string match INV* $frozen_master] ? "BUFx${strength}_ASAP7_75t_R" : "INVx${strength}_ASAP7_75t_R"}]
+  if {[$db findMaster $master] eq "NULL"} {
+    fail "eco: no $master to replace $frozen_master"
+  }
   $driver swapMaster [$db findMaster $master]
   foreach iterm [$driver getITerms] { touch [$iterm getNet] }
   puts "eco: chain $chain gains $count flops, its scan_out driver becomes $master"
@@ -697,6 +705,34 @@ dict for {chain count} $gained {
 puts "eco: new flops by chain: $gained"
 global_connect
 
+set locked [lock_frozen]
+detailed_placement
+unlock $locked
+check_placement -verbose
+
+# Each new clock gate drives its flops through a clock buffer at their centre.
+# The region spreads a volume's sixteen border registers over the crossbar,
+# and driven from the gate alone they saw 95 ps of clock slew at the typical
+# corner, over the 60 ps limit. Repair must not take the buffer out again.
+set gate_buffers 0
+unset_dont_use $eco_clock_buffer
+foreach inst $added {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set xs [lmap iterm $sinks { lindex [centre_of [$iterm getInst]] 0 }]
+  set ys [lmap iterm $sinks { lindex [centre_of [$iterm getInst]] 1 }]
+  set x [expr {([tcl::mathop::+ {*}$xs] / double([llength $xs])) / $dbu}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / double([llength $ys])) / $dbu}]
+  set buffer [insert_buffer -buffer_cell $eco_clock_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name eco_clock_buffer -net_name eco_clock_net]
+  set buffer [$block findInst [get_name $buffer]]
+  $buffer setDoNotTouch 1
+  foreach iterm [$buffer getITerms] { touch [$iterm getNet] }
+  incr gate_buffers
+}
+set_dont_use $eco_clock_buffer
+puts "eco: $gate_buffers clock buffers behind the new clock gates"
 set locked [lock_frozen]
 detailed_placement
 unlock $locked
