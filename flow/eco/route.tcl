@@ -114,6 +114,8 @@ close $file
 # 0.32 ns limit.
 set new_clock_gate ICGx3_ASAP7_75t_SL
 set eco_clock_buffer BUFx12f_ASAP7_75t_SL
+set eco_load_buffer BUFx4_ASAP7_75t_R
+set eco_load_group 4
 
 set added {}
 set removed 0
@@ -733,6 +735,49 @@ foreach inst $added {
 }
 set_dont_use $eco_clock_buffer
 puts "eco: $gate_buffers clock buffers behind the new clock gates"
+# New loads on a frozen net hang behind a buffer of their own at their
+# centre, so that the net's frozen loads keep the timing they were signed off
+# with. Left to repair, the inverted reset's sixteen new loads took a buffer
+# that the frozen path to req_ready then ran through, 125 ps later, and flat
+# timing missed by 1.8 ps.
+set load_buffers 0
+foreach net [dict keys $::touched] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![info exists frozen_place($driver)]} continue
+  set new_loads {}
+  set frozen_loads 0
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} { set tree 1 }
+    if {[info exists frozen_place([$iterm getInst])]} {
+      incr frozen_loads
+    } else {
+      lappend new_loads $iterm
+    }
+  }
+  # clock and scan nets have their own trees
+  if {$tree || $frozen_loads == 0 || [llength $new_loads] < $eco_load_group} continue
+  set x [expr {round([mean [lmap iterm $new_loads { lindex [centre_of [$iterm getInst]] 0 }]])}]
+  set y [expr {round([mean [lmap iterm $new_loads { lindex [centre_of [$iterm getInst]] 1 }]])}]
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_load_buffer] eco_load_buffer_$load_buffers]
+  set load_net [odb::dbNet_create $block eco_load_net_$load_buffers]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  touch $load_net
+  incr load_buffers
+}
+puts "eco: $load_buffers buffers hold new loads off frozen nets"
+global_connect
+
 set locked [lock_frozen]
 detailed_placement
 unlock $locked
