@@ -73,8 +73,12 @@ tc_slice_eco-share: $(TC_SLICE_BUILD)/final.def $(TC_SLICE_ECO_BUILD)/final.def
 # Picture of the changed region, new cells in the first highlight colour and
 # reconnected frozen cells in the second. Highlights are drawn only by the
 # viewer's window, which runs offscreen.
+# The picture for the documents: make tc_slice_eco-picture
+#   TC_SLICE_ECO_PICTURE=doc/images/tc_slice_eco.png TC_SLICE_ECO_PICTURE_WIDTH=250
+TC_SLICE_ECO_PICTURE ?= $(TC_SLICE_ECO_BUILD)/eco_region.png
+TC_SLICE_ECO_PICTURE_WIDTH ?= 800
 tc_slice_eco-picture: $(TC_SLICE_ECO_BUILD)/final.def
 	PICTURE_LEFS="$(TC_SLICE_LEFS) $(TC_SLICE_CLOCK_LEFS)" PICTURE_DEF=$(TC_SLICE_ECO_BUILD)/final.def \
-	  PICTURE_CELLS=$(TC_SLICE_ECO_BUILD)/eco.cells.txt PICTURE=$(TC_SLICE_ECO_BUILD)/eco_region.png \
-	  PICTURE_WIDTH=800 PICTURE_MARGIN=6 \
+	  PICTURE_CELLS=$(TC_SLICE_ECO_BUILD)/eco.cells.txt PICTURE=$(TC_SLICE_ECO_PICTURE) \
+	  PICTURE_WIDTH=$(TC_SLICE_ECO_PICTURE_WIDTH) PICTURE_MARGIN=6 \
 	  $(call timed,$(TC_SLICE_ECO_BUILD)/picture,env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/eco/picture.tcl)
