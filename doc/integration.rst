@@ -171,7 +171,7 @@ flop inverts.
    * - slice k, six chains
      - ``scan_in`` and ``scan_out`` bits 6k to 6k+5
      - 1,246 or 1,247 each, 7,479 a slice
-     - 1,246 to 1,442 each, 7,799 a slice
+     - 1,246 to 1,405 each, 7,799 a slice
    * - spine, two chains
      - bits 48 and 49
      - 1,548 and 1,613
@@ -237,24 +237,25 @@ same shapes, which ``make tc_slice_eco-lef`` compares. The chip's floorplan
 and routing therefore stay as they are, and only the GDS, netlists,
 parasitics and timing views are exchanged.
 
-On the changed slice's views the frozen cluster met setup and hold at SS and
-FF and every slew, capacitance and fanout limit, so
-``make tc_cluster_eco-final`` left it as it was. Its worst setup slack stayed
-at +63.9 ps (SS) and its worst hold slack went from +11.8 to +12.2 ps (FF).
+On the changed slice's views the frozen cluster meets setup and hold at SS
+and FF and every slew, capacitance and fanout limit, so
+``make tc_cluster_eco-final`` leaves it as it is, with a worst setup slack of
++62.9 ps (SS) and a worst hold slack of +13.2 ps (FF) in the flow's timing.
 The cluster after the change therefore has the frozen DEF, netlist and
 parasitics, and differs only in its GDS, which holds the changed slices, and
 in its timing views. Flat timing with every slice on the changed netlist
-(``make flat-eco``) met every mode and corner, with a worst setup slack of
-+51.4 ps (``func`` at SS) and a worst hold slack of +10.0 ps (``func`` at
-FF), an insertion delay of 513.9 ps and a skew of 64.3 ps at SS, and the
-changed slice's utilization is 51.9% against the target of 53%. Sign-off's
-slack, electrical and clocks checks passed on the cluster after the change,
-with a setup slack of +63.6 ps and a hold slack of +9.1 ps. Its whole sign-off
-run has not been made. These figures come from the changed slice that
-``make tc_slice_eco-final`` builds on the frozen slice of commit 6ec7c5f.
+(``make flat-eco``) meets every mode and corner, with a worst setup slack of
++62.4 ps (``func`` at SS) and a worst hold slack of +10.0 ps (``func`` at
+FF). The border registers are the latest registers of the cluster, behind
+their clock gates and a clock buffer each: the insertion delay is 544.0 ps
+and the skew 83.8 ps at SS (limits 600 ps and 100 ps), against 513.0 ps and
+58.9 ps before the change. The changed slice's utilization is 51.9% against
+the target of 53%. These figures come from commit 7a956b9
+(``runs/slice-eco-first.rst``); the whole sign-off runs of both changed
+levels are in ``runs/signoff-eco.rst``.
 
 The change adds 320 flops to each slice, which join four of its chains, so
-the slice's chains hold 1,246 to 1,442 flops (7,799 a slice). Its budget
+the slice's chains hold 1,246 to 1,405 flops (7,799 a slice). Its budget
 files name another reference register, because the mean clock arrival at
 the slice's registers moved, but every port delay is the same.
 

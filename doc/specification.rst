@@ -1368,8 +1368,10 @@ matched by simulation from the registers and ports, and each match of unlike
 cells is proved. It adds 978 cells and removes the 256 gates of the texel
 select's last stage, which the substitution replaces. The ECO stage places
 the new registers in regions around the frozen registers they ride with,
-stitches them into the scan chains, repairs at SS and FF with every frozen
-cell locked, and routes the changed nets again. 99.14% of the frozen
+stitches them into the scan chains, puts a clock buffer behind each new
+clock gate and a buffer in front of the new loads of any frozen net that
+gains four or more, so that frozen paths keep their timing, repairs at SS
+and FF with every frozen cell locked, and routes the changed nets again. 99.14% of the frozen
 instances keep their place (at least 97% asked), utilization is 51.8%
 (53% asked), and the outline, pins, pin order and macros are unchanged
 (``make tc_slice_eco-share`` and the LEF comparison of
@@ -1378,4 +1380,8 @@ instances keep their place (at least 97% asked), utilization is 51.8%
 On the changed slice's views the frozen cluster meets setup, hold and every
 electrical limit at both corners, so the cluster with the change keeps the
 frozen layout, netlist and parasitics, and only its GDS and timing views
-change (``make tc_cluster_eco-final``).
+change (``make tc_cluster_eco-final``). Flat timing with the changed slice
+in all eight places is met (+62.4 ps setup at SS, +10.0 ps hold at FF).
+The border registers, behind their gates and buffers, are the latest
+registers of the cluster: the insertion delay rises from 513.0 to 544.0 ps
+and the skew from 58.9 to 83.8 ps at SS, inside 600 and 100 ps.

@@ -144,6 +144,30 @@ review or a failing test, and a record here.
      - spine strip
      - 168,425
      - d982fa6
+   * - `make-signoff-frozen`_
+     - both
+     - sign-off, PASS
+     - +74.9
+     - 0
+     - +9.1
+     -
+     - 0
+     - 29,443 a slice
+     - 50.1%
+     - 168,422
+     - 1802119
+   * - `slice-eco-first`_
+     - tc_slice ECO
+     - routed, GDS
+     - +62.4
+     - 0
+     - +10.0
+     -
+     - 0
+     - 30,260
+     - 51.9%
+     - 16,248
+     - 7a956b9
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -154,3 +178,5 @@ review or a failing test, and a record here.
 .. _signoff-tc_slice-shrink: signoff-tc_slice-shrink.rst
 .. _cluster-route-shrink: cluster-route-shrink.rst
 .. _signoff-tc_cluster-shrink: signoff-tc_cluster-shrink.rst
+.. _make-signoff-frozen: make-signoff-frozen.rst
+.. _slice-eco-first: slice-eco-first.rst
