@@ -168,6 +168,42 @@ review or a failing test, and a record here.
      - 51.9%
      - 16,248
      - 7a956b9
+   * - `make-signoff-both`_
+     - both, both versions
+     - sign-off, frozen PASS, ECO FAIL
+     - +74.9
+     - 0
+     - +9.1
+     -
+     - 0
+     - 30,237 a changed slice
+     - 51.8%
+     - 168,422
+     - 6e44006
+   * - `signoff-eco`_
+     - tc_slice ECO
+     - sign-off, PASS
+     - +74.9
+     - 0
+     - +9.7
+     -
+     - 0
+     - 30,260
+     - 51.9%
+     - 16,248
+     - 7a956b9
+   * - `signoff-eco`_
+     - tc_cluster ECO
+     - sign-off, FAIL (3 checks without synthesis), then PASS of those 3
+     - +61.8
+     - 0
+     - +9.1
+     -
+     - 0
+     - 17,867 own
+     - spine strip
+     - 168,422
+     - 7a956b9
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -180,3 +216,5 @@ review or a failing test, and a record here.
 .. _signoff-tc_cluster-shrink: signoff-tc_cluster-shrink.rst
 .. _make-signoff-frozen: make-signoff-frozen.rst
 .. _slice-eco-first: slice-eco-first.rst
+.. _make-signoff-both: make-signoff-both.rst
+.. _signoff-eco: signoff-eco.rst

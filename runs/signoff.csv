@@ -15,6 +15,21 @@ tc_cluster,setup_slack_ns,0.079748
 tc_cluster,synth_cells,7989
 tc_cluster,timed_endpoints,25272
 tc_cluster,wire_length_um,380317
+tc_cluster_eco,bench_conflict_footprints_per_cycle,1
+tc_cluster_eco,bench_cycles,12239
+tc_cluster_eco,bench_hit_latency_cycles,9
+tc_cluster_eco,bench_merged_footprints_per_cycle,2
+tc_cluster_eco,cell_area_um2,2477.56
+tc_cluster_eco,core_area_um2,166174
+tc_cluster_eco,die_area_um2,168422
+tc_cluster_eco,excepted_endpoints,0
+tc_cluster_eco,exceptions,2
+tc_cluster_eco,hold_slack_ns,0.009127
+tc_cluster_eco,period_ns,1
+tc_cluster_eco,power_mw,343.362
+tc_cluster_eco,setup_slack_ns,0.061827
+tc_cluster_eco,timed_endpoints,25272
+tc_cluster_eco,wire_length_um,380317
 tc_slice,bench_conflict_footprints_per_cycle,1
 tc_slice,bench_cycles,14532
 tc_slice,bench_hit_latency_cycles,9
@@ -31,3 +46,19 @@ tc_slice,setup_slack_ns,0.074918
 tc_slice,synth_cells,25664
 tc_slice,timed_endpoints,32022
 tc_slice,wire_length_um,279961
+tc_slice_eco,bench_conflict_footprints_per_cycle,1
+tc_slice_eco,bench_cycles,14532
+tc_slice_eco,bench_hit_latency_cycles,9
+tc_slice_eco,bench_merged_footprints_per_cycle,2
+tc_slice_eco,cell_area_um2,5161.22
+tc_slice_eco,core_area_um2,15672.7
+tc_slice_eco,die_area_um2,16248.2
+tc_slice_eco,excepted_endpoints,0
+tc_slice_eco,exceptions,2
+tc_slice_eco,hold_slack_ns,0.009697
+tc_slice_eco,period_ns,1
+tc_slice_eco,power_mw,41.2377
+tc_slice_eco,setup_slack_ns,0.074919
+tc_slice_eco,synth_cells,26259
+tc_slice_eco,timed_endpoints,33318
+tc_slice_eco,wire_length_um,298252

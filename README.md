@@ -16,34 +16,57 @@ the south edge (run `cluster-route-shrink`).
 
 ## Status
 
-Both levels are built at full size from RTL to routed GDS at 1.0 GHz on their
-frozen outlines, and each has passed a whole run of the sign-off command
-(SIGNOFF PASS: `runs/signoff-tc_slice-shrink.rst`,
-`runs/signoff-tc_cluster-shrink.rst`), with the project's own checks passing
-on the same layouts. The RTL is frozen at commit a73abcd. The late change
-(clamp-to-border) is being added as an ECO on the frozen slice and is not
-signed off yet.
+Release 1.0 is not signed off. The frozen design passes at both levels in
+one `make signoff` run on a fresh clone. With the late change, both levels
+pass every check of the sign-off command, but the cluster in two runs, not
+yet in one whole run, and not in one `make signoff` run on a fresh clone;
+`signoff run --release` has not been run (see below).
+
+The frozen design (clamp-to-edge) is signed off. `make signoff` on a fresh
+clone of commit 6e44006 rebuilt both levels byte-identical, and gave SIGNOFF
+PASS for `tc_slice` and `tc_cluster` with every project check passing
+(`runs/make-signoff-both.rst`). The RTL is frozen at commit a73abcd.
+
+The late change (clamp-to-border) is an ECO on the frozen slice: the patch
+`eco/clamp_to_border.patch`, the scripted ECO stage in `flow/eco/`, and its
+own sign-off configurations `signoff/tc_slice_eco.toml` and
+`signoff/tc_cluster_eco.toml`. In the same `make signoff` run the changed
+slice failed its clock slew and had no recorded figures. After three fixes
+to the ECO stage (`runs/slice-eco-first.rst`), the changed slice passed a
+whole run in the project on commit 7a956b9 (SIGNOFF PASS), and `make
+flat-eco` and `make eco-checks` passed there. The changed cluster's whole
+run passed every check but the three that read its synthesized netlist,
+which the `make signoff` step did not build; with it built, those three
+passed in a run of their own (`runs/signoff-eco.rst`). `make signoff` was
+not repeated on a fresh clone after these fixes.
 
 Closed:
 - specification, interface, integration notes and the design review table
   (`doc/`), and the two Murphi protocol models (`make model`, both pass)
-- RTL of both levels, the reference model and both self-checking benches;
-  every bench run passes, with mutants, coverage and gate-level runs passing
-  in sign-off at both levels
+- RTL of both levels, the reference model and both self-checking benches,
+  with bound checks on every clock gate (`make sim`); every run passes, with
+  mutants, coverage and gate-level runs passing in sign-off at both levels
 - the flow of both levels from synthesis to GDS (scan swap and stitching,
   designed clock trees, routing, views), with the code that the levels share
-  in `flow/lib/`, the hand-off views (`make handoff`) and `make signoff`
+  in `flow/lib/`, the hand-off views of both versions (`make handoff`) and
+  `make signoff`
 - the frozen outlines, derived from the routed cell area plus the late
   change at 53%: `tc_slice` 92.016 x 176.580 um (16,248 um2), `tc_cluster`
   815.184 x 206.606 um (168,425 um2), both within their die-area goals
-- the project's own checks: scan shift through all 50 chains (`make scan`),
-  four-state reset check (`make fourstate`), flat timing and clock arrivals
-  across both levels and the floorplan targets on the final layouts
-  (`make flat`); each is seen to fail on a bad input in `tests/cases/`
+- the late change as a patch with its benches (review finding R6), the ECO
+  on the routed frozen slice (99.14% of instances in place, 51.9%
+  utilization), and the cluster with the changed slices, which keeps its
+  frozen layout
+- the project's own checks on both versions: scan shift through all 50
+  chains (`make scan`), four-state reset check (`make fourstate`), flat
+  timing and clock arrivals across both levels and the floorplan targets on
+  the final layouts (`make flat`, `make flat-eco`, `make eco-checks`); each
+  is seen to fail on a bad input in `tests/cases/`
 
 Open:
-- the late change (clamp-to-border) as an ECO on the frozen slice, its
-  sign-off configurations for both levels, and release 1.0
+- release 1.0: one `make signoff` on a fresh clone in which all four
+  configurations give SIGNOFF PASS (the changed cluster has passed its
+  checks only across two runs), then `signoff run --release`
 - sign-off's own bench still counts five slice mutants as surviving: three
   are caught by the checkers that `make sim` binds into the clock gates,
   which sign-off's flattened bench cannot bind, one is shown equivalent by a
@@ -58,30 +81,33 @@ Open:
 
 ## Targets and results
 
-Figures are from the runs in `runs/` on commit d982fa6: the routed slice of
-`slice-route-shrink`, the routed cluster of `cluster-route-shrink`, their
-whole sign-off runs, and the project's checks on those layouts. Timing is at
+Figures of the frozen design are from commit d982fa6 (its layouts, which
+`make signoff` on a fresh clone of commit 6e44006 rebuilt byte-identical,
+and their sign-off runs); figures with the late change are from commit
+7a956b9 (`runs/slice-eco-first.rst`, `runs/signoff-eco.rst`). Timing is at
 sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on
-extracted parasitics.
+extracted parasitics; flat timing, insertion delay and skew come from
+`make flat` and `make flat-eco`.
 
-| target | specification | measured | run |
+| target | specification | frozen | with the late change |
 |---|---|---|---|
-| core clock | 1.0 GHz | setup +74.9 ps slice, +79.7 ps cluster; hold +10.3 ps, +9.1 ps | signoff-tc_slice-shrink, signoff-tc_cluster-shrink |
-| flat timing, both levels | met | setup +65.8 ps (func, SS), hold +9.7 ps (func, FF) | `make flat` |
-| insertion delay | at most 600 ps | 513.0 ps to the latest register (SS) | `make flat` |
-| skew across the hierarchy | at most 100 ps | 58.9 ps (SS), 41.3 ps (FF) | `make flat` |
-| slice cells, as placed | about 24,000 (see below) | 26,702 placed, 29,443 in the final layout | slice-route-shrink |
-| cluster cells, as placed | about 204,000 | 225,478 placed (8 x 26,702 + 11,862), 253,411 in the final layout | cluster-route-shrink |
-| SRAM macros | 64 | 64 | both |
-| partition utilization | 53% with the late change | 50.1% before it (290.8 um2 left under 53%) | slice-route-shrink |
-| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,425 um2 | sign-off goals |
-| channels between slices | at most 10 um | 9.936 um | `make flat` |
-| SLVT share | at most 32% | 2.0% slice, 2.0% spine, 2.0% in all | `make flat` |
-| static IR drop | 0.5% slice + 1.5% cluster, of 0.7 V | slice 0.29%; cluster 1.00% VDD, 1.25% VSS | signoff-tc_slice-shrink, signoff-tc_cluster-shrink |
-| cluster aspect | about 4:1 | 815 x 207 um, 3.95:1 | cluster-route-shrink |
-| hit latency | at most 12 cycles | 9 cycles | both benches |
-| merged throughput | 2 footprints per cycle | 2.000 | merged runs |
-| conflict throughput | at least 1 footprint per cycle | 1.000 | conflict runs |
+| core clock, slice | 1.0 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps |
+| core clock, cluster | 1.0 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps |
+| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps |
+| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps |
+| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps |
+| hit latency | at most 12 cycles | 9 cycles | 9 cycles |
+| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 |
+| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed |
+| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed |
+| SRAM macros | 64 | 64 | 64 |
+| partition utilization | 53% with the late change | 50.1% | 51.9% |
+| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,425 um2 | unchanged |
+| instances in place after the ECO | at least 97% | | 99.14% |
+| channels between slices | at most 10 um | 9.936 um | unchanged |
+| SLVT share | at most 32% | 2.0% | 2.0% |
+| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS |
+| cluster aspect | about 4:1 | 815 x 207 um, 3.95:1 | unchanged |
 
 Cell counts leave out fill, taps and decap, and count cells as placed: the
 placement stage's layout, before the clock tree, repair and hold buffers,
@@ -110,17 +136,23 @@ line `ci: N passed, M failed`.
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
-`make tc_slice-final tc_cluster-final` (both levels to GDS), `make handoff`,
-`make checks` and `make flat` (the project's own checks), and
-`make signoff`, which rebuilds every level from a clean checkout, runs the
-sign-off command on both levels and the project's checks (outside CI).
+`make tc_slice-final tc_cluster-final` (both levels to GDS),
+`make eco-src` and `make eco-sim` (the patched copy and its benches),
+`make tc_slice_eco-final tc_cluster_eco-final` (the ECO on both levels),
+`make handoff` (the views of both versions in `build/handoff`),
+`make checks`, `make flat`, `make eco-checks` and `make flat-eco` (the
+project's own checks), `make checks-bad` and `make flat-bad` (the same
+checks on bad inputs), and `make signoff`, which rebuilds every level and
+both versions from a clean checkout, runs the sign-off command on all four
+configurations and the project's checks (outside CI).
 
 ## What it needs
 
 The installed `signoff` command is the project's sign-off. The flow needs
 OpenROAD, Verilator, the ASAP7 platform under `$FLOW_HOME`, and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which
-also says which tool runs each step. `make model` needs rumur.
+also says which tool runs each step. `make model` needs rumur, and the
+ECO's netlist comparison needs the z3 solver (Debian package `z3`).
 
 ## Layout of the repository
 
