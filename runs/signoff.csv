@@ -28,6 +28,7 @@ tc_cluster_eco,hold_slack_ns,0.009127
 tc_cluster_eco,period_ns,1
 tc_cluster_eco,power_mw,343.362
 tc_cluster_eco,setup_slack_ns,0.061827
+tc_cluster_eco,synth_cells,8011
 tc_cluster_eco,timed_endpoints,25272
 tc_cluster_eco,wire_length_um,380317
 tc_slice,bench_conflict_footprints_per_cycle,1

@@ -18,9 +18,9 @@ the south edge (run `cluster-route-shrink`).
 
 Release 1.0 is not signed off. The frozen design passes at both levels in
 one `make signoff` run on a fresh clone. With the late change, both levels
-pass every check of the sign-off command, but the cluster in two runs, not
-yet in one whole run, and not in one `make signoff` run on a fresh clone;
-`signoff run --release` has not been run (see below).
+pass whole runs of the sign-off command in the project (SIGNOFF PASS), but
+not yet in one `make signoff` run on a fresh clone, and `signoff run
+--release` has not been run (see below).
 
 The frozen design (clamp-to-edge) is signed off. `make signoff` on a fresh
 clone of commit 6e44006 rebuilt both levels byte-identical, and gave SIGNOFF
@@ -34,10 +34,10 @@ own sign-off configurations `signoff/tc_slice_eco.toml` and
 slice failed its clock slew and had no recorded figures. After three fixes
 to the ECO stage (`runs/slice-eco-first.rst`), the changed slice passed a
 whole run in the project on commit 7a956b9 (SIGNOFF PASS), and `make
-flat-eco` and `make eco-checks` passed there. The changed cluster's whole
+flat-eco` and `make eco-checks` passed there. The changed cluster's first whole
 run passed every check but the three that read its synthesized netlist,
-which the `make signoff` step did not build; with it built, those three
-passed in a run of their own (`runs/signoff-eco.rst`). `make signoff` was
+which the `make signoff` step did not build; with it built, its second
+whole run passed (SIGNOFF PASS, `runs/signoff-eco.rst`). `make signoff` was
 not repeated on a fresh clone after these fixes.
 
 Closed:
@@ -65,8 +65,7 @@ Closed:
 
 Open:
 - release 1.0: one `make signoff` on a fresh clone in which all four
-  configurations give SIGNOFF PASS (the changed cluster has passed its
-  checks only across two runs), then `signoff run --release`
+  configurations give SIGNOFF PASS, then `signoff run --release`
 - sign-off's own bench still counts five slice mutants as surviving: three
   are caught by the checkers that `make sim` binds into the clock gates,
   which sign-off's flattened bench cannot bind, one is shown equivalent by a
