@@ -81,6 +81,18 @@ and the mutant draws catch 30 of 30 and 20 of 20.
 
 With the synthesis built, ``--only size,equiv,gatesim`` passed all three
 (2, 6 and 18 items): the changed cluster's netlist is proved equal to its
-synthesis of the patched RTL, and the gate-level runs pass. The changed
-cluster therefore passes every check, but in two runs rather than one
-whole run.
+synthesis of the patched RTL, and the gate-level runs pass. A second whole
+run of the changed cluster on the same layouts, with the synthesis built,
+then passed:
+
+::
+
+  PASS  size         2 of 2 items passed, 37 s
+  PASS  equiv        6 of 6 items passed, 70 s
+  PASS  gatesim      18 of 18 items passed, 382 s
+  PASS  mutants      2 of 2 items passed, 881 s
+  PASS  drc          3 of 3 items passed, 1228 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tc_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
