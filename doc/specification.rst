@@ -856,7 +856,7 @@ Eight slice dies of 92.016 um, seven channels and 4.752 um at each end make
 the width. The slices stand on a 0.432 um grid, a multiple of the 0.054 um site
 and the 0.048 um M5 pitch, so the slice pitch is the largest multiple of 0.432
 um up to 102.016 um (a die and 10 um), 101.952 um, and each channel is 9.936
-um. The die is 815.184 um wide and 168,425 um2, within the goal of 168,450 um2.
+um. The die is 815.184 um wide and 168,422 um2, within the goal of 168,450 um2.
 The height is 25.056 um up to the slices (1.08 um of core
 margin, the 21.87 um spine strip and 2 um of clearance, rounded up to the slice
 grid), the 176.580 um slice die, and 4.970 um above it (2 um of clearance, the

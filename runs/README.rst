@@ -130,7 +130,7 @@ review or a failing test, and a record here.
      - 0
      - 17,867 own
      - spine strip
-     - 168,425
+     - 168,422
      - d982fa6
    * - `signoff-tc_cluster-shrink`_
      - tc_cluster
@@ -142,7 +142,7 @@ review or a failing test, and a record here.
      - 0
      - 17,867 own
      - spine strip
-     - 168,425
+     - 168,422
      - d982fa6
    * - `make-signoff-frozen`_
      - both

@@ -4,7 +4,7 @@ tc_cluster, the frozen outline, routed
 
 The cluster follows the slice's frozen outline (``slice-route-shrink``): the
 slice die is 92.016 um wide, the slice pitch on the 0.432 um grid 101.952 um,
-the channels 9.936 um, and the die 815.184 x 206.606 um (168,425 um2, 3.95 to
+the channels 9.936 um, and the die 815.184 x 206.606 um (168,422 um2, 3.95 to
 1), within the goal of 168,450 um2. The far slice starts 718.416 um from the west edge. The strip, the port
 band, the grid and the trunk are as before. Both runs went from synthesis to
 GDS at eight threads.
@@ -60,7 +60,7 @@ Second run (commit d982fa6)
      - second run
    * - die
      - 836.136 x 206.606 um, 172,751 um2
-     - 815.184 x 206.606 um, 168,425 um2
+     - 815.184 x 206.606 um, 168,422 um2
      - same
    * - own cells, routed
      - 17,463

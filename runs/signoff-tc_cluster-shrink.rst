@@ -47,7 +47,7 @@ Repair had removed the buffer under slice 3's ``scan_en`` pin
      - frozen outline, second run
    * - die area
      - 172,751 um2
-     - 168,425 um2
+     - 168,422 um2
    * - setup, hold slack
      - +61.2 ps, +10.0 ps
      - +79.7 ps, +9.1 ps

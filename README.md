@@ -52,7 +52,7 @@ Closed:
   `make signoff`
 - the frozen outlines, derived from the routed cell area plus the late
   change at 53%: `tc_slice` 92.016 x 176.580 um (16,248 um2), `tc_cluster`
-  815.184 x 206.606 um (168,425 um2), both within their die-area goals
+  815.184 x 206.606 um (168,422 um2), both within their die-area goals
 - the late change as a patch with its benches (review finding R6), the ECO
   on the routed frozen slice (99.14% of instances in place, 51.9%
   utilization), and the cluster with the changed slices, which keeps its
@@ -101,7 +101,7 @@ extracted parasitics; flat timing, insertion delay and skew come from
 | cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed |
 | SRAM macros | 64 | 64 | 64 |
 | partition utilization | 53% with the late change | 50.1% | 51.9% |
-| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,425 um2 | unchanged |
+| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,422 um2 | unchanged |
 | instances in place after the ECO | at least 97% | | 99.14% |
 | channels between slices | at most 10 um | 9.936 um | unchanged |
 | SLVT share | at most 32% | 2.0% | 2.0% |
