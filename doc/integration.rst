@@ -269,6 +269,11 @@ and those after the change to ``build/handoff/eco/tc_slice`` and
 size and checksum of every file. ``make handoff-eco-tc_cluster`` and its kin
 build one folder.
 
+Release 1.0 is commit b1acf37: its views are the ones that ``make handoff``
+builds from that commit, and ``make signoff`` builds them on the way to the
+sign-off runs of both levels and both versions
+(``runs/make-signoff-release.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72

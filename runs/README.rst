@@ -204,6 +204,18 @@ review or a failing test, and a record here.
      - spine strip
      - 168,422
      - 7a956b9
+   * - `make-signoff-release`_
+     - both, both versions
+     - sign-off and ``--release``, all four PASS
+     - +61.8
+     - 0
+     - +9.1
+     -
+     - 0
+     - 30,260 a changed slice
+     - 51.9%
+     - 168,422
+     - b1acf37
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -218,3 +230,4 @@ review or a failing test, and a record here.
 .. _slice-eco-first: slice-eco-first.rst
 .. _make-signoff-both: make-signoff-both.rst
 .. _signoff-eco: signoff-eco.rst
+.. _make-signoff-release: make-signoff-release.rst

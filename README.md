@@ -16,29 +16,24 @@ the south edge (run `cluster-route-shrink`).
 
 ## Status
 
-Release 1.0 is not signed off. The frozen design passes at both levels in
-one `make signoff` run on a fresh clone. With the late change, both levels
-pass whole runs of the sign-off command in the project (SIGNOFF PASS), but
-not yet in one `make signoff` run on a fresh clone, and `signoff run
---release` has not been run (see below).
+Release 1.0 is signed off: it is commit b1acf37, and its figures come from
+that commit. One `make signoff` on a fresh clone of b1acf37, with an empty
+build folder and an empty HOME, rebuilt both levels and both versions and
+gave SIGNOFF PASS for all four configurations (`tc_slice`, `tc_cluster`,
+`tc_slice_eco`, `tc_cluster_eco`) with every project check passing; `signoff
+run --release` then gave SIGNOFF PASS for all four in the same clone, with
+nothing pending (`runs/make-signoff-release.rst`). Later commits change only
+the records and documents.
 
-The frozen design (clamp-to-edge) is signed off. `make signoff` on a fresh
-clone of commit 6e44006 rebuilt both levels byte-identical, and gave SIGNOFF
-PASS for `tc_slice` and `tc_cluster` with every project check passing
-(`runs/make-signoff-both.rst`). The RTL is frozen at commit a73abcd.
-
-The late change (clamp-to-border) is an ECO on the frozen slice: the patch
+The frozen design (clamp-to-edge) has its RTL frozen at commit a73abcd. The
+late change (clamp-to-border) is an ECO on the frozen slice: the patch
 `eco/clamp_to_border.patch`, the scripted ECO stage in `flow/eco/`, and its
 own sign-off configurations `signoff/tc_slice_eco.toml` and
-`signoff/tc_cluster_eco.toml`. In the same `make signoff` run the changed
-slice failed its clock slew and had no recorded figures. After three fixes
-to the ECO stage (`runs/slice-eco-first.rst`), the changed slice passed a
-whole run in the project on commit 7a956b9 (SIGNOFF PASS), and `make
-flat-eco` and `make eco-checks` passed there. The changed cluster's first whole
-run passed every check but the three that read its synthesized netlist,
-which the `make signoff` step did not build; with it built, its second
-whole run passed (SIGNOFF PASS, `runs/signoff-eco.rst`). `make signoff` was
-not repeated on a fresh clone after these fixes.
+`signoff/tc_cluster_eco.toml`. The way there is in `runs/`: the first
+`make signoff` of both versions (`runs/make-signoff-both.rst`), in which the
+changed slice failed its clock slew, the three fixes to the ECO stage
+(`runs/slice-eco-first.rst`) and the changed levels' whole runs
+(`runs/signoff-eco.rst`).
 
 Closed:
 - specification, interface, integration notes and the design review table
@@ -50,6 +45,8 @@ Closed:
   designed clock trees, routing, views), with the code that the levels share
   in `flow/lib/`, the hand-off views of both versions (`make handoff`) and
   `make signoff`
+- release 1.0: `make signoff` on a fresh clone and `signoff run --release`,
+  SIGNOFF PASS for both levels and both versions
 - the frozen outlines, derived from the routed cell area plus the late
   change at 53%: `tc_slice` 92.016 x 176.580 um (16,248 um2), `tc_cluster`
   815.184 x 206.606 um (168,422 um2), both within their die-area goals
@@ -64,8 +61,6 @@ Closed:
   is seen to fail on a bad input in `tests/cases/`
 
 Open:
-- release 1.0: one `make signoff` on a fresh clone in which all four
-  configurations give SIGNOFF PASS, then `signoff run --release`
 - sign-off's own bench still counts five slice mutants as surviving: three
   are caught by the checkers that `make sim` binds into the clock gates,
   which sign-off's flattened bench cannot bind, one is shown equivalent by a
@@ -77,16 +72,20 @@ Open:
   (`runs/signoff-tc_cluster-shrink.rst`)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
+- sign-off's `drc` ran the deck on a drawn share of each die's windows (36
+  of 180 in a slice, 345 of 1,722 in the cluster; the others were not run)
+  and does not judge the markers of rules that stock blocks break too
 
 ## Targets and results
 
-Figures of the frozen design are from commit d982fa6 (its layouts, which
-`make signoff` on a fresh clone of commit 6e44006 rebuilt byte-identical,
-and their sign-off runs); figures with the late change are from commit
-7a956b9 (`runs/slice-eco-first.rst`, `runs/signoff-eco.rst`). Timing is at
-sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on
-extracted parasitics; flat timing, insertion delay and skew come from
-`make flat` and `make flat-eco`.
+Figures are those of release 1.0, commit b1acf37: `make signoff` on a fresh
+clone and `signoff run --release` there (`runs/make-signoff-release.rst`).
+Its layouts equal those of the runs that first made them (commit d982fa6
+for the frozen design, `runs/slice-route-shrink.rst` and
+`runs/cluster-route-shrink.rst`; commit 7a956b9 for the late change,
+`runs/slice-eco-first.rst`). Timing is at sign-off's slow (SS, 0.63 V,
+100 C) and fast corners with 5% derates, on extracted parasitics; flat
+timing, insertion delay and skew come from `make flat` and `make flat-eco`.
 
 | target | specification | frozen | with the late change |
 |---|---|---|---|
