@@ -475,7 +475,10 @@ Each miss skid buffer uses the reset copy of its own slice.
 Every control flop is reset. Flops that hold only data (texel words in flight,
 FIFO payloads, keys and uniform values of invalid entries) are not, because a
 valid or state bit that is reset guards each of them. Every clock gate's enable
-includes reset, so state behind a gate is cleared like any other.
+includes reset, so state behind a gate is cleared like any other. Outside reset,
+the address stage's clock gate opens only in a cycle in which a request enters
+the stage or one leaves it, so that an idle slice does not clock the stage's
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -1339,16 +1342,18 @@ and read the patched copy and the ECO's own netlists and layouts in
      - 100%, 100%
    * - sign-off mutants caught (all, control)
      - 27 of 30, 18 of 20
-     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
 
-Every figure is the frozen design's. The mutants that fall in the new logic
-(a border select and the border registers' gate enables at the slice, a border
-register bit at the cluster) are caught, by the conflict, stress and border
-runs at the slice and the workload run at the cluster. The slice's five
-survivors and the cluster's one are those that survive on the frozen design.
-The checks that need the ECO's netlists and layouts (gate simulation,
-equivalence, the [frozen] figures, timing, layout, DRC and LVS) are not part of
-these results.
+Every figure equals the frozen design's; the mutant figures are those of the
+release runs (``runs/make-signoff-release.rst``). The mutants that fall in the
+new logic (a border select and the border registers' gate enables at the
+slice, a border register bit at the cluster) are caught, by the conflict,
+stress and border runs at the slice and the workload run at the cluster. The
+slice's five survivors are those that survive on the frozen design, and the
+cluster has none. The checks that need the ECO's netlists and layouts (gate
+simulation, equivalence, the [frozen] figures, timing, layout, DRC and LVS)
+are not part of this table; their runs are in ``runs/signoff-eco.rst`` and
+``runs/make-signoff-release.rst``.
 
 One frozen check lost strength with the change and was strengthened. The
 directory runs set each volume's size and read its far corner, which showed

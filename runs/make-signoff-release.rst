@@ -170,5 +170,7 @@ Figures
 The slice's five surviving mutants are those of
 ``signoff-tc_slice-shrink.rst``: three break clock-gate rules that only the
 checkers bound in ``make sim`` see, one is proved equivalent by
-k-induction, and one loads a register that nothing reads while it is
-invalid. Both draws pass their bars.
+k-induction, and one clocks the address stage while it is idle. Both draws
+pass their bars. After this run, the specification stated the last one's
+rule and a bound checker was added for it (commit after b1acf37; outside
+the sign-off's inputs), so that ``make sim`` now catches four of the five.

@@ -76,9 +76,13 @@ given a test or a proof:
   bound checkers fail on a gated clock that rises while ``clk`` is low.
 - ``tc_addr_unit.sv:70``, the load enable ``in_valid | out_valid`` stuck at
   1: the stage's data register also loads while the stage is empty, and is
-  read only with ``out_valid``, which is unchanged. No stated rule covers
-  that load, and the frozen RTL loads invalid data too when the stage
-  drains, so no check was added.
+  read only with ``out_valid``, which is unchanged, so only power shows it.
+  At first no stated rule covered that load. The specification now states
+  that the address stage's gate opens only in a cycle in which a request
+  enters or leaves the stage, so that an idle slice does not clock it, and
+  the bound checker of that gate holds it to this cause; ``make bench-bad``
+  shows it failing on the mutant's change
+  (``tests/cases/tc_addr_unit_idle_load.sed``).
 - ``tc_directory_entry.sv:89``, ``awaiting_fill`` stuck at 1 (control): the
   state term is redundant, because an invalid or valid entry never has a
   miss sent and not filled; a k-induction proof of that invariant passed
@@ -87,6 +91,7 @@ given a test or a proof:
 
 The bound checkers run in ``make sim`` (and so in CI), but not in sign-off's
 own bench, which simulates a flattened design without the names they bind
-to, so sign-off still counts these mutants as surviving. ``make bench-bad``
+to and may not reach inside the design, so sign-off still counts these four
+mutants as surviving. ``make bench-bad``
 shows the checkers failing on the open bank gate
 (``tests/cases/tc_crossbar_bank_gate_open.sed``).

@@ -98,8 +98,9 @@ fourstate-bad:
 	  then echo "four-state check fails on the unreset register, as it must"; else echo "four-state check missed the unreset register"; exit 1; fi
 
 # Bad inputs for the benches (make bench-bad): the slice bench's gate checks on
-# a crossbar whose bank register gate stays open, and the cluster bench's
-# directory run on a stale entry that is never freed while its miss has not left
+# a crossbar whose bank register gate stays open and on an address stage that
+# is clocked while idle, and the cluster bench's directory run on a stale entry
+# that is never freed while its miss has not left
 BENCH_BAD_RTL := $(CHECKS_BAD)/bench_rtl
 bench_bad_rtl = $(addprefix $(BENCH_BAD_RTL)/$(1)/,$(notdir $(SIM_RTL)))
 
@@ -108,18 +109,26 @@ checks-bad: bench-bad
 
 bench-bad:
 	rm -rf $(BENCH_BAD_RTL)
-	mkdir -p $(BENCH_BAD_RTL)/crossbar $(BENCH_BAD_RTL)/entry
+	mkdir -p $(BENCH_BAD_RTL)/crossbar $(BENCH_BAD_RTL)/addr $(BENCH_BAD_RTL)/entry
 	cp $(SIM_RTL) $(BENCH_BAD_RTL)/crossbar/
+	cp $(SIM_RTL) $(BENCH_BAD_RTL)/addr/
 	cp $(SIM_RTL) $(BENCH_BAD_RTL)/entry/
 	sed -f tests/cases/tc_crossbar_bank_gate_open.sed rtl/tc_crossbar.sv > $(BENCH_BAD_RTL)/crossbar/tc_crossbar.sv
+	sed -f tests/cases/tc_addr_unit_idle_load.sed rtl/tc_addr_unit.sv > $(BENCH_BAD_RTL)/addr/tc_addr_unit.sv
 	sed -f tests/cases/tc_directory_entry_retire_unsent.sed rtl/tc_directory_entry.sv > $(BENCH_BAD_RTL)/entry/tc_directory_entry.sv
 	! cmp -s rtl/tc_crossbar.sv $(BENCH_BAD_RTL)/crossbar/tc_crossbar.sv
+	! cmp -s rtl/tc_addr_unit.sv $(BENCH_BAD_RTL)/addr/tc_addr_unit.sv
 	! cmp -s rtl/tc_directory_entry.sv $(BENCH_BAD_RTL)/entry/tc_directory_entry.sv
 	$(MAKE) --no-print-directory sim-slice SIM_RTL="$(call bench_bad_rtl,crossbar)" SIM_DIR=$(CHECKS_BAD)/sim_crossbar \
 	  SIM_SLICE_RUNS=conflict > $(CHECKS_BAD)/bench_crossbar.log 2>&1; \
 	  code=$$?; cat $(CHECKS_BAD)/bench_crossbar.log; \
 	  if [ $$code -ne 0 ] && grep -q 'opened without its cause' $(CHECKS_BAD)/sim_crossbar/tc_slice_tb/conflict.log; \
 	  then echo "slice bench fails on the open bank gate, as it must"; else echo "slice bench missed the open bank gate"; exit 1; fi
+	$(MAKE) --no-print-directory sim-slice SIM_RTL="$(call bench_bad_rtl,addr)" SIM_DIR=$(CHECKS_BAD)/sim_addr \
+	  SIM_SLICE_RUNS=conflict > $(CHECKS_BAD)/bench_addr.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/bench_addr.log; \
+	  if [ $$code -ne 0 ] && grep -q 'opened without its cause' $(CHECKS_BAD)/sim_addr/tc_slice_tb/conflict.log; \
+	  then echo "slice bench fails on the idle address stage's open gate, as it must"; else echo "slice bench missed the idle address stage's open gate"; exit 1; fi
 	$(MAKE) --no-print-directory sim-cluster SIM_RTL="$(call bench_bad_rtl,entry)" SIM_DIR=$(CHECKS_BAD)/sim_entry \
 	  SIM_CLUSTER_RUNS=directory > $(CHECKS_BAD)/bench_entry.log 2>&1; \
 	  code=$$?; cat $(CHECKS_BAD)/bench_entry.log; \

@@ -22,8 +22,9 @@ build folder and an empty HOME, rebuilt both levels and both versions and
 gave SIGNOFF PASS for all four configurations (`tc_slice`, `tc_cluster`,
 `tc_slice_eco`, `tc_cluster_eco`) with every project check passing; `signoff
 run --release` then gave SIGNOFF PASS for all four in the same clone, with
-nothing pending (`runs/make-signoff-release.rst`). Later commits change only
-the records and documents.
+nothing pending (`runs/make-signoff-release.rst`). Later commits change
+records and documents, and add a bound checker to `make sim` with its bad
+input; none of them changes an input of sign-off or of the layouts.
 
 The frozen design (clamp-to-edge) has its RTL frozen at commit a73abcd. The
 late change (clamp-to-border) is an ECO on the frozen slice: the patch
@@ -61,11 +62,11 @@ Closed:
   is seen to fail on a bad input in `tests/cases/`
 
 Open:
-- sign-off's own bench still counts five slice mutants as surviving: three
-  are caught by the checkers that `make sim` binds into the clock gates,
-  which sign-off's flattened bench cannot bind, one is shown equivalent by a
-  proof and one changes only a register that nothing reads while it is
-  invalid (`runs/signoff-tc_slice-shrink.rst`)
+- sign-off's own bench still counts five slice mutants as surviving (both
+  draws pass their bars): four are caught by the checkers that `make sim`
+  binds into the clock gates, which sign-off's flattened bench cannot bind,
+  and one is shown equivalent by a proof
+  (`runs/signoff-tc_slice-shrink.rst`)
 - the cluster's VSS rail reads 1.25% against 1.00% on VDD (both within the
   cluster's 1.5%); the cause is traced to where sign-off feeds each slice's
   current against the M6 strap phase, and the grid was left as signed off
