@@ -111,6 +111,13 @@ cells' pins, since the kit has no LVS deck; the SRAM's timing, power and IR
 rest on its typical-only view and are estimates; ``antenna`` is not
 applicable, since the kit has no antenna rules.
 
+Other draws of ``drc`` windows were run afterwards in the project, on its
+own build of the same layouts (equal to the clone's), with ``--only drc
+--seed N``: ``tc_slice`` seeds 2 and 3, ``tc_slice_eco`` seed 2 and
+``tc_cluster`` seed 2 passed, each on 36 or 345 windows as above. Draws may
+overlap, so together they still leave windows unchecked, and the changed
+cluster had no further draw.
+
 Figures
 =======
 

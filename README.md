@@ -73,9 +73,11 @@ Open:
   (`runs/signoff-tc_cluster-shrink.rst`)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
-- sign-off's `drc` ran the deck on a drawn share of each die's windows (36
-  of 180 in a slice, 345 of 1,722 in the cluster; the others were not run)
-  and does not judge the markers of rules that stock blocks break too
+- sign-off's `drc` runs the deck on a drawn share of each die's windows (36
+  of 180 in a slice, 345 of 1,722 in the cluster) and does not judge the
+  markers of rules that stock blocks break too; the release runs and four
+  further draws passed, which still leave windows unchecked
+  (`runs/make-signoff-release.rst`)
 
 ## Targets and results
 
