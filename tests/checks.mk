@@ -136,8 +136,11 @@ bench-bad:
 	  then echo "cluster bench fails on the entry that is never freed, as it must"; else echo "cluster bench missed the entry that is never freed"; exit 1; fi
 
 # The ECO's share of frozen instances in place, on a copy of the routed slice
-# with a third of its gates mirrored, and on a cut-off copy that it cannot read
+# with a third of its gates mirrored, and on a cut-off copy that it cannot read.
+# Its macro check runs on a copy of the changed slice with one SRAM moved,
+# which keeps the share far above the limit.
 ECO_SHARE_FROZEN_DEF ?= build/tc_slice/final.def
+ECO_SHARE_ECO_DEF ?= build/eco/tc_slice/final.def
 ECO_SHARE_CHECK = python3 flow/eco/check_frozen_share.py $(ECO_SHARE_FROZEN_DEF)
 .PHONY: eco-share-bad
 checks-bad: eco-share-bad
@@ -154,6 +157,69 @@ eco-share-bad:
 	  code=$$?; cat $(CHECKS_BAD)/eco_share_cut.log; \
 	  if [ $$code -ne 0 ] && grep -q 'COMPONENTS section does not end' $(CHECKS_BAD)/eco_share_cut.log; \
 	  then echo "share check fails on the cut-off layout, as it must"; else echo "share check read the cut-off layout"; exit 1; fi
+	sed -f tests/cases/tc_slice_eco_sram_moved.sed $(ECO_SHARE_ECO_DEF) > $(CHECKS_BAD)/tc_slice_eco_sram_moved.def
+	! cmp -s $(ECO_SHARE_ECO_DEF) $(CHECKS_BAD)/tc_slice_eco_sram_moved.def
+	python3 flow/eco/check_frozen_share.py $(ECO_SHARE_ECO_DEF) $(CHECKS_BAD)/tc_slice_eco_sram_moved.def \
+	  > $(CHECKS_BAD)/eco_share_sram.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/eco_share_sram.log; \
+	  if [ $$code -ne 0 ] && grep -q '^PASS: .* of the frozen instances in place' $(CHECKS_BAD)/eco_share_sram.log \
+	    && grep -q '^FAIL: macro .* moved from' $(CHECKS_BAD)/eco_share_sram.log; \
+	  then echo "share check fails on the moved SRAM, as it must"; else echo "share check missed the moved SRAM"; exit 1; fi
+
+# The 1.1 GHz grade must drop in for the version with the late change: die
+# area, pins and their order on each edge, and the slice's SRAMs or the
+# cluster's slices and clock trunk. The full list of items goes to the
+# report, and only the failures and the count to the console.
+DROPIN_SLICE_REF ?= build/eco/tc_slice/final.def
+DROPIN_SLICE_DEF ?= build/fast/tc_slice/final.def
+DROPIN_CLUSTER_REF ?= build/eco/tc_cluster/final.def
+DROPIN_CLUSTER_DEF ?= build/fast/tc_cluster/final.def
+DROPIN_DIR ?= $(CHECKS_DIR)/dropin
+DROPIN_CHECK = python3 flow/check_dropin.py
+.PHONY: dropin dropin-slice dropin-cluster dropin-bad
+
+dropin: dropin-slice dropin-cluster
+
+dropin-slice:
+	@mkdir -p $(DROPIN_DIR)
+	$(DROPIN_CHECK) --level slice $(DROPIN_SLICE_REF) $(DROPIN_SLICE_DEF) > $(DROPIN_DIR)/tc_slice.txt; \
+	  code=$$?; grep -v '^ok ' $(DROPIN_DIR)/tc_slice.txt; exit $$code
+
+dropin-cluster:
+	@mkdir -p $(DROPIN_DIR)
+	$(DROPIN_CHECK) --level cluster $(DROPIN_CLUSTER_REF) $(DROPIN_CLUSTER_DEF) > $(DROPIN_DIR)/tc_cluster.txt; \
+	  code=$$?; grep -v '^ok ' $(DROPIN_DIR)/tc_cluster.txt; exit $$code
+
+# The drop-in check on copies of the references: the slice with one SRAM
+# moved, the cluster with one trunk repeater moved, and the slice cut off
+# inside its components
+checks-bad: dropin-bad
+
+dropin-bad:
+	@mkdir -p $(CHECKS_BAD)
+	sed -f tests/cases/tc_slice_eco_sram_moved.sed $(DROPIN_SLICE_REF) > $(CHECKS_BAD)/tc_slice_dropin_sram_moved.def
+	! cmp -s $(DROPIN_SLICE_REF) $(CHECKS_BAD)/tc_slice_dropin_sram_moved.def
+	sed -f tests/cases/tc_cluster_dropin_trunk_moved.sed $(DROPIN_CLUSTER_REF) > $(CHECKS_BAD)/tc_cluster_trunk_moved.def
+	! cmp -s $(DROPIN_CLUSTER_REF) $(CHECKS_BAD)/tc_cluster_trunk_moved.def
+	head -c 1000000 $(DROPIN_SLICE_REF) > $(CHECKS_BAD)/tc_slice_dropin_cut.def
+	$(DROPIN_CHECK) --level slice $(DROPIN_SLICE_REF) $(CHECKS_BAD)/tc_slice_dropin_sram_moved.def \
+	  > $(CHECKS_BAD)/dropin_slice.log 2>&1; \
+	  code=$$?; grep -v '^ok ' $(CHECKS_BAD)/dropin_slice.log; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL: macro .*: at (1080 46608) in the reference' $(CHECKS_BAD)/dropin_slice.log \
+	    && grep -q '^check_dropin: [0-9]* passed, 1 failed$$' $(CHECKS_BAD)/dropin_slice.log; \
+	  then echo "drop-in check fails on the moved SRAM, as it must"; else echo "drop-in check missed the moved SRAM"; exit 1; fi
+	$(DROPIN_CHECK) --level cluster $(DROPIN_CLUSTER_REF) $(CHECKS_BAD)/tc_cluster_trunk_moved.def \
+	  > $(CHECKS_BAD)/dropin_cluster.log 2>&1; \
+	  code=$$?; grep -v '^ok ' $(CHECKS_BAD)/dropin_cluster.log; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL: clock trunk buffer clock_trunk_2: at ' $(CHECKS_BAD)/dropin_cluster.log \
+	    && grep -q '^check_dropin: [0-9]* passed, 1 failed$$' $(CHECKS_BAD)/dropin_cluster.log; \
+	  then echo "drop-in check fails on the moved trunk repeater, as it must"; \
+	  else echo "drop-in check missed the moved trunk repeater"; exit 1; fi
+	$(DROPIN_CHECK) --level slice $(DROPIN_SLICE_REF) $(CHECKS_BAD)/tc_slice_dropin_cut.def \
+	  > $(CHECKS_BAD)/dropin_cut.log 2>&1; \
+	  code=$$?; cat $(CHECKS_BAD)/dropin_cut.log; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL: .*COMPONENTS section does not end' $(CHECKS_BAD)/dropin_cut.log; \
+	  then echo "drop-in check fails on the cut-off layout, as it must"; else echo "drop-in check read the cut-off layout"; exit 1; fi
 
 # The netlist change of the ECO on a synthesis whose FIFO registers were
 # renamed: it must stop at the share of frozen cells that it may remove

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of the frozen layout's instances that an ECO layout keeps in place"""
+"""Share of the frozen layout's instances that an ECO layout keeps in place, and its macros"""
 
 import argparse
 import re
@@ -68,8 +68,12 @@ def main():
     parser.add_argument("eco", help="DEF of the layout after the ECO")
     parser.add_argument("--least", type=float, default=0.97,
                         help="share that must keep name, location and orientation (the specification's 97%%)")
+    parser.add_argument("--macro", action="append",
+                        help="master of a macro, which must keep its name, master, location and orientation "
+                        "(fakeram_256x64 if none is given)")
     parser.add_argument("--report", help="also write the figures to this file")
     arguments = parser.parse_args()
+    macros = set(arguments.macro or ["fakeram_256x64"])
 
     try:
         frozen = read_components(arguments.frozen)
@@ -96,12 +100,39 @@ def main():
             lines.append(f"{label}: " + " ".join(names[:20]) + (" ..." if len(names) > 20 else ""))
     verdict = "PASS" if share >= arguments.least else "FAIL"
     lines.append(f"{verdict}: {100 * share:.2f}% of the frozen instances in place")
+
+    # Macros stay exactly where they are, whatever the share. A frozen
+    # layout without any of them fails, since a wrong master name would
+    # otherwise pass unchecked.
+    frozen_macros = {name for name in frozen if frozen[name][0] in macros}
+    eco_macros = sorted(name for name in eco if eco[name][0] in macros and name not in frozen_macros)
+    macro_failures = []
+    if not frozen_macros:
+        macro_failures.append(f"FAIL: no macro of {', '.join(sorted(macros))} in {arguments.frozen}")
+    for name in sorted(frozen_macros):
+        master, x, y, orient = frozen[name]
+        if name not in eco:
+            macro_failures.append(f"FAIL: macro {name} ({master}) is missing from the ECO layout")
+            continue
+        eco_master, eco_x, eco_y, eco_orient = eco[name]
+        if eco_master != master:
+            macro_failures.append(f"FAIL: macro {name} changed master from {master} to {eco_master}")
+        if (eco_x, eco_y) != (x, y):
+            macro_failures.append(f"FAIL: macro {name} moved from ({x} {y}) to ({eco_x} {eco_y})")
+        if eco_orient != orient:
+            macro_failures.append(f"FAIL: macro {name} changed orientation from {orient} to {eco_orient}")
+    for name in eco_macros:
+        macro_failures.append(f"FAIL: macro {name} ({eco[name][0]}) is new in the ECO layout")
+    lines.extend(macro_failures)
+    if not macro_failures:
+        lines.append(f"PASS: all {len(frozen_macros)} macros ({', '.join(sorted(macros))}) in place")
+
     text = "\n".join(lines)
     print(text)
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(text + "\n")
-    if verdict != "PASS":
+    if verdict != "PASS" or macro_failures:
         sys.exit(1)
 
 
