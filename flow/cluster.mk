@@ -23,7 +23,9 @@ TC_CLUSTER_LIBS := $(call asap7_cell_libs,$(TC_CLUSTER_VT)) $(TC_SLICE_BUILD)/tc
 TC_CLUSTER_LEFS := $(call asap7_cell_lefs,$(TC_CLUSTER_VT)) $(TC_SLICE_BUILD)/tc_slice.lef
 TC_CLUSTER_DONT_USE := $(TC_SLICE_DONT_USE)
 
-tc_cluster_env = DESIGN_TOP=tc_cluster BUILD_DIR=$(TC_CLUSTER_BUILD) \
+# A grade of the cluster may set its own settings over flow/tc_cluster/setup.tcl
+TC_CLUSTER_SETTINGS ?=
+tc_cluster_env = DESIGN_TOP=tc_cluster BUILD_DIR=$(TC_CLUSTER_BUILD) LEVEL_SETTINGS="$(TC_CLUSTER_SETTINGS)" \
   VT_FLAVOURS="$(TC_CLUSTER_VT)" MACRO_MASTERS="" BLOCKS="$(TC_CLUSTER_BLOCKS)" BLOCK_DIR=$(TC_SLICE_BUILD) \
   SDC_FILES="$(TC_CLUSTER_SDC)" DONT_USE_CELLS="$(TC_CLUSTER_DONT_USE)"
 
@@ -48,7 +50,7 @@ TC_CLUSTER_VIEWS := $(TC_CLUSTER_BUILD)/tc_cluster.lef \
   $(foreach corner,$(TC_CLUSTER_CORNERS),$(TC_CLUSTER_BUILD)/tc_cluster_$(corner).lib)
 TC_CLUSTER_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_CLUSTER_BUILD)/tc_cluster_ports_$(mode).sdc)
 
-TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl flow/tc_cluster/scan.tcl \
+TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl $(TC_CLUSTER_SETTINGS) flow/tc_cluster/scan.tcl \
   flow/lib/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-clock tc_cluster-repair \
@@ -151,8 +153,9 @@ tc_cluster-check: $(TC_CLUSTER_BUILD)/place.odb
 	  $(call timed,$(TC_CLUSTER_BUILD)/check,$(call LAYOUT_SCRIPT,flow/tc_cluster/check_floorplan.tcl))
 
 # sign-off's early checks on the placed cluster
+TC_CLUSTER_SIGNOFF ?= signoff/tc_cluster.toml
 tc_cluster-early: $(TC_CLUSTER_BUILD)/place.odb
-	signoff run signoff/tc_cluster.toml -j $(NUM_THREADS) --early $(TC_CLUSTER_BUILD)/place.def
+	signoff run $(TC_CLUSTER_SIGNOFF) -j $(NUM_THREADS) --early $(TC_CLUSTER_BUILD)/place.def
 
 # picture of the placed cluster for the documents, rows about one pixel tall
 # as for the slice

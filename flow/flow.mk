@@ -65,7 +65,9 @@ TC_SLICE_INSERTION_PS :=
 tc_slice_insertion = $(patsubst $(1):%,%,$(filter $(1):%,$(TC_SLICE_INSERTION_PS)))
 
 export PLATFORM_DIR NUM_THREADS
-tc_slice_env = DESIGN_TOP=tc_slice BUILD_DIR=$(TC_SLICE_BUILD) \
+# A grade of the slice may set its own settings over flow/tc_slice/setup.tcl
+TC_SLICE_SETTINGS ?=
+tc_slice_env = DESIGN_TOP=tc_slice BUILD_DIR=$(TC_SLICE_BUILD) LEVEL_SETTINGS="$(TC_SLICE_SETTINGS)" \
   VT_FLAVOURS="$(TC_SLICE_VT)" MACRO_MASTERS="$(TC_SLICE_MACROS)" \
   SDC_FILES="$(TC_SLICE_SDC)" DONT_USE_CELLS="$(TC_SLICE_DONT_USE)"
 
@@ -80,7 +82,7 @@ TC_SLICE_FINAL := $(addprefix $(TC_SLICE_BUILD)/final.,odb def v spef gds)
 TC_SLICE_GDS := $(foreach vt,$(TC_SLICE_VT) $(TC_SLICE_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE_GDS = klayout -zz -r flow/merge_gds.py
 
-TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl flow/tc_slice/scan.tcl flow/lib/scan.tcl \
+TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl $(TC_SLICE_SETTINGS) flow/tc_slice/scan.tcl flow/lib/scan.tcl \
   $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-clock tc_slice-repair tc_slice-groute \
@@ -183,8 +185,9 @@ tc_slice-equiv-place: $(TC_SLICE_BUILD)/place.odb
 	$(call timed,$(TC_SLICE_BUILD)/equiv_place,$(call EQUIVALENCE,tc_slice,$(TC_SLICE_BUILD),place,$(TC_SLICE_RTL),$(TC_SLICE_LIBS)))
 
 # sign-off's early checks on the placed design
+TC_SLICE_SIGNOFF ?= signoff/tc_slice.toml
 tc_slice-early: $(TC_SLICE_BUILD)/place.odb
-	signoff run signoff/tc_slice.toml --early $(TC_SLICE_BUILD)/place.def
+	signoff run $(TC_SLICE_SIGNOFF) --early $(TC_SLICE_BUILD)/place.def
 
 # Picture of the placed slice for the documents. The viewer leaves out a cell
 # row thinner than a pixel, so the width keeps each 0.27 um row about one pixel

@@ -13,7 +13,7 @@ report_stage groute_first
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -86,7 +86,7 @@ foreach slice $slices {
 }
 
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 
 # Most hold cells go on the L2 fill inputs, whose register is clocked early in
 # its leaf, on the miss ports from the slices and on scan steps between leaves

@@ -99,6 +99,8 @@ set port_input_cell HB2xp67_ASAP7_75t_R
 set port_ready_cells {^(BUF|INV|HB|SDFH)}
 set hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# options of setup repair after the tree, such as a margin
+set setup_repair_options {}
 
 # routing
 # Global routes keep a quarter of each layer's tracks back for detailed routing,
@@ -107,3 +109,8 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # fill, in every Vt flavour of the design
 set fill_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# a grade of the level sets its own settings over these
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
