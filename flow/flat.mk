@@ -51,7 +51,7 @@ flat_session = start=$$(date +%s); rm -f $(FLAT_DIR)/$(5); \
   grep -E '^(FAIL|flat |Error)' $(FLAT_DIR)/$(4).log || { echo "$(4): no result, see $(FLAT_DIR)/$(4).log"; status=1; }
 
 .PHONY: flat flat-timing flat-clock flat-cells final-floorplan final-floorplan-slice final-floorplan-cluster flat-bad \
-  flat-eco
+  flat-eco flat-budgets flat-budgets-eco
 
 flat: flat-timing flat-clock flat-cells final-floorplan
 
@@ -62,7 +62,7 @@ flat-eco:
 	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_ECO_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_ECO_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_ECO_BUILD) FLAT_SLICE_RESERVE_UM2=0
 
-flat-timing flat-clock flat-cells final-floorplan-slice final-floorplan-cluster: NUM_THREADS = $(FLAT_THREADS)
+flat-timing flat-clock flat-budgets flat-cells final-floorplan-slice final-floorplan-cluster: NUM_THREADS = $(FLAT_THREADS)
 
 # setup and hold in every mode and corner, with the worst paths across the slice boundary
 flat-timing:
@@ -75,6 +75,17 @@ flat-clock:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; $(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_session,flow/flat_clock.tcl,func,$(corner),clock_$(corner),clock_$(corner).txt);) exit $$status
+
+# The cluster's share of each slice port group, in functional mode at the
+# slow corner, from which the 1.1 GHz grade's slice budgets are derived (on
+# the version with the late change at 1.0 GHz: make flat-budgets-eco)
+flat-budgets:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; $(call flat_session,flow/flat_budgets.tcl,func,SS,budgets,budgets.txt); exit $$status
+
+flat-budgets-eco:
+	@$(MAKE) --no-print-directory flat-budgets FLAT_DIR=$(FLAT_ECO_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_ECO_BUILD) \
+	  FLAT_SLICE_BUILD=$(TC_SLICE_ECO_BUILD)
 
 # SLVT share of the whole cluster
 flat-cells:

@@ -1,28 +1,39 @@
-# Hand-off views of both levels, before and after the late change: layout,
-# abstract, timing models, netlist, parasitics, constraints by mode, port
-# budgets and pin order, copied or derived from the stages of flow/flow.mk and
-# flow/cluster.mk in build/handoff/LEVEL, and from those of the change in
-# build/handoff/eco/LEVEL.
+# Hand-off views of both levels, before and after the late change and in the
+# 1.1 GHz grade: layout, abstract, timing models, netlist, parasitics,
+# constraints by mode, port budgets and pin order, copied or derived from the
+# stages of flow/flow.mk and flow/cluster.mk in build/handoff/LEVEL, from
+# those of the change in build/handoff/eco/LEVEL, and from those of the grade
+# in build/handoff/fast/LEVEL.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := tc_slice tc_cluster
-HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS))
+HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefix fast/,$(HANDOFF_LEVELS))
 
-# Each set's level, build and corners. The slice's mode constraints read its
-# port budgets from a file beside them. The change leaves constraints/ as it
-# is, so both versions take the same constraints.
+# Each set's constraints, level, build and corners. The slice's mode
+# constraints read its port budgets from a file beside them. The change leaves
+# constraints/ as it is, so both versions at 1.0 GHz take the same
+# constraints; the grade has its own, and shares the cluster's shift mode.
 HANDOFF_SDC_tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_tc_cluster := $(TC_CLUSTER_SDC_ALL)
+HANDOFF_SDC_eco/tc_slice := $(TC_SLICE_SDC_ALL)
+HANDOFF_SDC_eco/tc_cluster := $(TC_CLUSTER_SDC_ALL)
+HANDOFF_SDC_fast/tc_slice := constraints/tc_slice_fast_func.sdc constraints/tc_slice_fast_shift.sdc \
+  constraints/tc_slice_fast_interface.sdc
+HANDOFF_SDC_fast/tc_cluster := constraints/tc_cluster_fast_func.sdc constraints/tc_cluster_shift.sdc
 HANDOFF_CORNERS_tc_slice := $(TC_SLICE_CORNERS)
 HANDOFF_CORNERS_tc_cluster := $(TC_CLUSTER_CORNERS)
 HANDOFF_BUILD_tc_slice := $(TC_SLICE_BUILD)
 HANDOFF_BUILD_tc_cluster := $(TC_CLUSTER_BUILD)
 HANDOFF_BUILD_eco/tc_slice := $(TC_SLICE_ECO_BUILD)
 HANDOFF_BUILD_eco/tc_cluster := $(TC_CLUSTER_ECO_BUILD)
+HANDOFF_BUILD_fast/tc_slice := $(TC_SLICE_FAST_BUILD)
+HANDOFF_BUILD_fast/tc_cluster := $(TC_CLUSTER_FAST_BUILD)
 HANDOFF_TITLE_tc_slice := tc_slice
 HANDOFF_TITLE_tc_cluster := tc_cluster
 HANDOFF_TITLE_eco/tc_slice := tc_slice after the clamp-to-border change
 HANDOFF_TITLE_eco/tc_cluster := tc_cluster after the clamp-to-border change
+HANDOFF_TITLE_fast/tc_slice := tc_slice_fast, the slice's 1.1 GHz grade
+HANDOFF_TITLE_fast/tc_cluster := tc_cluster_fast, the cluster's 1.1 GHz grade
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
@@ -45,7 +56,7 @@ endef
 # one version
 define handoff_set
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(2).gds $(2).lef \
-  $(foreach corner,$(HANDOFF_CORNERS_$(2)),$(2)_$(corner).lib) $(2).v $(2).spef $(notdir $(HANDOFF_SDC_$(2))) \
+  $(foreach corner,$(HANDOFF_CORNERS_$(2)),$(2)_$(corner).lib) $(2).v $(2).spef $(notdir $(HANDOFF_SDC_$(1))) \
   $(foreach mode,$(VIEW_MODES),$(2)_budgets_$(mode).sdc) $(2)_pins.txt)
 
 $(HANDOFF_DIR)/$(1)/$(2).gds: $(HANDOFF_BUILD_$(1))/final.gds

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Checks of every landing (make ci): the function checks of both levels, the
 # benches with their bound gate checks, the function checks of both levels
-# with the late change applied, the slice flow through
-# placement with its equivalence proofs, the cluster through placement, and
-# the early sign-off checks of both levels.
+# with the late change applied and of the 1.1 GHz grade, the slice flow
+# through placement with its equivalence proofs, the cluster through
+# placement, the grade's slice through placement with its proofs and its
+# drop-in check, and the early sign-off checks of each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,8 +38,11 @@ step benches make --no-print-directory sim
 step eco-source make --no-print-directory eco-src
 step slice-eco-function signoff run signoff/tc_slice_eco.toml --only lock,design,bench -j "$jobs" --out "$out/tc_slice_eco.function"
 step cluster-eco-function signoff run signoff/tc_cluster_eco.toml --only lock,design,bench -j "$jobs" --out "$out/tc_cluster_eco.function"
+step slice-fast-function signoff run signoff/tc_slice_fast.toml --only lock,design,bench -j "$jobs" --out "$out/tc_slice_fast.function"
+step cluster-fast-function signoff run signoff/tc_cluster_fast.toml --only lock,design,bench -j "$jobs" --out "$out/tc_cluster_fast.function"
 step slice-flow make --no-print-directory tc_slice-ci
 step cluster-flow make --no-print-directory tc_cluster-ci
+step slice-fast-flow make --no-print-directory tc_slice_fast-ci
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,31 @@
+# Slice of the 1.1 GHz grade, scan shift mode at 100 MHz (ps, fF)
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has one Liberty view for every corner, so its arcs get 10% either
+# way and its setup and hold checks 10% more, in place of the 5% of the
+# characterised cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
+
+# Scan shift is on in this mode: scan_en is held high, so every scan flop
+# loads from its chain and every clock gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] tc_slice_fast_interface.sdc]
+
+# scan ports, 4.0 ns as at the cluster
+set_input_delay  {*}$outside -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
