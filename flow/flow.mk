@@ -82,7 +82,9 @@ TC_SLICE_FINAL := $(addprefix $(TC_SLICE_BUILD)/final.,odb def v spef gds)
 TC_SLICE_GDS := $(foreach vt,$(TC_SLICE_VT) $(TC_SLICE_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE_GDS = klayout -zz -r flow/merge_gds.py
 
-TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl $(TC_SLICE_SETTINGS) flow/tc_slice/scan.tcl flow/lib/scan.tcl \
+# A grade's settings come with the scripts beside them
+TC_SLICE_GRADE_FILES := $(if $(TC_SLICE_SETTINGS),$(sort $(TC_SLICE_SETTINGS) $(wildcard $(dir $(TC_SLICE_SETTINGS))*.tcl)))
+TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl $(TC_SLICE_GRADE_FILES) flow/tc_slice/scan.tcl flow/lib/scan.tcl \
   $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-clock tc_slice-repair tc_slice-groute \

@@ -22,6 +22,9 @@ set_dont_use $clock_flavour_cells
 unset_dont_use [concat $clock_cells $clock_gate_cells]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
 set_dont_use [concat $clock_cells $clock_gate_cells]
+foreach script $clock_tree_scripts {
+  source $script
+}
 
 restitch_scan_chains $scan_chains $scan_stripe
 global_connect

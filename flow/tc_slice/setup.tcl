@@ -62,6 +62,8 @@ set clock_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUF
 set clock_gate_cells ICG*_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_wire_layer M5
+# scripts that place or size parts of the new tree before legalization
+set clock_tree_scripts {}
 
 # repair after the tree, at both corners
 # Hold keeps 8 ps in hand, because the slice's paths time 4 to 6 ps worse in

@@ -5,3 +5,6 @@
 # a scan flop's test input with no hold cell in between, so registers at a
 # port take a port buffer as logic does.
 set port_ready_cells {^(BUF|INV|HB|fakeram)}
+
+# clock tree
+set clock_tree_scripts {flow/tc_slice_fast/sram_clock.tcl}
