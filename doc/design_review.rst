@@ -2,9 +2,10 @@
 Honeyberry-TC design review
 ============================
 
-The plan was reviewed twice, each time by working concrete cases through it by
-reading. Each row below is a fault shown with its failing case, the fix now in
-the specification (or the reason for none), and the test or run that covers it.
+The plan was reviewed twice, and the 1.1 GHz grade once, each time by
+working concrete cases through it by reading. Each row below is a fault shown
+with its failing case, the fix now in the specification (or the reason for
+none), and the test or run that covers it.
 Serious faults lose or corrupt data, deadlock, or miss a target of the
 specification. Minor ones cost margin or clarity.
 
@@ -242,3 +243,58 @@ Second review
      - ``runs/slice-place-depth8.rst`` (outline at 45.2%) and
        ``runs/slice-route-first.rst`` (47.7%); the final floorplan check on the
        ECO's layout (planned)
+
+1.1 GHz grade
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The slice's 150 ps budget on ``miss_valid`` and ``miss_key`` is shorter
+       than the cluster's side of those paths. Release 1.0's changed
+       cluster has its worst path, from a slice's ``miss_valid`` to the
+       enable of a spine skid's clock gate, at +61.8 ps, while the slice
+       meets the same pin's budget with at least +74.9 ps, so the cluster's
+       side takes at least 163.1 ps. The budget assumed a flop with 25 ps
+       of setup, and the endpoint is a clock gate with an early clock. At 909 ps a slice closed
+       exactly to 150 ps leaves the cluster at -13.1 ps.
+     - serious
+     - The grade's slice budgets are derived from the flat paths of release
+       1.0's changed version, per port group, and the miss request takes
+       295 ps (slice budgets of the grade in the specification).
+     - the grade's flat timing (``make flat-fast``, recorded in
+       ``runs/fast-signoff.rst``)
+   * - G2
+     - A pipeline stage added after issue breaks throughput. The credit is
+       taken at edge 5 and the beat reaches the port at edge 9, so a stage
+       after edge 5 makes the credit loop nine cycles. Eight credits then give
+       0.889 beats per cycle, 1.78 merged and 0.89 conflict footprints per
+       cycle, below the 2.0 and 1.0 asked, and nine credits would overflow
+       the receiver's eight beats.
+     - minor
+     - Any added stage must sit at or before issue (edge 5), as the
+       specification states under "Slice pipeline" and "Return credits".
+       The grade adds no stage, as it needed no RTL change.
+     - ``+test=merged`` and ``+test=conflict`` on both locked benches,
+       whose FIGURE lines hold throughput at 2.0 and 1.0 footprints per
+       cycle
+   * - G3
+     - The slice's 410 ps north budget added 10 ps of wire to the cluster's
+       400 ps and left out the cluster's port cells, a hold buffer on each
+       north input and a ``BUFx2`` on each output, first estimated at about
+       60 ps and 50 ps at SS. The first ECO layout's flat miss of 1.8 ps at
+       ``req_ready[7]`` (``runs/slice-eco-first.rst``) showed the gap once.
+     - minor
+     - The grade's north budgets take the measured port band, 154 ps on the
+       inputs and 82 ps on the outputs, over the cluster's 364 ps, which
+       gives 520 and 450 ps (slice budgets of the grade in the
+       specification).
+     - the grade's flat timing (``make flat-fast``, recorded in
+       ``runs/fast-signoff.rst``)

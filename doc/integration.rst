@@ -13,6 +13,8 @@ The block comes in two versions with the same outline and pins: the signed-off
 design, and the design after the clamp-to-border change, which was made as an
 ECO on the frozen layouts. Both are handed off, and the chip can take either.
 The sections below hold for both unless `The two versions`_ says otherwise.
+A second product runs the block at 1.1 GHz in the same place, and
+`The 1.1 GHz grade`_ gives how it differs.
 
 Placement and pins
 ==================
@@ -221,7 +223,7 @@ it does not know, and clamps to the edge.
      - the same
    * - slice layout, netlist and parasitics
      - frozen
-     - 1,119 cells added and 268 removed, 99.15% of the frozen instances in
+     - 1,085 cells added and 268 removed, 99.14% of the frozen instances in
        place (at least 97% required)
    * - slice timing views
      - from the frozen slice
@@ -259,13 +261,107 @@ the slice's chains hold 1,246 to 1,405 flops (7,799 a slice). Its budget
 files name another reference register, because the mean clock arrival at
 the slice's registers moved, but every port delay is the same.
 
+The 1.1 GHz grade
+=================
+
+The 1.1 GHz grade has the function of the version after the change and runs
+at 909 ps. Its levels, ``tc_slice_fast`` and ``tc_cluster_fast``, keep the
+cell names ``tc_slice`` and ``tc_cluster``. Every standard cell of both levels
+is synthesized, placed and routed afresh against 909 ps, and the grade keeps
+everything that the chip's floorplan rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - after the change
+     - 1.1 GHz grade
+   * - function and configuration packets
+     - clamp-to-border
+     - the same
+   * - outline, pins, pin order and ports of both levels
+     - as above
+     - the same
+   * - SRAM places and orientations in the slice
+     - the frozen slice's
+     - the same
+   * - slice places, ``clk`` entry and clock trunk in the cluster
+     - as above
+     - the same
+   * - clock in ``func``
+     - 1.0 GHz (1,000 ps)
+     - 1.1 GHz (909 ps)
+   * - clock in ``shift``
+     - 100 MHz
+     - the same
+   * - ``req_*``, ``ret_*``, ``rst_n``, ``scan_*`` in ``func``
+     - 400 ps
+     - 364 ps
+   * - ``l2_*`` in ``func``
+     - 550 ps
+     - 500 ps
+   * - every port in ``shift``
+     - 4.0 ns
+     - the same
+   * - layouts, netlists, parasitics and timing views
+     - the ECO on the frozen slice, the frozen cluster
+     - built anew against 909 ps
+
+The cluster's budgets keep their share of the period, 40% on the request,
+return, reset and scan ports and 55% on the L2 ports. Uncertainty, drivers
+and loads are as in `Budgets`_. The chip's floorplan and its routing to the
+block's pins stay as they are, and every other view is exchanged together.
+The clock trees under the trunk are built again, so the chip's clock tree
+should balance ``clk`` against the clock tree path in the grade's own timing
+views. The scan chains are stitched again in the new layouts, so
+their lengths are those of the grade's netlists, each at most 2,000 flops.
+Each SRAM is taken at 1.32 mW in the grade's IR drop analysis, the 1.2 mW of
+release 1.0 scaled with the clock, and the shares of 0.5% and 1.5% stay.
+
+The slice's own budgets, for integration of the slice alone, are derived in
+the specification ("Slice budgets of the grade") from the flat paths of the
+version after the change. They count from the mean clock arrival at the
+slice's registers, with minimum delays of 0 ps, and hold across the slice
+boundary is again checked in flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - ``func`` (909 ps)
+     - ``shift``
+   * - ``req_valid``, ``req_data``, ``ret_credit``
+     - 520 ps
+     - 520 ps
+   * - ``req_ready``, ``ret_valid``, ``ret_data``
+     - 450 ps
+     - 450 ps
+   * - ``fill_valid``, ``fill_sel``, ``fill_kind``
+     - 440 ps
+     - 440 ps
+   * - ``fill_key``, ``fill_beat``, ``fill_data``
+     - 665 ps
+     - 665 ps
+   * - ``miss_ready``, ``rst_n``
+     - 470 ps
+     - 470 ps
+   * - ``miss_valid``, ``miss_key``
+     - 295 ps
+     - 295 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 364 ps
+     - 4.0 ns
+
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels and both versions. The
-frozen ones go to ``build/handoff/tc_slice`` and ``build/handoff/tc_cluster``,
-and those after the change to ``build/handoff/eco/tc_slice`` and
-``build/handoff/eco/tc_cluster``. Each folder has a ``MANIFEST.txt`` with the
+``make handoff`` writes the views of both levels in both versions and in the
+1.1 GHz grade. The frozen ones go to ``build/handoff/tc_slice`` and
+``build/handoff/tc_cluster``, those after the change to
+``build/handoff/eco/tc_slice`` and ``build/handoff/eco/tc_cluster``, and those
+of the grade to ``build/handoff/fast/tc_slice`` and
+``build/handoff/fast/tc_cluster``. Each folder has a ``MANIFEST.txt`` with the
 size and checksum of every file. ``make handoff-eco-tc_cluster`` and its kin
 build one folder.
 
@@ -301,10 +397,14 @@ sign-off runs of both levels and both versions
      - every pin with its edge, layer and position, from the routed layout
 
 The constraints are the same in both versions, because the change touches no
-constraint. The views come from the layout stages of ``flow/flow.mk``,
-``flow/cluster.mk``, ``flow/eco.mk``, ``flow/eco_views.mk`` and
-``flow/eco_cluster.mk``, and ``make handoff`` runs whatever stage is out of
-date.
+constraint. The grade has its own: the slice's ``tc_slice_fast_func.sdc``,
+``tc_slice_fast_shift.sdc`` and ``tc_slice_fast_interface.sdc``, and the
+cluster's ``tc_cluster_fast_func.sdc`` with the shared
+``tc_cluster_shift.sdc``. Its other files carry the level names
+``tc_slice`` and ``tc_cluster``. The views come from the layout stages of
+``flow/flow.mk``, ``flow/cluster.mk``, ``flow/eco.mk``, ``flow/eco_views.mk``,
+``flow/eco_cluster.mk`` and ``flow/fast.mk``, and ``make handoff`` runs
+whatever stage is out of date.
 
 Estimates
 =========

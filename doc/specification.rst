@@ -12,7 +12,8 @@ ASAP7 at 1.0 GHz with 64 SRAM macros and 225,478 cells as placed, against the
 204,000 planned. The medical-imaging GPU carries twelve such clusters.
 
 The ports, the registers and the outcome wherever requests meet are given in
-``interface.rst``.
+``interface.rst``. A second product runs the same cluster at 1.1 GHz, as
+described under `1.1 GHz grade`_.
 
 Levels
 ======
@@ -116,7 +117,9 @@ accepted.
 A hit without bank conflicts therefore returns at edge 9. The specification's
 limit is 12 cycles at the cluster boundary, and the cluster adds no register on
 the request and return paths. We keep the three spare cycles for a stage that
-timing closure has to split, and the late change must not spend them.
+timing closure has to split, and the late change must not spend them. Such a
+stage must sit at or before issue (edge 5), because a stage after it would
+lengthen the return credit's loop (see `Return credits`_).
 
 The hit latency is defined for a conflict-free hit on valid bricks that reaches
 a slice with an empty FIFO, no fill in progress and a return credit in hand.
@@ -912,6 +915,12 @@ counts it one edge later, so a credit is away for 7 cycles when the receiver
 answers in the cycle in which it sees the beat, and 8 when it answers one cycle
 later. Eight credits therefore sustain one beat per cycle.
 
+A stage added after issue would keep every credit away one cycle longer, 9
+cycles with the later answer. Eight credits would then carry 8/9 = 0.889
+beats per cycle, or 1.78 footprints per cycle merged and 0.89 in conflict,
+below the 2.0 and 1.0 asked, and a ninth credit would overrun the receiver's
+buffer of eight beats.
+
 Slice port budgets
 ------------------
 
@@ -946,7 +955,9 @@ from the scan ports.
 
 The port buffers that the cluster later put on the north drops take more than
 10 ps, the HB2xp67 on the inputs most. Flat timing covers them, and the north
-inputs keep 99.7 ps of setup at SS (``runs/cluster-route-first.rst``).
+inputs keep 99.7 ps of setup at SS (``runs/cluster-route-first.rst``). The
+1.1 GHz grade derives its slice budgets from the flat paths instead (see
+`Slice budgets of the grade`_).
 
 Minimum delays are 0 ps on every slice port, as at the cluster. Hold across the
 slice boundary depends on how the spine's flops are clocked against the
@@ -1377,7 +1388,7 @@ stitches them into the scan chains, puts a clock buffer behind each new
 clock gate and a buffer in front of the new loads of any frozen net that
 gains four or more, so that frozen paths keep their timing, repairs at SS
 and FF with every frozen cell locked, and routes the changed nets again. 99.14% of the frozen
-instances keep their place (at least 97% asked), utilization is 51.8%
+instances keep their place (at least 97% asked), utilization is 51.9%
 (53% asked), and the outline, pins, pin order and macros are unchanged
 (``make tc_slice_eco-share`` and the LEF comparison of
 ``make tc_slice_eco-views``).
@@ -1390,3 +1401,298 @@ in all eight places is met (+62.4 ps setup at SS, +10.0 ps hold at FF).
 The border registers, behind their gates and buffers, are the latest
 registers of the cluster: the insertion delay rises from 513.0 to 544.0 ps
 and the skew from 58.9 to 83.8 ps at SS, inside 600 and 100 ps.
+
+1.1 GHz grade
+=============
+
+A second product runs the cluster at 1.1 GHz, a clock of 909 ps. We call it
+the grade, and its two levels are ``tc_slice_fast`` and ``tc_cluster_fast``,
+whose RTL tops are still ``tc_slice`` and ``tc_cluster``. The grade has the
+function of the changed design. Its RTL is the frozen RTL with
+``eco/clamp_to_border.patch``, which make applies to the copy in
+``build/eco/src``. The grade changes no RTL, so the pipeline, the hit at
+edge 9 and the credit loop are those of the changed design.
+
+The grade is a drop-in for release 1.0's changed version, so a chip can
+take it in that version's place without moving anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - level
+     - kept from release 1.0's changed version
+     - held by
+   * - slice
+     - outline 92.016 x 176.580 um, pins and their order on each edge, ports,
+       places and orientations of the eight SRAMs
+     - the [frozen] items of ``signoff/tc_slice_fast.toml``, and
+       ``make dropin-slice`` for the SRAMs
+   * - cluster
+     - outline 815.184 x 206.606 um, pins and their order on each edge,
+       ports, places of the eight slices, the clock entry and the trunk
+     - the [frozen] items of ``signoff/tc_cluster_fast.toml``, and
+       ``make dropin-cluster`` for the slices, the clock entry and the trunk
+
+Everything else is built again. Release 1.0's changed layouts were built
+against 1,000 ps and use 2.0% SLVT cells. Read at 909 ps as they stand, the
+slice fails by 16.1 ps on 58 endpoints (-254 ps in all, worst from
+``u_directory.g_entry[0].u_entry.state[0]`` to
+``u_directory.miss_pointer[2]``). The cluster fails by 29.2 ps from
+``u_slice7/miss_valid`` to a spine skid's clock gate enable, and its slice
+view has a minimum period of 937.6 ps. Flat timing fails by 28.6 ps on 1,509
+endpoints (-17,960 ps in all), 888 of them from the request port to the
+address unit and 448 inside the directory (``runs/fast-read909.rst``). The
+standard cells of both levels are therefore synthesized, placed and routed
+afresh against 909 ps, on release 1.0's floorplans.
+
+Clock and constraints of the grade
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - mode
+     - clock
+     - slice constraints
+     - cluster constraints
+   * - ``func``
+     - 909 ps
+     - ``tc_slice_fast_func.sdc``
+     - ``tc_cluster_fast_func.sdc``
+   * - ``shift``
+     - 10 ns, as before
+     - ``tc_slice_fast_shift.sdc``
+     - ``tc_cluster_shift.sdc``, release 1.0's
+
+Both slice files read their port budgets from ``tc_slice_fast_interface.sdc``.
+The uncertainty stays at 30 ps for setup and 8 ps for hold, with 5% on-chip
+variation (10% on the SRAM). Setup is timed at SS, and hold at SS and FF.
+
+The cluster's port budgets keep their share of the period, so 400 and 550 ps
+of 1,000 ps become 364 and 500 ps of 909 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster ports
+     - ``func``
+     - share of the period
+     - ``shift``
+   * - ``req_*``, ``ret_*``
+     - 364 ps
+     - 40%
+     - 4.0 ns
+   * - ``l2_*``
+     - 500 ps
+     - 55%
+     - 4.0 ns
+   * - ``rst_n``, ``scan_*``
+     - 364 ps
+     - 40%
+     - 4.0 ns
+
+The fill input and L2 request registers under the L2 pins keep
+909 - 500 - 30 = 379 ps for their short wires.
+
+Flow of the grade
+-----------------
+
+The grade runs the same stage scripts as release 1.0 (``flow/tc_slice/*.tcl``
+and ``flow/tc_cluster/*.tcl``). ``flow/fast.mk`` calls each level's targets
+with the grade's sources, constraints, settings and sign-off configuration,
+and builds in ``build/fast``. Its settings, ``flow/tc_slice_fast/setup.tcl``
+and ``flow/tc_cluster_fast/setup.tcl``, are sourced after each level's own
+``setup.tcl``. They change one setting of the cluster and two of the slice.
+
+At the cluster, setup repair after the clock tree keeps 60 ps of margin. The
+cluster's port budgets count from the mean clock arrival at its port
+registers, which at the cluster level are the spine's. Flat, the slices'
+registers set that mean, and they are clocked about 60 ps earlier, so a port
+path has about 60 ps less there than the cluster's own timing shows. A first
+layout of the grade without the margin met the cluster's own timing and
+missed flat timing by 18.9 ps on ``l2_req_data``, behind four hold cells.
+
+At the slice, a register at a port takes a port buffer as logic does.
+Sign-off asks for a buffer at every port that switches, and in release 1.0's
+flow a scan input could meet a scan flop with no hold cell in between. A first
+layout of the grade failed sign-off's ``port_buffers`` item on
+``scan_in[3]`` for that reason.
+
+At the slice, the leaf buffer of each SRAM's clock pin also moves off the
+end of its row, over the first M5 strap inside the row
+(``flow/tc_slice_fast/sram_clock.tcl``, run by the clock stage before
+legalization). The rows beside an SRAM column end in its halo, where the
+straps above meet no rail, so a cell at a row end draws its current along
+the M1 and M2 rails from the nearest strap inside. A leaf buffer switches
+every cycle, and six of the eight stood at row ends in a layout of the grade,
+whose static drop read 0.53% against the slice's 0.5%. Moved by 3.2 to 4.7
+um, they leave 0.37%. The first layouts are described in
+``runs/fast-layout.rst``.
+
+Slice budgets of the grade
+--------------------------
+
+At 1.0 GHz the slice's budgets were estimated (see `Slice port budgets`_).
+Two of the estimates fell short of the cluster's side of the path. The north
+budget took the cluster's 400 ps and 10 ps of wire, and left out the
+cluster's port cells. The miss outputs' 150 ps assumed a flop with 25 ps of
+setup, while the skid registers and clock gates behind those pins are clocked
+early and the gates need about 75 ps of setup. At 1.0 GHz the slice's margin
+hid both, but a slice closed exactly to its budgets at 909 ps would fail at
+the cluster.
+
+The grade therefore derives each port group's budget from the flat timing of
+release 1.0's changed version at 1.0 GHz (``make flat-budgets-eco``, script
+``flow/flat_budgets.tcl``, ``func`` mode at SS on the flow's extracted
+parasitics, report ``build/flat-eco/budgets.txt``). For every path through
+the group's slice pins, the script takes the cluster's share of the path,
+counted from the slice's mean clock arrival at its registers as the slice's
+budgets count it. The means are 451.3 to 454.0 ps.
+
+- An input's share is the arrival at its first cell input inside the slice,
+  less that mean.
+- An output's share is the period, less the setup uncertainty, less what the
+  path spends up to its last cell inside the slice, less the path's slack.
+
+The budget covers the worst share over the 100 worst paths of each group in
+each of the eight slices. On the south edge the shares rest on spine
+registers, clock gates and fixed wire, which do not scale with the clock, so
+they are taken as they are. On the north edge the cluster's port cells and
+wire stay, and the external part drops from 400 to 364 ps.
+
+As an example, take the miss request. Its largest share is on ``u_slice7``,
+from the register of ``miss_key[6]`` to the data register
+``out_data_q[6]`` of the spine's skid. The path leaves its last cell inside
+the slice at 603.7 ps, 149.8 ps after that slice's mean of 453.9 ps, and
+meets setup with 526.1 ps to spare, so the cluster takes
+1,000 - 30 - 149.8 - 526.1 = 294.1 ps. That is 232.5 ps of load buffer, wire
+and the skid's input select, 47.3 ps of setup, and a capture clock 42.9 ps
+before the slice's mean, of which 28.5 ps comes back as reconvergence credit.
+The paths from ``miss_valid`` to the skids' clock gate enables, with about
+75 ps of setup, take up to 237.9 ps. None of it scales with the clock, so the
+budget is 295 ps at 909 ps too, and the slice keeps 909 - 30 - 295 = 584 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 20 9 31 9 9 9
+
+   * - group
+     - slice ports
+     - 1.0 GHz budget
+     - cluster's share at 1.0 GHz
+     - worst in
+     - budget
+     - slice's share at 909 ps
+   * - north inputs
+     - ``req_valid``, ``req_data``, ``ret_credit``
+     - 410 ps
+     - 554.1 ps, of which 400 ps outside and 154.1 ps in the cluster's port
+       band (the HB2xp67 port cell, its wire and the late derate on the clock
+       that the cluster's budget counts from)
+     - ``u_slice5``
+     - 364 + 154 = 518, taken as 520 ps
+     - 359 ps
+   * - north outputs
+     - ``req_ready``, ``ret_valid``, ``ret_data``
+     - 410 ps
+     - 482.2 ps, of which 400 ps outside and 82.2 ps for the ``BUFx2`` port
+       cell, its wire and the early derate on the reference clock
+     - ``u_slice1``
+     - 364 + 82 = 446, taken as 450 ps
+     - 429 ps
+   * - fill control
+     - ``fill_valid``, ``fill_sel``, ``fill_kind``
+     - 300 ps
+     - 439.7 ps
+     - ``u_slice0``
+     - 440 ps
+     - 439 ps
+   * - fill payload
+     - ``fill_key``, ``fill_beat``, ``fill_data``
+     - 300 ps
+     - 661.5 ps, from the broadcast's stage 0 at the east end to slice 6
+       through four repeaters
+     - ``u_slice6``
+     - 665 ps
+     - 214 ps
+   * - spine handshake
+     - ``miss_ready``, ``rst_n``
+     - 300 ps
+     - 469.9 ps
+     - ``u_slice4``
+     - 470 ps
+     - 409 ps
+   * - miss request
+     - ``miss_valid``, ``miss_key``
+     - 150 ps
+     - 294.1 ps, into a skid register clocked early
+     - ``u_slice7``
+     - 295 ps
+     - 584 ps
+   * - scan (``func``)
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 400 ps
+     - the cluster's own budget
+     -
+     - 364 ps
+     - 515 ps
+
+The slice's share is 909 - 30 = 879 ps less the budget. In ``shift`` the
+scan ports have 4.0 ns and every other port keeps its ``func`` budget.
+Minimum delays stay 0 ps on every port, and hold across the boundary is
+checked in flat timing, as at 1.0 GHz. The files are
+``constraints/tc_slice_fast_interface.sdc`` and the ``timing.port`` entries
+of ``signoff/tc_slice_fast.toml``.
+
+The fill's control and payload have budgets of their own. The control ports
+also reach the enable of the fill input's clock gate, which is clocked about
+120 ps before the slice's mean. One fill budget of 665 ps left that path
+54.5 ps short in a first layout of the grade (``runs/fast-layout.rst``),
+while the control ports' own share at 1.0 GHz is only 440 ps.
+
+An input's share includes the slice's own wire from its pin to its first
+cell, so the input budgets are slightly conservative. Every budget rests on
+release 1.0's layouts, and the grade's flat timing (``make flat-fast``)
+times every path across the boundary again on the grade's own layouts.
+
+Targets of the grade
+--------------------
+
+The targets are those of release 1.0 at the new clock, in the fixed outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - the grade
+   * - core clock, both levels and flat
+     - 1.1 GHz (909 ps) at SS, with the budgets above
+   * - insertion delay
+     - at most 600 ps
+   * - skew across both levels
+     - at most 100 ps
+   * - slice utilization
+     - at most 53% in the kept outline
+   * - SLVT share
+     - at most 32% of each level and of the whole
+   * - static IR drop, of 0.7 V
+     - 0.5% slice and 1.5% cluster, each SRAM at 1.32 mW (its 1.2 mW scaled
+       with the clock)
+   * - channels between slices
+     - 9.936 um, as the slice places are kept (at most 10 um)
+   * - die area
+     - 16,248 um2 slice and 168,422 um2 cluster, the kept outlines
+   * - hit latency
+     - at most 12 cycles
+   * - merged, conflict throughput
+     - 2.0 and 1.0 footprints per cycle
+
+The grade is signed off by ``signoff/tc_slice_fast.toml`` and
+``signoff/tc_cluster_fast.toml``, with the locked limits
+``signoff/tc_slice_fast.limits.toml`` and
+``signoff/tc_cluster_fast.limits.toml``. The cluster's configuration reads
+the grade slice's views from ``build/fast/tc_slice``. The project's own
+checks on the grade are ``make fast-checks`` and ``make flat-fast``.
