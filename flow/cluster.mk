@@ -50,7 +50,9 @@ TC_CLUSTER_VIEWS := $(TC_CLUSTER_BUILD)/tc_cluster.lef \
   $(foreach corner,$(TC_CLUSTER_CORNERS),$(TC_CLUSTER_BUILD)/tc_cluster_$(corner).lib)
 TC_CLUSTER_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_CLUSTER_BUILD)/tc_cluster_ports_$(mode).sdc)
 
-TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl $(TC_CLUSTER_SETTINGS) flow/tc_cluster/scan.tcl \
+# A grade's settings come with the scripts beside them
+TC_CLUSTER_GRADE_FILES := $(if $(TC_CLUSTER_SETTINGS),$(sort $(TC_CLUSTER_SETTINGS) $(wildcard $(dir $(TC_CLUSTER_SETTINGS))*.tcl)))
+TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl $(TC_CLUSTER_GRADE_FILES) flow/tc_cluster/scan.tcl \
   flow/lib/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-clock tc_cluster-repair \

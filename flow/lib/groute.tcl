@@ -1,6 +1,9 @@
 # Global routing and repair on the global routes, after the level's setup
 
 load_routed_stage repair
+foreach script $groute_scripts {
+  source $script
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {

@@ -103,6 +103,8 @@ set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set setup_repair_options {}
 
 # routing
+# scripts that change the repaired layout before its global routes
+set groute_scripts {}
 # Global routes keep a quarter of each layer's tracks back for detailed routing,
 # as in the slice
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -6,3 +6,6 @@
 # slices' registers set the mean, so a port path meets 60 ps less there.
 # Setup repair keeps that margin at this level.
 set setup_repair_options {-setup_margin 60}
+
+# routing
+set groute_scripts {flow/tc_cluster_fast/scan_enable_drive.tcl}

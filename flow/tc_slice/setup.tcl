@@ -78,6 +78,8 @@ set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set setup_repair_options {}
 
 # routing
+# scripts that change the repaired layout before its global routes
+set groute_scripts {}
 # Global routes keep a quarter of each layer's tracks back for detailed
 # routing, as the platform does, but only 15% on M4: the SRAM pins are on M4,
 # and with 25% the edges in front of them stayed over capacity.
