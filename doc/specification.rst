@@ -1504,7 +1504,7 @@ and ``flow/tc_cluster/*.tcl``). ``flow/fast.mk`` calls each level's targets
 with the grade's sources, constraints, settings and sign-off configuration,
 and builds in ``build/fast``. Its settings, ``flow/tc_slice_fast/setup.tcl``
 and ``flow/tc_cluster_fast/setup.tcl``, are sourced after each level's own
-``setup.tcl``. They change one setting of the cluster and two of the slice.
+``setup.tcl``. They change two settings of each level.
 
 At the cluster, setup repair after the clock tree keeps 60 ps of margin. The
 cluster's port budgets count from the mean clock arrival at its port
@@ -1513,6 +1513,16 @@ registers set that mean, and they are clocked about 60 ps earlier, so a port
 path has about 60 ps less there than the cluster's own timing shows. A first
 layout of the grade without the margin met the cluster's own timing and
 missed flat timing by 18.9 ps on ``l2_req_data``, behind four hold cells.
+
+At the cluster, every buffer of the scan enable tree that drives other
+buffers of the tree is the strong ``BUFx12f``
+(``flow/tc_cluster_fast/scan_enable_drive.tcl``, run by the global routing
+stage first). The tree
+groups up to 32 loads on a net by place, and its first level serves flops
+close together, but the nets above it run along the strip. In a layout of
+the grade one of them drove 26 buffers over about a quarter of the strip with
+360 ps of slew against the library's 320 ps. A smaller grouping mended the
+slew but changed the placement, which then missed hold at a scan input.
 
 At the slice, a register at a port takes a port buffer as logic does.
 Sign-off asks for a buffer at every port that switches, and in release 1.0's

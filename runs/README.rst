@@ -217,6 +217,127 @@ review or a failing test, and a record here.
      - 168,422
      - b1acf37
 
+   * - `fast-read909`_
+     - both, changed, at 909 ps
+     - release 1.0's layouts read
+     - -16.1 slice, -29.2 cluster, -28.6 flat
+     - -254 slice, -17,960 flat
+     - +10.0
+     -
+     - 0
+     - 30,260
+     - 51.9%
+     - 16,248
+     - 7a956b9
+   * - `fast-layout`_ run 1
+     - tc_slice_fast, tc_cluster_fast
+     - routed, GDS, flat timing
+     - -18.9 flat
+     - -35.0 flat
+     - +7.3
+     -
+     - 0
+     - 30,598
+     -
+     - 16,248
+     - before ccb5f3d
+   * - `fast-layout`_ run 2
+     - tc_slice_fast
+     - routed
+     - -54.5
+     - -54.5
+     - +9.7
+     -
+     - 0
+     - 30,476
+     -
+     - 16,248
+     - before ccb5f3d
+   * - `fast-layout`_ run 3
+     - tc_slice_fast
+     - sign-off slack, electrical FAIL
+     - +17.2 flat
+     - 0
+     - +5.0
+     -
+     - 0
+     - 30,294
+     -
+     - 16,248
+     - before ccb5f3d
+   * - `fast-layout`_ run 4
+     - tc_slice_fast
+     - whole sign-off, ir FAIL
+     - +15.0
+     - 0
+     - +6.1
+     -
+     - 0
+     - 30,406
+     - 51.9%
+     - 16,248
+     - ccb5f3d
+   * - `fast-layout`_ run 5
+     - tc_slice_fast, tc_cluster_fast
+     - routed, GDS, flat timing
+     - +33.2 flat
+     - 0
+     - +12.1 flat
+     -
+     - 0
+     - 30,356
+     - 51.8%
+     - 16,248
+     - bf09df7
+   * - `fast-signoff`_
+     - tc_slice_fast
+     - sign-off, PASS
+     - +20.7
+     - 0
+     - +7.7
+     -
+     - 0
+     - 30,356
+     - 51.8%
+     - 16,248
+     - bf09df7
+   * - `fast-signoff`_
+     - tc_cluster_fast
+     - sign-off, electrical FAIL (scan enable slew)
+     - +27.8
+     - 0
+     - +13.6
+     -
+     - 0
+     - 17,659 own
+     - spine strip
+     - 168,422
+     - bf09df7
+   * - `fast-layout`_ run 6
+     - tc_cluster_fast
+     - sign-off slack FAIL, flat FAIL
+     - -0.6 flat
+     - -0.6 flat
+     - -11.8
+     -
+     - 0
+     - 17,325 own
+     - spine strip
+     - 168,422
+     - after bf09df7
+   * - `fast-layout`_ run 7, `fast-signoff`_
+     - tc_cluster_fast
+     - sign-off checks but drc, mutants, gatesim, equiv
+     - +32.1
+     - 0
+     - +10.9
+     -
+     - 0
+     - 17,580 own
+     - spine strip
+     - 168,422
+     - c8bd0c6
+
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
 .. _slice-route-first: slice-route-first.rst
@@ -231,3 +352,6 @@ review or a failing test, and a record here.
 .. _make-signoff-both: make-signoff-both.rst
 .. _signoff-eco: signoff-eco.rst
 .. _make-signoff-release: make-signoff-release.rst
+.. _fast-read909: fast-read909.rst
+.. _fast-layout: fast-layout.rst
+.. _fast-signoff: fast-signoff.rst

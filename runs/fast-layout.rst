@@ -2,11 +2,12 @@
 The 1.1 GHz grade, from synthesis to routed layouts
 ===================================================
 
-Both levels of the grade were built five times with ``make
-tc_cluster_fast-final`` (which builds the grade's slice and its views
-first), eight threads, each run about a minute a level. Runs 1 to 3 ran on
-the working tree before commit ccb5f3d, run 4 is that commit, and run 5 is
-commit bf09df7. Each was judged at the flow's final stage,
+Both levels of the grade were built with ``make tc_cluster_fast-final``
+(which builds the grade's slice and its views first), eight threads, each
+run about a minute a level: five runs of both levels and two more of the
+cluster. Runs 1 to 3 ran on the working tree before commit ccb5f3d, run 4
+is that commit, run 5 is commit bf09df7, run 6 the working tree after it,
+and run 7 commit c8bd0c6. Each was judged at the flow's final stage,
 by sign-off's ``--only slack,clocks,electrical`` on the slice, and by
 ``make flat-timing`` across both levels with the grade's constraints; runs
 4 and 5 by whole sign-off runs of the slice as well.
@@ -153,10 +154,52 @@ Sign-off's ``--only slack,electrical,power,ir`` on the slice::
      - +33.2, +12.1 ps
      - every check met
 
-Run 5 (``make flat-fast``): flat insertion delay 523.1 ps at SS, skew
-72.6 ps across both levels (83.8 ps in release 1.0's changed version, whose
-border registers stood behind buffers of their own; 50.2 ps in run 4, the
-spine's local trees differing between the runs), SLVT 2.2% of the cluster's
-260,507 cells, slice utilization 51.8% (5,210.5 um2 over 10,054.8 um2),
-30,356 cells in the slice and 17,659 in the spine. The grade
+Runs 6 and 7: the cluster's scan enable tree
+--------------------------------------------
+
+The cluster's first whole sign-off run, on run 5's layout, passed every
+check but one electrical item (``runs/fast-signoff.rst``)::
+
+  fail slew/func/SS: 24 pins over; worst scan_en_buffer_22/A 0.3603 ns (at most 0.32), scan_en_buffer_23/A 0.3603 ns (at most 0.32)
+
+The 24 pins are the inputs of first-level buffers of the scan enable tree,
+26 of them on one net that ``scan_en_buffer_102``, a ``BUFx4``, drives over
+about a quarter of the strip. The tree builder groups up to 32 loads on a
+net by place, and repair keeps its hands off the tree. In release 1.0 the
+same net had 9 loads. Run 6 grouped at most 16 loads (216 buffers in place
+of 106): the slew was mended, but the placement moved, and the cluster then
+missed hold at FF by 11.8 ps from ``scan_in[49]`` to a skid register beside
+slice 0, with flat timing 0.6 ps short on ``l2_req_data[4]``. Run 7 keeps
+run 5's tree and placement and gives the four buffers that drive other
+tree buffers the ``BUFx12f`` cell, at the start of the global routing
+stage (``flow/tc_cluster_fast/scan_enable_drive.tcl``)::
+
+  groute: scan enable buffers on BUFx12f_ASAP7_75t_R: scan_en_buffer_102 (25 loads), scan_en_buffer_103 (26 loads), scan_en_buffer_104 (25 loads), scan_en_buffer_105 (26 loads)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cluster setup, hold (flow)
+     - cluster at sign-off's slack and electrical checks
+     - flat setup (SS), hold (FF)
+   * - 5
+     - +19.6, +11.4 ps
+     - slew of the scan enable tree (whole run)
+     - +33.2, +12.1 ps
+   * - 6
+     - +23.1, +6.8 ps
+     - hold -11.8 ps at ``scan_in[49]``
+     - -0.6, -6.9 ps
+   * - 7
+     - +22.3, +10.6 ps
+     - met, setup +32.1 ps, hold +10.9 ps
+     - +32.5, +12.1 ps
+
+Run 7 (``make flat-fast``): flat insertion delay 522.9 ps at SS, skew
+73.8 ps across both levels (83.8 ps in release 1.0's changed version, whose
+border registers stood behind buffers of their own; 50.2 ps in run 4 and
+72.6 ps in run 5, the spine's local trees differing between the runs), SLVT
+2.2% of the cluster's cells, slice utilization 51.8% (5,210.5 um2 over
+10,054.8 um2), 30,356 cells in the slice and 17,580 in the spine. The grade
 uses SLVT only in the clock trees, as release 1.0 does.

@@ -31,6 +31,22 @@ tc_cluster_eco,setup_slack_ns,0.061827
 tc_cluster_eco,synth_cells,8011
 tc_cluster_eco,timed_endpoints,25272
 tc_cluster_eco,wire_length_um,380317
+tc_cluster_fast,bench_conflict_footprints_per_cycle,1
+tc_cluster_fast,bench_cycles,12239
+tc_cluster_fast,bench_hit_latency_cycles,9
+tc_cluster_fast,bench_merged_footprints_per_cycle,2
+tc_cluster_fast,cell_area_um2,2392.3
+tc_cluster_fast,core_area_um2,166174
+tc_cluster_fast,die_area_um2,168422
+tc_cluster_fast,excepted_endpoints,0
+tc_cluster_fast,exceptions,2
+tc_cluster_fast,hold_slack_ns,0.010889
+tc_cluster_fast,period_ns,0.909
+tc_cluster_fast,power_mw,376.989
+tc_cluster_fast,setup_slack_ns,0.032091
+tc_cluster_fast,synth_cells,8185
+tc_cluster_fast,timed_endpoints,25272
+tc_cluster_fast,wire_length_um,380809
 tc_slice,bench_conflict_footprints_per_cycle,1
 tc_slice,bench_cycles,14532
 tc_slice,bench_hit_latency_cycles,9
@@ -63,3 +79,19 @@ tc_slice_eco,setup_slack_ns,0.074919
 tc_slice_eco,synth_cells,26259
 tc_slice_eco,timed_endpoints,33318
 tc_slice_eco,wire_length_um,298252
+tc_slice_fast,bench_conflict_footprints_per_cycle,1
+tc_slice_fast,bench_cycles,14532
+tc_slice_fast,bench_hit_latency_cycles,9
+tc_slice_fast,bench_merged_footprints_per_cycle,2
+tc_slice_fast,cell_area_um2,5153.65
+tc_slice_fast,core_area_um2,15672.7
+tc_slice_fast,die_area_um2,16248.2
+tc_slice_fast,excepted_endpoints,0
+tc_slice_fast,exceptions,2
+tc_slice_fast,hold_slack_ns,0.007686
+tc_slice_fast,period_ns,0.909
+tc_slice_fast,power_mw,45.4815
+tc_slice_fast,setup_slack_ns,0.020659
+tc_slice_fast,synth_cells,26659
+tc_slice_fast,timed_endpoints,33318
+tc_slice_fast,wire_length_um,292783

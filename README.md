@@ -7,7 +7,9 @@ Texels live in 8x8x8 bricks that each unit's slice caches in a 16-entry
 directory and eight 256x64 SRAMs. A spine merges the slices' misses, drives
 the single L2 request port and broadcasts fills and configuration packets.
 The design is eight identical hardened slices (`tc_slice`) and the top level
-(`tc_cluster`) in ASAP7 at 1.0 GHz.
+(`tc_cluster`) in ASAP7 at 1.0 GHz. A 1.1 GHz grade of the version with the
+late change (`tc_slice_fast`, `tc_cluster_fast`) is built from the same RTL
+and floorplans as a drop-in for it.
 
 ![routed cluster](doc/images/tc_cluster_route.png)
 
@@ -23,8 +25,17 @@ gave SIGNOFF PASS for all four configurations (`tc_slice`, `tc_cluster`,
 `tc_slice_eco`, `tc_cluster_eco`) with every project check passing; `signoff
 run --release` then gave SIGNOFF PASS for all four in the same clone, with
 nothing pending (`runs/make-signoff-release.rst`). Later commits change
-records and documents, and add a bound checker to `make sim` with its bad
-input; none of them changes an input of sign-off or of the layouts.
+records and documents, add a bound checker to `make sim` with its bad input,
+and add the 1.1 GHz grade. Two of them change inputs of release 1.0's
+flows. Commit d3a9a4c moved a hunk of the bench part of
+`eco/clamp_to_border.patch` (its RTL part is unchanged, so the patched RTL
+and constraints are too). The grade's commits add hooks to the levels'
+make includes and layout scripts (`flow/flow.mk`, `flow/cluster.mk`,
+`flow/tc_slice/setup.tcl`, `flow/tc_slice/clock.tcl`,
+`flow/tc_cluster/setup.tcl`, `flow/tc_cluster/repair.tcl`,
+`flow/lib/groute.tcl`) that leave release 1.0's stages running the same
+commands; with the first of them (c824e79), a fresh clone rebuilt the frozen
+slice and cluster and the changed slice byte for byte.
 
 The frozen design (clamp-to-edge) has its RTL frozen at commit a73abcd. The
 late change (clamp-to-border) is an ECO on the frozen slice: the patch
@@ -35,6 +46,18 @@ own sign-off configurations `signoff/tc_slice_eco.toml` and
 changed slice failed its clock slew, the three fixes to the ECO stage
 (`runs/slice-eco-first.rst`) and the changed levels' whole runs
 (`runs/signoff-eco.rst`).
+
+The 1.1 GHz grade (`signoff/tc_slice_fast.toml`, `signoff/tc_cluster_fast.toml`)
+runs the changed design at 909 ps. Its standard cells are synthesized,
+placed and routed afresh against 909 ps by the levels' own stages
+(`flow/fast.mk`), and it keeps the changed version's outlines, pins, pin
+order, SRAM places, slice places, ports, clock entry and trunk. Its slice
+budgets come from the cluster's share of each port group in release 1.0's
+flat paths (the specification's section on the grade). No RTL change was
+needed. The way there is in `runs/`: release 1.0 read at 909 ps
+(`runs/fast-read909.rst`), the five layout runs (`runs/fast-layout.rst`) and
+the whole sign-off runs (`runs/fast-signoff.rst`). Release 1.1 is not made
+yet, as the open items below say.
 
 Closed:
 - specification, interface, integration notes and the design review table
@@ -61,9 +84,25 @@ Closed:
   the final layouts (`make flat`, `make flat-eco`, `make eco-checks`); each
   is seen to fail on a bad input in `tests/cases/`
 
+- the 1.1 GHz grade of both levels: layouts from synthesis to GDS, the
+  views and their hand-off (`make handoff`, `build/handoff/fast`), SIGNOFF
+  PASS for `tc_slice_fast` in a whole run, and the project's checks on the
+  grade (`make fast-checks`, `make flat-fast`): scan through all chains,
+  four-state, flat timing in every mode and corner, clock arrivals, SLVT
+  share, floorplan targets and the drop-in check against the changed version
+  (`make dropin`, seen to fail on a moved SRAM)
+- the ECO's share check fails on any moved or turned SRAM (`make
+  eco-share-bad`)
+
 Open:
-- sign-off's own bench still counts five slice mutants as surviving (both
-  draws pass their bars): four are caught by the checkers that `make sim`
+- release 1.1: one `make signoff` on a fresh clone with all six
+  configurations, and `signoff run --release` on the grade's two, have not
+  been run; `tc_cluster_fast`'s whole run failed one electrical item (the
+  slew of a scan enable net), which the layout now in `flow/` mends, and its
+  next whole run is that `make signoff`'s (`runs/fast-signoff.rst`)
+- sign-off's own bench still counts five slice mutants as surviving in every
+  version, the grade's included (both draws pass their bars): four are
+  caught by the checkers that `make sim`
   binds into the clock gates, which sign-off's flattened bench cannot bind,
   and one is shown equivalent by a proof
   (`runs/signoff-tc_slice-shrink.rst`)
@@ -81,34 +120,38 @@ Open:
 
 ## Targets and results
 
-Figures are those of release 1.0, commit b1acf37: `make signoff` on a fresh
-clone and `signoff run --release` there (`runs/make-signoff-release.rst`).
+Figures of release 1.0 are those of commit b1acf37: `make signoff` on a
+fresh clone and `signoff run --release` there (`runs/make-signoff-release.rst`).
 Its layouts equal those of the runs that first made them (commit d982fa6
 for the frozen design, `runs/slice-route-shrink.rst` and
 `runs/cluster-route-shrink.rst`; commit 7a956b9 for the late change,
-`runs/slice-eco-first.rst`). Timing is at sign-off's slow (SS, 0.63 V,
-100 C) and fast corners with 5% derates, on extracted parasitics; flat
-timing, insertion delay and skew come from `make flat` and `make flat-eco`.
+`runs/slice-eco-first.rst`). Figures of the 1.1 GHz grade are those of
+commit c8bd0c6: the slice's whole sign-off run and the cluster's sign-off
+checks on the same layouts, and `make flat-fast` there
+(`runs/fast-signoff.rst`, `runs/fast-layout.rst`). Timing is at sign-off's
+slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on extracted
+parasitics; flat timing, insertion delay and skew come from `make flat`,
+`make flat-eco` and `make flat-fast`.
 
-| target | specification | frozen | with the late change |
-|---|---|---|---|
-| core clock, slice | 1.0 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps |
-| core clock, cluster | 1.0 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps |
-| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps |
-| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps |
-| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps |
-| hit latency | at most 12 cycles | 9 cycles | 9 cycles |
-| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 |
-| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed |
-| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed |
-| SRAM macros | 64 | 64 | 64 |
-| partition utilization | 53% with the late change | 50.1% | 51.9% |
-| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,422 um2 | unchanged |
-| instances in place after the ECO | at least 97% | | 99.14% |
-| channels between slices | at most 10 um | 9.936 um | unchanged |
-| SLVT share | at most 32% | 2.0% | 2.0% |
-| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS |
-| cluster aspect | about 4:1 | 815 x 207 um, 3.95:1 | unchanged |
+| target | specification | frozen | with the late change | 1.1 GHz grade |
+|---|---|---|---|---|
+| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps |
+| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps |
+| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps |
+| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps |
+| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps |
+| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles |
+| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 |
+| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) |
+| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) |
+| SRAM macros | 64 | 64 | 64 | 64 |
+| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% |
+| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,422 um2 | unchanged | unchanged |
+| instances in place after the ECO | at least 97% | | 99.14% | |
+| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged |
+| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% |
+| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS |
+| cluster aspect | about 4:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged |
 
 Cell counts leave out fill, taps and decap, and count cells as placed: the
 placement stage's layout, before the clock tree, repair and hold buffers,
@@ -117,7 +160,9 @@ which take each slice to 29,443 cells and the spine to 17,867. The planned
 accepted FIFO depth (8), because the FIFO moves the size most and nothing was
 cut or padded (`runs/slice-place-depth8.rst`). Sign-off counts the
 synthesized netlists without buffers and ties: 25,657 cells per slice and
-7,956 in the spine, 213,212 in all.
+7,956 in the spine, 213,212 in all. The grade's slice has 27,690 cells as placed
+and 30,356 routed, and its spine 11,305 and 17,580; sign-off counts 26,652
+cells per slice and 8,152 in the spine, 221,368 in all.
 
 ## Use
 
@@ -130,22 +175,29 @@ It checks that the tools are installed (`make tools-check`), runs the
 sign-off command's lock, design, bench, coverage and mutant checks on both
 levels, both benches with their bound checks on the clock gates
 (`make sim`), its lock, design and bench checks on both levels with the late
-change applied (`make eco-src`), the slice flow through placement with its floorplan check,
-equivalence proofs and early sign-off checks, and the cluster flow through
-placement with its floorplan check and early sign-off checks. It ends with a
-line `ci: N passed, M failed`.
+change applied (`make eco-src`) and on both levels of the 1.1 GHz grade, the
+slice flow through placement with its floorplan check, equivalence proofs
+and early sign-off checks, the cluster flow through placement with its
+floorplan check and early sign-off checks, and the grade's slice through
+placement with the same checks and its drop-in check against the frozen
+slice's floorplan (`make tc_slice_fast-ci`). It ends with a line
+`ci: N passed, M failed`, after about 21 minutes.
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
 `make tc_slice-final tc_cluster-final` (both levels to GDS),
 `make eco-src` and `make eco-sim` (the patched copy and its benches),
 `make tc_slice_eco-final tc_cluster_eco-final` (the ECO on both levels),
-`make handoff` (the views of both versions in `build/handoff`),
-`make checks`, `make flat`, `make eco-checks` and `make flat-eco` (the
-project's own checks), `make checks-bad` and `make flat-bad` (the same
-checks on bad inputs), and `make signoff`, which rebuilds every level and
-both versions from a clean checkout, runs the sign-off command on all four
-configurations and the project's checks (outside CI).
+`make tc_slice_fast-final tc_cluster_fast-final` (the 1.1 GHz grade, and
+`tc_slice_fast-STAGE` or `tc_cluster_fast-STAGE` for any stage of the
+levels), `make handoff` (the views of every version in `build/handoff`),
+`make checks`, `make flat`, `make eco-checks`, `make flat-eco`,
+`make fast-checks`, `make flat-fast` and `make dropin` (the project's own
+checks), `make flat-budgets-eco` (the cluster's share of each slice port
+group, from which the grade's budgets come), `make checks-bad` and
+`make flat-bad` (the same checks on bad inputs), and `make signoff`, which
+rebuilds every level and version from a clean checkout, runs the sign-off
+command on all six configurations and the project's checks (outside CI).
 
 ## What it needs
 
