@@ -55,7 +55,7 @@ order, SRAM places, slice places, ports, clock entry and trunk. Its slice
 budgets come from the cluster's share of each port group in release 1.0's
 flat paths (the specification's section on the grade). No RTL change was
 needed. The way there is in `runs/`: release 1.0 read at 909 ps
-(`runs/fast-read909.rst`), the five layout runs (`runs/fast-layout.rst`) and
+(`runs/fast-read909.rst`), the seven layout runs (`runs/fast-layout.rst`) and
 the whole sign-off runs (`runs/fast-signoff.rst`). Release 1.1 is not made
 yet, as the open items below say.
 
@@ -83,7 +83,6 @@ Closed:
   timing and clock arrivals across both levels and the floorplan targets on
   the final layouts (`make flat`, `make flat-eco`, `make eco-checks`); each
   is seen to fail on a bad input in `tests/cases/`
-
 - the 1.1 GHz grade of both levels: layouts from synthesis to GDS, the
   views and their hand-off (`make handoff`, `build/handoff/fast`), SIGNOFF
   PASS for `tc_slice_fast` in a whole run, and the project's checks on the
@@ -102,14 +101,13 @@ Open:
   next whole run is that `make signoff`'s (`runs/fast-signoff.rst`)
 - sign-off's own bench still counts five slice mutants as surviving in every
   version, the grade's included (both draws pass their bars): four are
-  caught by the checkers that `make sim`
-  binds into the clock gates, which sign-off's flattened bench cannot bind,
-  and one is shown equivalent by a proof
-  (`runs/signoff-tc_slice-shrink.rst`)
-- the cluster's VSS rail reads 1.25% against 1.00% on VDD (both within the
-  cluster's 1.5%); the cause is traced to where sign-off feeds each slice's
-  current against the M6 strap phase, and the grid was left as signed off
-  (`runs/signoff-tc_cluster-shrink.rst`)
+  caught by the checkers that `make sim` binds into the clock gates, which
+  sign-off's flattened bench cannot bind, and one is shown equivalent by a
+  proof (`runs/signoff-tc_slice-shrink.rst`)
+- the cluster's VSS rail reads 1.25% against 1.00% on VDD (1.38% against
+  1.11% in the grade; all within the cluster's 1.5%); the cause is traced
+  to where sign-off feeds each slice's current against the M6 strap phase,
+  and the grid was left as signed off (`runs/signoff-tc_cluster-shrink.rst`)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
 - sign-off's `drc` runs the deck on a drawn share of each die's windows (36
