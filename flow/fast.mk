@@ -12,14 +12,16 @@ TC_SLICE_FAST_VARS = TC_SLICE_BUILD=$(TC_SLICE_FAST_BUILD) \
   TC_SLICE_RTL="$(call design_files,designs/tc_slice_fast.json)" \
   TC_SLICE_SDC=constraints/tc_slice_fast_func.sdc \
   TC_SLICE_SDC_ALL="constraints/tc_slice_fast_func.sdc constraints/tc_slice_fast_shift.sdc constraints/tc_slice_fast_interface.sdc" \
-  TC_SLICE_SETTINGS=flow/tc_slice_fast/setup.tcl TC_SLICE_SIGNOFF=signoff/tc_slice_fast.toml
+  TC_SLICE_SETTINGS=flow/tc_slice_fast/setup.tcl TC_SLICE_SIGNOFF=signoff/tc_slice_fast.toml \
+  TC_SLICE_PICTURE_NAME=tc_slice_fast
 
 # the shift mode's constraints are those of release 1.0
 TC_CLUSTER_FAST_VARS = TC_CLUSTER_BUILD=$(TC_CLUSTER_FAST_BUILD) \
   TC_CLUSTER_RTL="$(call design_files,designs/tc_cluster_fast.json)" \
   TC_CLUSTER_SDC=constraints/tc_cluster_fast_func.sdc \
   TC_CLUSTER_SDC_ALL="constraints/tc_cluster_fast_func.sdc constraints/tc_cluster_shift.sdc" \
-  TC_CLUSTER_SETTINGS=flow/tc_cluster_fast/setup.tcl TC_CLUSTER_SIGNOFF=signoff/tc_cluster_fast.toml
+  TC_CLUSTER_SETTINGS=flow/tc_cluster_fast/setup.tcl TC_CLUSTER_SIGNOFF=signoff/tc_cluster_fast.toml \
+  TC_CLUSTER_PICTURE_NAME=tc_cluster_fast
 
 tc_slice_fast-%: eco-src
 	@$(MAKE) --no-print-directory tc_slice-$* $(TC_SLICE_FAST_VARS)

@@ -194,14 +194,15 @@ tc_slice-early: $(TC_SLICE_BUILD)/place.odb
 # Picture of the placed slice for the documents. The viewer leaves out a cell
 # row thinner than a pixel, so the width keeps each 0.27 um row about one pixel
 # tall, which also keeps the file small.
+TC_SLICE_PICTURE_NAME ?= tc_slice
 tc_slice-picture: $(TC_SLICE_BUILD)/place.odb
-	PICTURE_LEFS="$(TC_SLICE_LEFS)" PICTURE_DEF=$(TC_SLICE_BUILD)/place.def PICTURE=doc/images/tc_slice_place.png PICTURE_WIDTH=380 \
+	PICTURE_LEFS="$(TC_SLICE_LEFS)" PICTURE_DEF=$(TC_SLICE_BUILD)/place.def PICTURE=doc/images/$(TC_SLICE_PICTURE_NAME)_place.png PICTURE_WIDTH=380 \
 	  $(call timed,$(TC_SLICE_BUILD)/picture,$(call PICTURE,flow/picture.tcl))
 
 # picture of the routed slice, with its wires
 tc_slice-route-picture: $(TC_SLICE_FINAL)
 	PICTURE_LEFS="$(TC_SLICE_LEFS) $(TC_SLICE_CLOCK_LEFS)" PICTURE_DEF=$(TC_SLICE_BUILD)/final.def \
-	  PICTURE=doc/images/tc_slice_route.png PICTURE_WIDTH=380 PICTURE_WIRES=1 \
+	  PICTURE=doc/images/$(TC_SLICE_PICTURE_NAME)_route.png PICTURE_WIDTH=380 PICTURE_WIRES=1 \
 	  $(call timed,$(TC_SLICE_BUILD)/route_picture,$(call PICTURE,flow/picture.tcl))
 
 FORCE:

@@ -203,3 +203,11 @@ border registers stood behind buffers of their own; 50.2 ps in run 4 and
 2.2% of the cluster's cells, slice utilization 51.8% (5,210.5 um2 over
 10,054.8 um2), 30,356 cells in the slice and 17,580 in the spine. The grade
 uses SLVT only in the clock trees, as release 1.0 does.
+
+.. image:: ../doc/images/tc_slice_fast_route.png
+   :width: 190
+
+The grade's routed slice of run 5 (``make tc_slice_fast-route-picture``):
+the SRAM columns and the release 1.0 floorplan, with the logic of the centre
+column placed and routed afresh.
+
