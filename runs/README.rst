@@ -337,6 +337,18 @@ review or a failing test, and a record here.
      - spine strip
      - 168,422
      - c8bd0c6
+   * - `make-signoff-release11`_
+     - both levels, all three versions
+     - sign-off, all six PASS, and the grade's ``--release``
+     - +32.1 grade cluster, +20.7 grade slice
+     - 0
+     - +7.7
+     -
+     - 0
+     - 30,356 a grade slice
+     - 51.8%
+     - 168,422
+     - 3345e31
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -355,3 +367,4 @@ review or a failing test, and a record here.
 .. _fast-read909: fast-read909.rst
 .. _fast-layout: fast-layout.rst
 .. _fast-signoff: fast-signoff.rst
+.. _make-signoff-release11: make-signoff-release11.rst

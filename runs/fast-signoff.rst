@@ -86,8 +86,9 @@ Run 7 (commit c8bd0c6) mends the slew of the scan enable tree
 layout, timing, power and drop, and of the design and bench, were run with
 ``--record`` (``--only design,bench,placement,routing,power,ir,slack,
 electrical,clocks,corners,sdc,constrained,exceptions,size,structure,frozen,
-levels,goals``), and all passed; the cluster's next whole run is that of
-``make signoff``. A run of the same checks before the slice's third run had
+levels,goals``), and all passed. The cluster's next whole run, that of
+``make signoff`` on a fresh clone of commit 3345e31, gave SIGNOFF PASS with
+the same figures (``runs/make-signoff-release11.rst``). A run of the same checks before the slice's third run had
 failed ``levels``, since the slice's GDS had been written again, and it
 left the slices' power out of the cluster's (13.1 mW); its record was
 discarded.

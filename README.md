@@ -18,6 +18,18 @@ the south edge (run `cluster-route-shrink`).
 
 ## Status
 
+Release 1.1 is signed off: the 1.1 GHz grade, commit 3345e31, beside
+release 1.0. One `make signoff` on a fresh clone of 3345e31, with an empty
+build folder and an empty HOME, rebuilt every level of the frozen design,
+the version with the late change and the grade, and gave SIGNOFF PASS for
+all six configurations with every project check passing; `signoff run
+--release` then gave SIGNOFF PASS for `tc_slice_fast` and `tc_cluster_fast`
+in the same clone, with nothing pending
+(`runs/make-signoff-release11.rst`). The rebuilt layouts of all six levels
+equal the project's own build, and release 1.0's four configurations gave
+its figures again. Later commits change records, documents and the picture
+targets.
+
 Release 1.0 is signed off: it is commit b1acf37, and its figures come from
 that commit. One `make signoff` on a fresh clone of b1acf37, with an empty
 build folder and an empty HOME, rebuilt both levels and both versions and
@@ -34,8 +46,8 @@ make includes and layout scripts (`flow/flow.mk`, `flow/cluster.mk`,
 `flow/tc_slice/setup.tcl`, `flow/tc_slice/clock.tcl`,
 `flow/tc_cluster/setup.tcl`, `flow/tc_cluster/repair.tcl`,
 `flow/lib/groute.tcl`) that leave release 1.0's stages running the same
-commands; with the first of them (c824e79), a fresh clone rebuilt the frozen
-slice and cluster and the changed slice byte for byte.
+commands; the fresh clone of release 1.1 rebuilt release 1.0's layouts
+byte for byte.
 
 The frozen design (clamp-to-edge) has its RTL frozen at commit a73abcd. The
 late change (clamp-to-border) is an ECO on the frozen slice: the patch
@@ -56,8 +68,7 @@ budgets come from the cluster's share of each port group in release 1.0's
 flat paths (the specification's section on the grade). No RTL change was
 needed. The way there is in `runs/`: release 1.0 read at 909 ps
 (`runs/fast-read909.rst`), the seven layout runs (`runs/fast-layout.rst`) and
-the whole sign-off runs (`runs/fast-signoff.rst`). Release 1.1 is not made
-yet, as the open items below say.
+the whole sign-off runs (`runs/fast-signoff.rst`).
 
 Closed:
 - specification, interface, integration notes and the design review table
@@ -71,6 +82,9 @@ Closed:
   `make signoff`
 - release 1.0: `make signoff` on a fresh clone and `signoff run --release`,
   SIGNOFF PASS for both levels and both versions
+- release 1.1: `make signoff` on a fresh clone, SIGNOFF PASS for all six
+  configurations with every project check passing, and `signoff run
+  --release` on the grade's two, SIGNOFF PASS
 - the frozen outlines, derived from the routed cell area plus the late
   change at 53%: `tc_slice` 92.016 x 176.580 um (16,248 um2), `tc_cluster`
   815.184 x 206.606 um (168,422 um2), both within their die-area goals
@@ -85,7 +99,7 @@ Closed:
   is seen to fail on a bad input in `tests/cases/`
 - the 1.1 GHz grade of both levels: layouts from synthesis to GDS, the
   views and their hand-off (`make handoff`, `build/handoff/fast`), SIGNOFF
-  PASS for `tc_slice_fast` in a whole run, and the project's checks on the
+  PASS for both levels in whole runs, and the project's checks on the
   grade (`make fast-checks`, `make flat-fast`): scan through all chains,
   four-state, flat timing in every mode and corner, clock arrivals, SLVT
   share, floorplan targets and the drop-in check against the changed version
@@ -94,11 +108,6 @@ Closed:
   eco-share-bad`)
 
 Open:
-- release 1.1: one `make signoff` on a fresh clone with all six
-  configurations, and `signoff run --release` on the grade's two, have not
-  been run; `tc_cluster_fast`'s whole run failed one electrical item (the
-  slew of a scan enable net), which the layout now in `flow/` mends, and its
-  next whole run is that `make signoff`'s (`runs/fast-signoff.rst`)
 - sign-off's own bench still counts five slice mutants as surviving in every
   version, the grade's included (both draws pass their bars): four are
   caught by the checkers that `make sim` binds into the clock gates, which
@@ -113,8 +122,9 @@ Open:
 - sign-off's `drc` runs the deck on a drawn share of each die's windows (36
   of 180 in a slice, 345 of 1,722 in the cluster) and does not judge the
   markers of rules that stock blocks break too; the release runs and four
-  further draws passed, which still leave windows unchecked
-  (`runs/make-signoff-release.rst`)
+  further draws of release 1.0 passed, and the grade had no further draw,
+  which still leaves windows unchecked (`runs/make-signoff-release.rst`,
+  `runs/make-signoff-release11.rst`)
 
 ## Targets and results
 
@@ -124,9 +134,10 @@ Its layouts equal those of the runs that first made them (commit d982fa6
 for the frozen design, `runs/slice-route-shrink.rst` and
 `runs/cluster-route-shrink.rst`; commit 7a956b9 for the late change,
 `runs/slice-eco-first.rst`). Figures of the 1.1 GHz grade are those of
-commit c8bd0c6: the slice's whole sign-off run and the cluster's sign-off
-checks on the same layouts, and `make flat-fast` there
-(`runs/fast-signoff.rst`, `runs/fast-layout.rst`). Timing is at sign-off's
+release 1.1, commit 3345e31: `make signoff` on a fresh clone and `signoff
+run --release` there (`runs/make-signoff-release11.rst`), whose layouts
+equal those of commit c8bd0c6 (`runs/fast-layout.rst`,
+`runs/fast-signoff.rst`). Timing is at sign-off's
 slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on extracted
 parasitics; flat timing, insertion delay and skew come from `make flat`,
 `make flat-eco` and `make flat-fast`.
