@@ -18,15 +18,16 @@ TC_CLUSTER_SDC_ALL := $(TC_CLUSTER_SDC) constraints/tc_cluster_shift.sdc
 # their views, as black boxes in synthesis
 TC_CLUSTER_VT := L R
 TC_CLUSTER_BLOCKS := tc_slice
-TC_CLUSTER_SLICE_VIEWS := $(TC_SLICE_VIEWS)
-TC_CLUSTER_LIBS := $(call asap7_cell_libs,$(TC_CLUSTER_VT)) $(TC_SLICE_BUILD)/tc_slice_SS.lib
-TC_CLUSTER_LEFS := $(call asap7_cell_lefs,$(TC_CLUSTER_VT)) $(TC_SLICE_BUILD)/tc_slice.lef
+TC_CLUSTER_SLICE_BUILD ?= $(TC_SLICE_BUILD)
+TC_CLUSTER_SLICE_VIEWS ?= $(TC_SLICE_VIEWS)
+TC_CLUSTER_LIBS := $(call asap7_cell_libs,$(TC_CLUSTER_VT)) $(TC_CLUSTER_SLICE_BUILD)/tc_slice_SS.lib
+TC_CLUSTER_LEFS := $(call asap7_cell_lefs,$(TC_CLUSTER_VT)) $(TC_CLUSTER_SLICE_BUILD)/tc_slice.lef
 TC_CLUSTER_DONT_USE := $(TC_SLICE_DONT_USE)
 
 # A grade of the cluster may set its own settings over flow/tc_cluster/setup.tcl
 TC_CLUSTER_SETTINGS ?=
 tc_cluster_env = DESIGN_TOP=tc_cluster BUILD_DIR=$(TC_CLUSTER_BUILD) LEVEL_SETTINGS="$(TC_CLUSTER_SETTINGS)" \
-  VT_FLAVOURS="$(TC_CLUSTER_VT)" MACRO_MASTERS="" BLOCKS="$(TC_CLUSTER_BLOCKS)" BLOCK_DIR=$(TC_SLICE_BUILD) \
+  VT_FLAVOURS="$(TC_CLUSTER_VT)" MACRO_MASTERS="" BLOCKS="$(TC_CLUSTER_BLOCKS)" BLOCK_DIR=$(TC_CLUSTER_SLICE_BUILD) \
   SDC_FILES="$(TC_CLUSTER_SDC)" DONT_USE_CELLS="$(TC_CLUSTER_DONT_USE)"
 
 # The clock tree takes SLVT cells, whose views join from the clock stage on
@@ -38,7 +39,7 @@ TC_CLUSTER_CLOCK_LEFS := $(foreach vt,$(TC_CLUSTER_CLOCK_VT),$(PLATFORM_DIR)/lef
 # KLayout with the cells' own layout and the routed slice's GDS, which brings
 # the SRAMs as its own empty cells
 TC_CLUSTER_FINAL := $(addprefix $(TC_CLUSTER_BUILD)/final.,odb def v spef gds)
-TC_CLUSTER_SLICE_GDS := $(TC_SLICE_BUILD)/final.gds
+TC_CLUSTER_SLICE_GDS := $(TC_CLUSTER_SLICE_BUILD)/final.gds
 TC_CLUSTER_GDS := $(foreach vt,$(TC_CLUSTER_VT) $(TC_CLUSTER_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(TC_CLUSTER_SLICE_GDS)
 
@@ -49,6 +50,11 @@ TC_CLUSTER_CORNERS := SS TT FF
 TC_CLUSTER_VIEWS := $(TC_CLUSTER_BUILD)/tc_cluster.lef \
   $(foreach corner,$(TC_CLUSTER_CORNERS),$(TC_CLUSTER_BUILD)/tc_cluster_$(corner).lib)
 TC_CLUSTER_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_CLUSTER_BUILD)/tc_cluster_ports_$(mode).sdc)
+
+# A version of the cluster with another floorplan names its own floorplan
+# script and floorplan check
+TC_CLUSTER_FLOORPLAN_SCRIPT ?= flow/tc_cluster/floorplan.tcl
+TC_CLUSTER_CHECK_SCRIPT ?= flow/tc_cluster/check_floorplan.tcl
 
 # A grade's settings come with the scripts beside them
 TC_CLUSTER_GRADE_FILES := $(if $(TC_CLUSTER_SETTINGS),$(sort $(TC_CLUSTER_SETTINGS) $(wildcard $(dir $(TC_CLUSTER_SETTINGS))*.tcl)))
@@ -81,11 +87,11 @@ $(TC_CLUSTER_BUILD)/synth.v: $(TC_CLUSTER_BUILD)/synth.stamp
 
 # floorplan, pins, power grid and scan swap
 $(TC_CLUSTER_BUILD)/floorplan.stamp: $(TC_CLUSTER_BUILD)/synth.v FORCE
-	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/synth.v flow/tc_cluster/floorplan.tcl flow/tc_cluster/pdn.tcl \
+	@flow/stamp.sh $@ $(TC_CLUSTER_BUILD)/synth.v $(TC_CLUSTER_FLOORPLAN_SCRIPT) flow/tc_cluster/pdn.tcl \
 	  $(TC_CLUSTER_LAYOUT_COMMON)
 
 $(TC_CLUSTER_BUILD)/floorplan.odb: $(TC_CLUSTER_BUILD)/floorplan.stamp
-	$(tc_cluster_env) $(call timed,$(TC_CLUSTER_BUILD)/floorplan,$(call LAYOUT_STAGE,flow/tc_cluster/floorplan.tcl,$(LAYOUT_CHECKS_FLOORPLAN)))
+	$(tc_cluster_env) $(call timed,$(TC_CLUSTER_BUILD)/floorplan,$(call LAYOUT_STAGE,$(TC_CLUSTER_FLOORPLAN_SCRIPT),$(LAYOUT_CHECKS_FLOORPLAN)))
 
 # global placement in the spine strip, scan stitching, repair and detailed placement
 $(TC_CLUSTER_BUILD)/place.stamp: $(TC_CLUSTER_BUILD)/floorplan.odb FORCE
@@ -152,7 +158,7 @@ $(TC_CLUSTER_VIEWS) $(TC_CLUSTER_PORT_SDCS) &: $(TC_CLUSTER_BUILD)/views.stamp
 # floorplan and scan targets on the placed cluster
 tc_cluster-check: $(TC_CLUSTER_BUILD)/place.odb
 	$(tc_cluster_env) CHECK_DEF=$(TC_CLUSTER_BUILD)/place.def \
-	  $(call timed,$(TC_CLUSTER_BUILD)/check,$(call LAYOUT_SCRIPT,flow/tc_cluster/check_floorplan.tcl))
+	  $(call timed,$(TC_CLUSTER_BUILD)/check,$(call LAYOUT_SCRIPT,$(TC_CLUSTER_CHECK_SCRIPT)))
 
 # sign-off's early checks on the placed cluster
 TC_CLUSTER_SIGNOFF ?= signoff/tc_cluster.toml

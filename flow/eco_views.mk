@@ -1,7 +1,10 @@
 # Views of the changed slice for the cluster, written as the frozen slice's
 # are: the abstract and a timing model at each corner, each corner in a
 # session of its own, from the routed database and its extracted parasitics,
-# and the port constraints of each mode from the slow corner's session.
+# and the port constraints of each mode from the slow corner's session. The
+# square cluster places the changed slice mirrored in its south row, so the
+# changed slice's abstract allows MX (symmetry in X).
+TC_SLICE_ECO_SYMMETRY := X
 
 TC_SLICE_ECO_VIEW_SPEF := $(TC_SLICE_ECO_BUILD)/$(TC_SLICE_VIEW_STAGE).spef
 TC_SLICE_ECO_VIEWS := $(TC_SLICE_ECO_BUILD)/tc_slice.lef \
@@ -12,13 +15,13 @@ TC_SLICE_ECO_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_SLICE_ECO_BUILD)/tc_
 tc_slice_eco-views: $(TC_SLICE_ECO_VIEWS)
 
 $(TC_SLICE_ECO_BUILD)/views.stamp: $(TC_SLICE_ECO_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_ECO_VIEW_SPEF) FORCE
-	@STAMP_TEXT="$(TC_SLICE_VIEW_STAGE) $(TC_SLICE_CORNERS) $(TC_SLICE_INSERTION_PS) $(VIEW_MODES)" \
+	@STAMP_TEXT="$(TC_SLICE_VIEW_STAGE) $(TC_SLICE_CORNERS) $(TC_SLICE_INSERTION_PS) $(VIEW_MODES) $(TC_SLICE_ECO_SYMMETRY)" \
 	  flow/stamp.sh $@ $(TC_SLICE_ECO_BUILD)/$(TC_SLICE_VIEW_STAGE).odb $(TC_SLICE_ECO_VIEW_SPEF) flow/lib/views.tcl \
 	  $(TC_SLICE_LAYOUT_COMMON)
 
 $(TC_SLICE_ECO_VIEWS) $(TC_SLICE_ECO_PORT_SDCS) &: $(TC_SLICE_ECO_BUILD)/views.stamp
 	$(foreach corner,$(TC_SLICE_CORNERS),$(call view_session,$(TC_SLICE_ECO_BUILD),tc_slice,$(corner),$(call tc_slice_insertion,$(corner)),$(TC_SLICE_VIEW_STAGE),$(TC_SLICE_ECO_VIEW_SPEF),\
-	  $(tc_slice_eco_env));)
+	  $(tc_slice_eco_env) VIEW_LEF_SYMMETRY=$(TC_SLICE_ECO_SYMMETRY));)
 
 # The change keeps the slice's outline and pins, so the changed abstract must
 # give the frozen one's size and every pin with the same shapes. Obstructions

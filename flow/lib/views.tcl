@@ -48,6 +48,20 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
+# A level that the level above may place mirrored states the symmetry that
+# allows it, after its size
+if {[info exists ::env(VIEW_LEF_SYMMETRY)] && [info exists ::env(VIEW_LEF)]} {
+  set file [open $::env(VIEW_LEF)]
+  set text [read $file]
+  close $file
+  if {![regsub {(\n *SIZE [^\n]*;)} $text "\\1\n  SYMMETRY $::env(VIEW_LEF_SYMMETRY) ;" text]} {
+    fail "no SIZE statement in $::env(VIEW_LEF)"
+  }
+  set file [open $::env(VIEW_LEF) w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # Port constraints of each mode as the timer resolves them, once the views are
 # written, for the budgets of the hand-off. The clock goes before each mode's
 # SDC, and every port delay with it, since a clock made anew stops the run.

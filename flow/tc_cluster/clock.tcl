@@ -31,14 +31,22 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-# slices west to east with their clock pins
+# Slices west to east with their clock pins. Slices whose pins share an x
+# form a column, which one leaf serves.
 set slices [lsort -command {apply {{a b} {
   expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
 }}} [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
 set pin_x {}
+set columns {}
 foreach slice $slices {
   set box [[$slice findITerm clk] getBBox]
-  lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[llength $pin_x] && abs([lindex $pin_x end] - $x) < 1.0} {
+    lset columns end [concat [lindex $columns end] [list $slice]]
+    continue
+  }
+  lappend pin_x $x
+  lappend columns [list $slice]
 }
 
 # sinks of the spine on clk: flops and clock gates, before the tree moves them
@@ -86,7 +94,7 @@ proc tree_node {name indices input} {
   tree_node ${name}_1 [lrange $indices $half end] $net
 }
 set leaf_nets [dict create]
-set indices [lsearch -all $slices *]
+set indices [lsearch -all $pin_x *]
 set half [expr {[llength $indices] / 2}]
 tree_node clock_tree_0 [lrange $indices 0 $half-1] $net
 tree_node clock_tree_1 [lrange $indices $half end] $net
@@ -110,8 +118,10 @@ proc sink_x {iterm} {
   }
   expr {$sum / [llength $points] / $dbu}
 }
-foreach slice $slices index $indices {
-  [$slice findITerm clk] connect [dict get $leaf_nets $index]
+foreach column $columns index $indices {
+  foreach slice $column {
+    [$slice findITerm clk] connect [dict get $leaf_nets $index]
+  }
 }
 set counts {}
 foreach iterm $sinks {

@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source flow/tc_cluster/setup.tcl
 source flow/tc_cluster/scan.tcl
+source flow/tc_cluster/floorplan_common.tcl
 
 read_platform
 read_verilog $build_dir/synth.v
@@ -14,24 +15,9 @@ require_constrained floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc microns {value} {
-  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
 
 # slices, west to east by their index
-set slices [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tc_slice"} continue
-  set inst
-}]
-set slices [lsort -command {apply {{a b} {
-  expr {[regsub -all {\D} [$a getName] {}] - [regsub -all {\D} [$b getName] {}]}
-}}} $slices]
-if {[llength $slices] != $slice_count} {
-  fail "expected $slice_count tc_slice instances, found [llength $slices]"
-}
-set slice_master [[lindex $slices 0] getMaster]
-set slice_width [microns [$slice_master getWidth]]
-set slice_height [microns [$slice_master getHeight]]
+set slices [cluster_slices $slice_count]
 
 # outline
 set row_height 0.27
@@ -73,30 +59,11 @@ foreach row [$block getRows] {
 swap_scan_flops
 
 # East end of the spine
-# The registers of the merge table, the L2 request port, the fill input and the
-# root of the miss tree are held in the south half of the strip under the L2
-# pins. Their logic stays free, so the north half above them is left to it.
-set east_region [odb::dbRegion_create $block east]
-$east_region setRegionType INCLUSIVE
+# The east registers are held in the south half of the strip under the L2
+# pins, so the north half above them is left to their logic.
 set east_top [expr {$core_margin + round($strip_rows / 2.0) * $row_height}]
-odb::dbBox_create $east_region [[[lindex $slices end] getBBox] xMin] [expr {round($core_margin * $dbu)}] \
-  [[$block getCoreArea] xMax] [expr {round($east_top * $dbu)}]
-set east_patterns {u_spine.u_miss_arbiter.u_root.* u_spine.u_merge_table.* u_spine.u_l2_req_port.*
-  u_spine.u_fill_broadcast.input_* u_spine.u_fill_broadcast.beat_* u_spine.u_fill_broadcast.u_input_gate.*}
-set east_count 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  foreach pattern $east_patterns {
-    if {[string match $pattern $name]} {
-      $east_region addInst $inst
-      incr east_count
-      break
-    }
-  }
-}
-if {$east_count == 0} {
-  fail "no register of the east end found"
-}
+set east_count [hold_east_registers [[[lindex $slices end] getBBox] xMin] [expr {round($core_margin * $dbu)}] \
+  [[$block getCoreArea] xMax] [expr {round($east_top * $dbu)}]]
 puts "floorplan: $east_count cells held at the east end"
 
 # Pins straight above or below the slice pin that each one feeds: request and
@@ -136,21 +103,6 @@ foreach slice $slices {
   }
 }
 
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group [lsort -dictionary [lmap port [[ord::get_db_block] getBTerms] {
-      if {![string match $pattern [$port getName]]} continue
-      $port getName
-    }]]
-    if {![llength $group]} {
-      fail "no port matches $pattern"
-    }
-    lappend names {*}$group
-  }
-  return $names
-}
-
 # South pins from a start point in one direction, on every free position of
 # the pin pitch, clear of the slices' scan pins
 proc near_scan_pin {x} {
@@ -176,19 +128,11 @@ proc place_south_pins {ports x direction} {
 # chains at the west end; the L2 ports at the east end, under the merge table
 # and the fill input register
 place_pin -pin_name clk -layer $pin_layer -location [list $clock_offset 0] -force_to_die_boundary
-set spine_scan {}
-for {set chain $spine_first_chain} {$chain < $spine_first_chain + $spine_chains} {incr chain} {
-  lappend spine_scan "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
-}
-place_south_pins [concat [ports_matching {rst_n scan_en}] [ports_matching $spine_scan]] $edge_offset 1
+place_south_pins [concat [ports_matching {rst_n scan_en}] [ports_matching [spine_scan_ports]]] $edge_offset 1
 place_south_pins [ports_matching {l2_req_valid l2_req_ready l2_req_data* l2_fill_valid l2_fill_kind* l2_fill_id* l2_fill_data*}] \
   [expr {$die_width - $edge_offset}] -1
 
-foreach port [$block getBTerms] {
-  if {[$port getFirstPinPlacementStatus] in {NONE UNPLACED}} {
-    fail "port [$port getName] is not placed"
-  }
-}
+require_placed_ports
 
 source flow/tc_cluster/pdn.tcl
 require_power_grid -floorplanning

@@ -24,16 +24,16 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set slice_top [[[lindex $slices 0] getBBox] yMax]
-set slice_bottom [[[lindex $slices 0] getBBox] yMin]
+set slice_top [tcl::mathfunc::max {*}[lmap slice $slices { [$slice getBBox] yMax }]]
 set band_bottom [expr {$slice_top + round($port_clearance * $dbu)}]
 foreach blockage [$block getBlockages] {
-  if {[[$blockage getBBox] yMin] == $band_bottom} { odb::dbBlockage_destroy $blockage }
+  if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
 set band_y [expr {($band_bottom + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
 set south_y [expr {$core_margin + 1.0}]
 set port_buffers 0
-unset_dont_use $port_input_cell
+set port_cells [lsearch -all -inline -not [lsort -unique [list $port_input_cell $port_output_cell]] $port_buffer_cell]
+unset_dont_use $port_cells
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -47,7 +47,9 @@ foreach bterm [$block getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set north [expr {[$box yMin] > $slice_top}]
     set place [list -location [list $x [expr {$north ? $band_y : $south_y}]]]
-    if {$north && [$bterm getIoType] eq "INPUT"} { set cell $port_input_cell }
+    if {[regexp {^(req|ret)_} [$bterm getName]]} {
+      set cell [expr {[$bterm getIoType] eq "INPUT" ? $port_input_cell : $port_output_cell}]
+    }
     $net setDoNotTouch 0
   }
   set buffer [insert_buffer -buffer_cell $cell -net [$net getName] {*}$place \
@@ -68,19 +70,24 @@ foreach bterm [$block getBTerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
     }
     $inst setDoNotTouch 1
+  } elseif {$keep_port_nets} {
+    [$bterm getNet] setDoNotTouch 1
   }
 }
-set_dont_use $port_input_cell
+set_dont_use $port_cells
 puts "repair: $port_buffers port buffers"
 
-# Each slice's scan_en pin takes a buffer of its own under the pin. On a leaf
-# of the scan enable tree, its input edge was slower than the view allows.
-# Repair may take a buffer out again where its own estimate sees no need, as
-# it did for slice 3's, so each is kept from repair.
+# Each slice's scan_en pin takes a buffer of its own just outside the pin. On
+# a leaf of the scan enable tree, its input edge was slower than the view
+# allows. Repair may take a buffer out again where its own estimate sees no
+# need, as it did for slice 3's, so each is kept from repair.
 foreach slice $slices {
   set box [[$slice findITerm scan_en] getBBox]
+  set outline [$slice getBBox]
+  set y [expr {[$box yMin] == [$outline yMin] ? [$outline yMin] / $dbu - $strip_clearance - 0.5
+               : [$outline yMax] / $dbu + $strip_clearance + 0.5}]
   set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins [$slice getName]/scan_en] \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$slice_bottom / $dbu - $strip_clearance - 0.5}]] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $y] \
     -buffer_name scan_en_slice -net_name scan_en_slice_net]
   [$block findInst [get_name $buffer]] setDoNotTouch 1
 }

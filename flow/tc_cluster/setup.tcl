@@ -96,6 +96,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # them 2 ps short at sign-off and HB1xp67 1 ps over, so their port buffers
 # are HB2xp67, which leave 8 ps of hold and 100 ps of setup.
 set port_input_cell HB2xp67_ASAP7_75t_R
+set port_output_cell $port_buffer_cell
+# whether the net between every other port and its buffer keeps out of repair
+set keep_port_nets 0
 set port_ready_cells {^(BUF|INV|HB|SDFH)}
 set hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
