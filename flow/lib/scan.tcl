@@ -172,7 +172,9 @@ proc split_by_place {pins limit} {
 # its centre, and the buffers are grouped again up to the port. Repair keeps
 # its hands off the tree, which it would otherwise take apart for the timing of
 # a net that the functional mode holds constant.
-proc build_scan_enable_tree {limit buffer} {
+# With block_pins set, a load on a hardened block counts at its pin rather
+# than at the block's centre, which can lie far from any row.
+proc build_scan_enable_tree {limit buffer {block_pins 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set master [$db findMaster $buffer]
@@ -180,7 +182,13 @@ proc build_scan_enable_tree {limit buffer} {
   set pins {}
   foreach iterm [$root getITerms] {
     set inst [$iterm getInst]
-    lassign [centre_of $inst] x y
+    if {$block_pins && [[$inst getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [centre_of $inst] x y
+    }
     lappend pins [list $iterm $x $y]
   }
   set count 0

@@ -19,7 +19,7 @@ global_placement -timing_driven -skip_io -density $place_density
 
 # chains and the scan enable tree by location, then the placement again with them
 stitch_spine_chains $spine_chains $spine_first_chain $scan_chain_limit $scan_column
-build_scan_enable_tree $scan_enable_fanout $scan_enable_buffer
+build_scan_enable_tree $scan_enable_fanout $scan_enable_buffer $scan_enable_block_pins
 global_connect
 global_placement -incremental -timing_driven -skip_io -density $place_density
 

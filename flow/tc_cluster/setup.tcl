@@ -55,6 +55,7 @@ set scan_chain_limit 2000
 set scan_column 5.4
 set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_block_pins 0
 
 # placement
 # The strip is mostly empty, so a moderate density keeps each group of cells

@@ -34,6 +34,11 @@ set free_end 20.0
 
 # scan: the spine's chains and their ports at the west end of the channel
 set scan_column 5.4
+# A slice's scan_en pin faces the channel while its centre lies 88 um away
+# over the slice, so the scan enable tree groups each slice load at its pin.
+# Grouped at the centre, a tree buffer stood far from the pin, and sign-off
+# read 336 ps of slew at the pin's buffer against the library's 320 ps.
+set scan_enable_block_pins 1
 
 # clock tree
 # The trunk and its tree run along the middle of the channel, where each
@@ -51,3 +56,8 @@ set port_output_cell HB1xp67_ASAP7_75t_R
 # to the port ahead of its buffer, which sign-off's port buffer check failed.
 # The net between each port and its buffer keeps out of repair here.
 set keep_port_nets 1
+
+# routing
+# The tree's upper nets run across the die, so its buffers that drive other
+# tree buffers take the strong cell, as in the 1.1 GHz grade
+set groute_scripts {flow/tc_cluster_fast/scan_enable_drive.tcl}
