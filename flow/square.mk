@@ -19,3 +19,56 @@ TC_CLUSTER_SQUARE_VARS = TC_CLUSTER_BUILD=$(TC_CLUSTER_SQUARE_BUILD) \
 
 tc_cluster_square-%: eco-src
 	@$(MAKE) --no-print-directory tc_cluster-$* $(TC_CLUSTER_SQUARE_VARS)
+
+# Flat timing of the square: the changed slice's netlist and parasitics in
+# every place
+TC_CLUSTER_SQUARE_FLAT_VARS = FLAT_CLUSTER_BUILD=$(TC_CLUSTER_SQUARE_BUILD) FLAT_SLICE_BUILD=$(TC_SLICE_ECO_BUILD) \
+  FLAT_SDC_func=$(ECO_SRC)/constraints/tc_cluster_func.sdc FLAT_SDC_shift=$(ECO_SRC)/constraints/tc_cluster_shift.sdc
+
+# The square's slices must be the changed slice as handed off: the views that
+# its stages, its sign-off and flat timing read, by checksum, and the slice
+# in its routed layout and GDS. The check reads built files only, so it never
+# starts a stage.
+SQUARE_VIEWS_DIR := build/square-views-check
+SQUARE_VIEWS_HANDOFF ?= $(HANDOFF_DIR)/eco/tc_slice
+
+# $(call square_slice_check,HANDOFF): the check against one hand-off folder
+square_slice_check = python3 flow/check_slice_views.py --cell tc_slice --handoff $(1) \
+  --signoff signoff/tc_cluster_square.toml --build $(SQUARE_VIEWS_DIR)/build_views.txt \
+  --flat $(SQUARE_VIEWS_DIR)/flat_views.txt --def $(TC_CLUSTER_SQUARE_BUILD)/final.def \
+  --gds $(TC_CLUSTER_SQUARE_BUILD)/final.gds
+
+.PHONY: square-slice-files square-slice-views square-slice-views-bad
+
+# The slice's files that the cluster's stages and flat timing read with the
+# square's variables, one a line
+square-slice-files:
+	@mkdir -p $(SQUARE_VIEWS_DIR)
+	@printf '%s\n' $(sort $(TC_CLUSTER_SLICE_VIEWS) $(TC_CLUSTER_SLICE_GDS) \
+	  $(filter $(TC_CLUSTER_SLICE_BUILD)/%,$(TC_CLUSTER_LIBS) $(TC_CLUSTER_LEFS)) \
+	  $(foreach corner,$(TC_CLUSTER_CORNERS),$(TC_CLUSTER_SLICE_BUILD)/tc_slice_$(corner).lib)) \
+	  > $(SQUARE_VIEWS_DIR)/build_views.txt
+	@printf '%s\n' $(sort $(FLAT_SLICE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(FLAT_SLICE_SPEF_$(corner)))) \
+	  > $(SQUARE_VIEWS_DIR)/flat_views.txt
+
+square-slice-views:
+	@$(MAKE) --no-print-directory square-slice-files $(TC_CLUSTER_SQUARE_VARS) $(TC_CLUSTER_SQUARE_FLAT_VARS)
+	@$(call square_slice_check,$(SQUARE_VIEWS_HANDOFF)) > $(SQUARE_VIEWS_DIR)/report.txt; \
+	  code=$$?; cat $(SQUARE_VIEWS_DIR)/report.txt; exit $$code
+
+# the check against a copy of the hand-off whose abstract has the clock pin on
+# another layer, which it must fail
+SQUARE_VIEWS_BAD := $(SQUARE_VIEWS_DIR)/bad
+square-slice-views-bad:
+	@$(MAKE) --no-print-directory square-slice-files $(TC_CLUSTER_SQUARE_VARS) $(TC_CLUSTER_SQUARE_FLAT_VARS)
+	@rm -rf $(SQUARE_VIEWS_BAD) && mkdir -p $(SQUARE_VIEWS_BAD)
+	ln -s $(abspath $(wildcard $(SQUARE_VIEWS_HANDOFF)/*)) $(SQUARE_VIEWS_BAD)/
+	rm $(SQUARE_VIEWS_BAD)/tc_slice.lef
+	sed -f tests/cases/tc_slice_lef_pin_layer.sed $(SQUARE_VIEWS_HANDOFF)/tc_slice.lef > $(SQUARE_VIEWS_BAD)/tc_slice.lef
+	! cmp -s $(SQUARE_VIEWS_HANDOFF)/tc_slice.lef $(SQUARE_VIEWS_BAD)/tc_slice.lef
+	@$(call square_slice_check,$(SQUARE_VIEWS_BAD)) > $(SQUARE_VIEWS_BAD)/report.txt 2>&1; \
+	  code=$$?; cat $(SQUARE_VIEWS_BAD)/report.txt; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL: sign-off macro tc_slice lef: ' $(SQUARE_VIEWS_BAD)/report.txt \
+	    && grep -q '^FAIL: tc_slice pins in .*/clk ' $(SQUARE_VIEWS_BAD)/report.txt; \
+	  then echo "slice views check fails on the moved clock pin, as it must"; \
+	  else echo "slice views check missed the moved clock pin"; exit 1; fi
