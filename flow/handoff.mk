@@ -1,18 +1,21 @@
 # Hand-off views of both levels, before and after the late change and in the
-# 1.1 GHz grade: layout, abstract, timing models, netlist, parasitics,
-# constraints by mode, port budgets and pin order, copied or derived from the
-# stages of flow/flow.mk and flow/cluster.mk in build/handoff/LEVEL, from
-# those of the change in build/handoff/eco/LEVEL, and from those of the grade
-# in build/handoff/fast/LEVEL.
+# 1.1 GHz grade, and of the square cluster: layout, abstract, timing models,
+# netlist, parasitics, constraints by mode, port budgets and pin order, copied
+# or derived from the stages of flow/flow.mk and flow/cluster.mk in
+# build/handoff/LEVEL, from those of the change in build/handoff/eco/LEVEL,
+# from those of the grade in build/handoff/fast/LEVEL, and from those of the
+# square in build/handoff/square/tc_cluster.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := tc_slice tc_cluster
-HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefix fast/,$(HANDOFF_LEVELS))
+HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefix fast/,$(HANDOFF_LEVELS)) \
+  square/tc_cluster
 
 # Each set's constraints, level, build and corners. The slice's mode
 # constraints read its port budgets from a file beside them. The change leaves
 # constraints/ as it is, so both versions at 1.0 GHz take the same
-# constraints; the grade has its own, and shares the cluster's shift mode.
+# constraints, and so does the square, whose build reads the patched copy's;
+# the grade has its own, and shares the cluster's shift mode.
 HANDOFF_SDC_tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_eco/tc_slice := $(TC_SLICE_SDC_ALL)
@@ -20,6 +23,7 @@ HANDOFF_SDC_eco/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_fast/tc_slice := constraints/tc_slice_fast_func.sdc constraints/tc_slice_fast_shift.sdc \
   constraints/tc_slice_fast_interface.sdc
 HANDOFF_SDC_fast/tc_cluster := constraints/tc_cluster_fast_func.sdc constraints/tc_cluster_shift.sdc
+HANDOFF_SDC_square/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_CORNERS_tc_slice := $(TC_SLICE_CORNERS)
 HANDOFF_CORNERS_tc_cluster := $(TC_CLUSTER_CORNERS)
 HANDOFF_BUILD_tc_slice := $(TC_SLICE_BUILD)
@@ -28,12 +32,14 @@ HANDOFF_BUILD_eco/tc_slice := $(TC_SLICE_ECO_BUILD)
 HANDOFF_BUILD_eco/tc_cluster := $(TC_CLUSTER_ECO_BUILD)
 HANDOFF_BUILD_fast/tc_slice := $(TC_SLICE_FAST_BUILD)
 HANDOFF_BUILD_fast/tc_cluster := $(TC_CLUSTER_FAST_BUILD)
+HANDOFF_BUILD_square/tc_cluster := $(TC_CLUSTER_SQUARE_BUILD)
 HANDOFF_TITLE_tc_slice := tc_slice
 HANDOFF_TITLE_tc_cluster := tc_cluster
 HANDOFF_TITLE_eco/tc_slice := tc_slice after the clamp-to-border change
 HANDOFF_TITLE_eco/tc_cluster := tc_cluster after the clamp-to-border change
 HANDOFF_TITLE_fast/tc_slice := tc_slice_fast, the slice's 1.1 GHz grade
 HANDOFF_TITLE_fast/tc_cluster := tc_cluster_fast, the cluster's 1.1 GHz grade
+HANDOFF_TITLE_square/tc_cluster := tc_cluster_square, the cluster after the change on the square floorplan
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
