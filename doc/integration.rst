@@ -14,7 +14,8 @@ design, and the design after the clamp-to-border change, which was made as an
 ECO on the frozen layouts. Both are handed off, and the chip can take either.
 The sections below hold for both unless `The two versions`_ says otherwise.
 A second product runs the block at 1.1 GHz in the same place, and
-`The 1.1 GHz grade`_ gives how it differs.
+`The 1.1 GHz grade`_ gives how it differs. A second GPU takes the version
+after the change on a square outline, which `The square cluster`_ describes.
 
 Placement and pins
 ==================
@@ -353,15 +354,179 @@ boundary is again checked in flat timing.
      - 364 ps
      - 4.0 ns
 
+The square cluster
+==================
+
+A second GPU places the texture cache between two SM arrays, one to the north
+and one to the south, with the L2 crossbar to the east. For it the block comes
+as ``tc_cluster_square``, which has the function, ports, constraints and
+budgets of the version after the change at 1.0 GHz and keeps the cell name
+``tc_cluster``. Its eight slices are the changed slice's signed-off layout
+and views, placed without change. Only the top level is new: outline, slice
+places, pins, spine placement, power grid and clock tree. The square is not
+signed off yet. Its figures below come from its routed layout
+(``make tc_cluster_square-final``) and its pin order file
+(``make handoff-square-tc_cluster``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - strip, after the change
+     - square
+   * - outline
+     - 815.184 x 206.606 um
+     - 421.200 x 374.112 um (157,576 um2)
+   * - slices
+     - one row under the north edge, all in R0
+     - two rows of four facing a middle channel, the south row mirrored
+   * - spine
+     - a strip along the south edge
+     - the middle channel (9.936 um) and an east column under the L2 pins,
+       in the 18.576 um east of the slices
+   * - signal pins
+     - north and south edges, all on M5
+     - all four edges, M5 on the north and south and M4 on the east and west
+   * - ``clk`` entry
+     - southwest corner
+     - west edge at the middle channel
+   * - slice layout, netlist, parasitics and views
+     - the changed slice's
+     - the same files
+
+Column c (0 to 3, west to east) holds slice 2c in the north row in R0 and
+slice 2c+1 in the south row mirrored in X (MX, ``FS`` in the DEF). The mirror
+puts a south slice's request and return pins on its south edge and its
+spine side, with the clock, reset, fill, miss and scan pins, on its north edge,
+so every slice's spine side faces the middle channel. The positions below are
+the lower-left corners of the placed slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x
+     - north row, R0, at y = 192.024 um
+     - south row, MX, at y = 5.508 um
+   * - 0
+     - 4.752 um
+     - slice 0
+     - slice 1
+   * - 1
+     - 106.704 um
+     - slice 2
+     - slice 3
+   * - 2
+     - 208.656 um
+     - slice 4
+     - slice 5
+   * - 3
+     - 310.608 um
+     - slice 6
+     - slice 7
+
+The square has the strip's 4,168 signal pins: 1,916 on the north edge, 1,916
+on the south edge, 329 on the east edge and 7 on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - edge
+     - ports
+     - order
+   * - north
+     - ``req_*``, ``ret_*`` and ``scan_in``, ``scan_out`` bits 6k to 6k+5 of
+       slices 0, 2, 4 and 6
+     - M5, each pin straight above its slice pin, in the strip's order inside
+       a slice; ``scan_in`` over the west end of the slice's pins and
+       ``scan_out`` over the east end
+   * - south
+     - the same ports of slices 1, 3, 5 and 7
+     - M5, each pin straight below its mirrored slice pin, in the same order
+       from west to east as above a north slice
+   * - east
+     - ``l2_fill_data``, ``l2_fill_id``, ``l2_fill_kind``,
+       ``l2_fill_valid``, ``l2_req_data``, ``l2_req_ready``,
+       ``l2_req_valid``
+     - M4, in that order from south to north, 155.580 to 218.556 um above
+       the south edge, 0.192 um apart, lowest bit first
+   * - west
+     - ``scan_out[48]``, ``scan_in[48]``, ``rst_n``, ``clk``, ``scan_en``,
+       ``scan_in[49]``, ``scan_out[49]``
+     - M4, in that order from south to north, 0.384 um apart, ``clk`` at
+       187.068 um in the middle channel
+
+``clk`` comes from the second GPU's clock spine on the west edge, with
+``rst_n`` and ``scan_en`` beside it. A root buffer at the pin drives a trunk
+along the middle channel to its middle, and a balanced tree from there drives
+one leaf buffer per column in the channel. Each leaf drives the two clock pins
+of its column, which face each other across the channel: the north slice's
+in the middle of its south edge and the mirrored south slice's in the middle
+of its north edge. The spine's flops hang off their column's leaf. The clock
+tree path in the square's timing views is its own, and the chip's clock tree
+should balance ``clk`` against it, not against the strip's. The insertion
+delay and skew limits are those of `Clock and reset`_.
+
+The supply pins are the M7 straps across the whole die, 77 ``VDD`` and 77
+``VSS`` shapes, and the chip grid must land on every one of them. The scan
+chains keep their ports and bits. The spine's two chains are stitched again in
+the square's layout, so their lengths are those of its own netlist.
+
+``make square-slice-views`` checks that the square's stages, its sign-off
+configuration and its flat timing read exactly the files in
+``build/handoff/eco/tc_slice``, that each slice pin on a net of the routed
+square is reached where that hand-off's abstract puts it, in both
+orientations, and that the slice cell in the square's GDS is the same as the
+hand-off GDS on every layer. ``make square-slice-views-bad`` shows it failing
+on an abstract with the clock pin moved to M4.
+
+The fill budget in both clusters
+--------------------------------
+
+Both clusters place the same changed slice, whose layout was closed against
+the slice's own budgets (the specification's "Slice port budgets"). On the
+fill payload (``fill_key``, ``fill_beat``, ``fill_data``) that budget is
+300 ps, and the cluster's side of the path takes far more. Flat timing of
+release 1.0's changed version (``make flat-budgets-eco``, ``func`` at SS,
+report ``build/flat-eco/budgets.txt``) gives the cluster 661.5 ps of the
+worst fill payload path, from the broadcast's stage 0 at the east end to
+``u_slice6``. The path still meets setup with 167.2 ps to spare, because the
+slice's own path from that pin is short and takes only 141.3 ps of the
+308.5 ps that the cluster leaves it.
+
+This holds for the hand-off of both clusters, the strip's and the square's.
+For the chip it means the following:
+
+- The cluster's views are correct as they stand. They are timed on the real
+  layout with the slices in place, and the chip's timing needs nothing from
+  inside the block.
+- The slice's 300 ps is not a contract that either cluster keeps. A slice must
+  not be exchanged in either cluster on the strength of its own budgets. A
+  slice closed exactly to them may take 670 ps after a south pin, and with
+  the cluster's 661.5 ps that path would miss setup by 361.5 ps. Any other
+  slice build must be timed flat with the cluster it goes into
+  (``make flat-eco`` for the strip).
+- A slice integrated alone, outside these clusters, still needs its 300 ps
+  on the fill payload from whatever drives it.
+
+In the square each column has a fill stage in the channel between its two
+slices, so its shares differ from the strip's. They have not been measured
+yet. Its flat timing covers every path across the slice boundary with the
+slices in all eight places, four of them mirrored.
+
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels in both versions and in the
-1.1 GHz grade. The frozen ones go to ``build/handoff/tc_slice`` and
-``build/handoff/tc_cluster``, those after the change to
-``build/handoff/eco/tc_slice`` and ``build/handoff/eco/tc_cluster``, and those
-of the grade to ``build/handoff/fast/tc_slice`` and
-``build/handoff/fast/tc_cluster``. Each folder has a ``MANIFEST.txt`` with the
+1.1 GHz grade, and those of the square cluster. The frozen ones go to
+``build/handoff/tc_slice`` and ``build/handoff/tc_cluster``, those after the
+change to ``build/handoff/eco/tc_slice`` and ``build/handoff/eco/tc_cluster``,
+those of the grade to ``build/handoff/fast/tc_slice`` and
+``build/handoff/fast/tc_cluster``, and the square's to
+``build/handoff/square/tc_cluster``. The square hands off no slice of its own,
+because its slices are those of ``build/handoff/eco/tc_slice``. Each folder has a ``MANIFEST.txt`` with the
 size and checksum of every file. ``make handoff-eco-tc_cluster`` and its kin
 build one folder.
 
@@ -397,14 +562,17 @@ sign-off runs of both levels and both versions
      - every pin with its edge, layer and position, from the routed layout
 
 The constraints are the same in both versions, because the change touches no
-constraint. The grade has its own: the slice's ``tc_slice_fast_func.sdc``,
+constraint, and the square takes the same. The grade has its own: the slice's ``tc_slice_fast_func.sdc``,
 ``tc_slice_fast_shift.sdc`` and ``tc_slice_fast_interface.sdc``, and the
 cluster's ``tc_cluster_fast_func.sdc`` with the shared
 ``tc_cluster_shift.sdc``. Its other files carry the level names
 ``tc_slice`` and ``tc_cluster``. The views come from the layout stages of
 ``flow/flow.mk``, ``flow/cluster.mk``, ``flow/eco.mk``, ``flow/eco_views.mk``,
-``flow/eco_cluster.mk`` and ``flow/fast.mk``, and ``make handoff`` runs
-whatever stage is out of date.
+``flow/eco_cluster.mk``, ``flow/fast.mk`` and ``flow/square.mk``. ``make
+handoff`` runs whatever stage of the frozen and the changed levels is out of
+date, and takes the layouts and views of the grade and of the square as they
+are built (for the square, ``make tc_cluster_square-final
+tc_cluster_square-views``).
 
 Estimates
 =========
