@@ -78,6 +78,7 @@ square-slice-views-bad:
 	    && grep -q '^FAIL: tc_slice pins in .*/clk ' $(SQUARE_VIEWS_BAD)/report.txt; \
 	  then echo "slice views check fails on the moved clock pin, as it must"; \
 	  else echo "slice views check missed the moved clock pin"; exit 1; fi
+
 # Hold at FF on the fill stages' paths to their slices and on the fill bus
 # between columns 1 and 2, at the first clock tree and on the final layout
 .PHONY: tc_cluster-hold-classes
