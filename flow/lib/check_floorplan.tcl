@@ -68,6 +68,133 @@ proc check_wire_layers {top_layer} {
   if {$high} { fault "$high wire shapes above $top_layer" } else { passed "no wire above $top_layer" }
 }
 
+# no routing shape of a block's abstract above its top layer
+proc check_block_layers {master top_layer} {
+  set top [[[[ord::get_db] getTech] findLayer $top_layer] getNumber]
+  set high {}
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+  }
+  foreach shape $shapes {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getNumber] > $top} { dict incr high [$layer getName] }
+  }
+  if {[dict size $high]} {
+    fault "[$master getName] has shapes above $top_layer: $high"
+  } else {
+    passed "[$master getName] keeps to $top_layer and below"
+  }
+}
+
+# Vt mix: SLVT cells at most the limit, taps, fill and decap left out
+proc check_slvt_share {cells limit} {
+  set counted 0
+  set slvt 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+  }
+  set share [expr {double($slvt) / max(1, $counted)}]
+  if {$share > $limit} {
+    fault [format "SLVT %.1f%% of the cells, above %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+  } else {
+    passed [format "SLVT %.1f%% of %d cells" [expr {100 * $share}] $counted]
+  }
+}
+
+# pins
+proc pin_box {bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} { return "" }
+  lindex [[lindex $pins 0] getBoxes] 0
+}
+proc centre_x {box} { expr {([$box xMin] + [$box xMax]) / 2} }
+proc centre_y {box} { expr {([$box yMin] + [$box yMax]) / 2} }
+
+# Pin faults beyond the first ten are counted, not listed
+set pin_faults 0
+set wrong 0
+proc pin_fault {message} {
+  global pin_faults wrong
+  if {$pin_faults < 10} { fault $message }
+  incr pin_faults
+  incr wrong
+}
+
+proc check_supply_pin {bterm layer} {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getName] ne $layer} {
+        pin_fault "supply pin of [$bterm getName] on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+
+# The slice pin that a port reaches through buffers and inverters alone, with
+# the number of inversions on the way
+proc slice_pin_of {net} {
+  set seen {}
+  set queue [list [list $net 0]]
+  set found {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend found [list $iterm $parity]
+        continue
+      }
+      if {![regexp {^(BUF|HB|INV)} [$master getName] kind]} continue
+      foreach other [$inst getITerms] {
+        if {$other eq $iterm || [$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
+        lappend queue [list [$other getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+      }
+    }
+  }
+  return $found
+}
+
+# A port on the edge over or under the one slice pin that it reaches,
+# uninverted, at most distance um from it along the edge. Gives the slice's
+# instance term, or nothing after a fault.
+proc port_over_slice {bterm box distance} {
+  set name [$bterm getName]
+  set reached [slice_pin_of [$bterm getNet]]
+  if {[llength $reached] != 1} { pin_fault "$name reaches [llength $reached] slice pins"; return "" }
+  lassign [lindex $reached 0] iterm parity
+  set x [centre_x $box]
+  set slice_x [centre_x [$iterm getBBox]]
+  set slice_name [[$iterm getInst] getName]
+  if {[um [expr {abs($x - $slice_x)}]] > $distance} {
+    pin_fault "$name at x [um $x], not over $slice_name/[[$iterm getMTerm] getName] at [um $slice_x]"
+  }
+  if {$parity} { pin_fault "$name reaches $slice_name inverted" }
+  return $iterm
+}
+
+# A port of a group of width bits a slice meets slice index / width at its bit
+# index % width, or at the bare pin name where the slice has one bit
+proc check_port_owner {bterm iterm width} {
+  set name [$bterm getName]
+  if {![regexp {^(\w+)(?:\[(\d+)\])?$} $name -> base index]} { pin_fault "port $name has no bit index"; return }
+  if {$index eq ""} { set index 0 }
+  set owner "u_slice[expr {$index / $width}]"
+  set bit "$base\[[expr {$index % $width}]\]"
+  set slice_name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {$slice_name ne $owner || ($pin ne $bit && !($width == 1 && $pin eq $base))} {
+    pin_fault "$name reaches $slice_name/$pin, not $owner/$bit"
+  }
+}
+
 # The next flop SI or scan_out port from a net of a chain, through buffers and
 # inverters, with the number of inversions on the way
 proc next_in_chain {net} {

@@ -114,67 +114,9 @@ if {$outside} {
     [expr {[llength $cells] - $in_band}] [um [expr {$strip_top - [$die yMin]}]] $in_band $band_rows]
 }
 
-# Vt mix: SLVT cells at most 32% of the cells, taps left out
-set counted 0
-set slvt 0
-foreach inst $cells {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
-  incr counted
-  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
-}
-set share [expr {double($slvt) / max(1, $counted)}]
-if {$share > $slvt_limit} {
-  fault [format "SLVT %.1f%% of the cells, above %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
-} else {
-  passed [format "SLVT %.1f%% of %d cells" [expr {100 * $share}] $counted]
-}
+check_slvt_share $cells $slvt_limit
 
 # pins: edge and place by interface, all on the pin layer
-proc pin_box {bterm} {
-  set pins [$bterm getBPins]
-  if {[llength $pins] != 1} { return "" }
-  lindex [[lindex $pins 0] getBoxes] 0
-}
-proc centre_x {box} { expr {([$box xMin] + [$box xMax]) / 2} }
-
-# The slice pin that a port reaches through buffers and inverters alone, with
-# the number of inversions on the way
-proc slice_pin_of {net} {
-  set seen {}
-  set queue [list [list $net 0]]
-  set found {}
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net parity
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        lappend found [list $iterm $parity]
-        continue
-      }
-      if {![regexp {^(BUF|HB|INV)} [$master getName] kind]} continue
-      foreach other [$inst getITerms] {
-        if {$other eq $iterm || [$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
-        lappend queue [list [$other getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
-      }
-    }
-  }
-  return $found
-}
-
-# Pin faults beyond the first ten are counted, not listed
-set pin_faults 0
-proc pin_fault {message} {
-  global pin_faults wrong
-  if {$pin_faults < 10} { fault $message }
-  incr pin_faults
-  incr wrong
-}
-
 set west_limit [expr {$end_fraction * [$die dx] + [$die xMin]}]
 set east_limit [expr {[$die xMax] - $end_fraction * [$die dx]}]
 set wrong 0
@@ -183,11 +125,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set box [pin_box $bterm]
   if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach pin [$bterm getBPins] {
-      foreach shape [$pin getBoxes] {
-        if {[[$shape getTechLayer] getName] ne $top_layer} { pin_fault "supply pin of $name on [[$shape getTechLayer] getName]" }
-      }
-    }
+    check_supply_pin $bterm $top_layer
     continue
   }
   if {$box eq ""} { pin_fault "port $name has [llength [$bterm getBPins]] pins"; continue }
@@ -212,22 +150,9 @@ foreach bterm [$block getBTerms] {
     if {($edge eq "north" && !$north) || ($edge eq "south" && !$south)} {
       pin_fault "$name is not on the $edge edge"; continue
     }
-    set reached [slice_pin_of [$bterm getNet]]
-    if {[llength $reached] != 1} { pin_fault "$name reaches [llength $reached] slice pins"; continue }
-    lassign [lindex $reached 0] iterm parity
-    set slice_x [centre_x [$iterm getBBox]]
-    set slice_name [[$iterm getInst] getName]
-    if {$x != $slice_x} {
-      pin_fault "$name at x [um $x], not over $slice_name/[[$iterm getMTerm] getName] at [um $slice_x]"
-    }
-    if {$parity} { pin_fault "$name reaches $slice_name inverted" }
-    if {$chain >= 0} {
-      set owner "u_slice[expr {$chain / $slice_chain_count}]"
-      set bit "[expr {[string match scan_in* $name] ? "scan_in" : "scan_out"}]\[[expr {$chain % $slice_chain_count}]\]"
-      if {$slice_name ne $owner || [[$iterm getMTerm] getName] ne $bit} {
-        pin_fault "$name reaches $slice_name/[[$iterm getMTerm] getName], not $owner/$bit"
-      }
-    }
+    set iterm [port_over_slice $bterm $box 0]
+    if {$iterm eq ""} continue
+    if {$chain >= 0} { check_port_owner $bterm $iterm $slice_chain_count }
     incr over_slice
   } else {
     pin_fault "port $name belongs to no interface"
