@@ -15,9 +15,9 @@ proc um {value} {
 }
 
 # The layout with the cells of every Vt flavour and the level's macros or
-# hardened blocks
+# hardened blocks, and its die
 proc read_check_layout {def} {
-  global platform_dir macro_masters blocks block_dir
+  global platform_dir macro_masters blocks block_dir block dbu die die_width die_height
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -29,6 +29,11 @@ proc read_check_layout {def} {
     read_lef $block_dir/$name.lef
   }
   read_def $def
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
 }
 
 # routing layers of the flow
@@ -124,6 +129,13 @@ proc pin_fault {message} {
   incr wrong
 }
 
+# the pin check's line: the count where faults went unlisted, or the message
+proc pin_verdict {message} {
+  global pin_faults wrong
+  if {$pin_faults > 10} { fault "$pin_faults pin faults in all" }
+  if {!$wrong} { passed $message }
+}
+
 proc check_supply_pin {bterm layer} {
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
@@ -135,8 +147,10 @@ proc check_supply_pin {bterm layer} {
 }
 
 # The slice pin that a port reaches through buffers and inverters alone, with
-# the number of inversions on the way
-proc slice_pin_of {net} {
+# the number of inversions on the way. The buffers and inverters passed are
+# added to the dict named by path, where one is given.
+proc slice_pin_of {net {path ""}} {
+  if {$path ne ""} { upvar 1 $path passed }
   set seen {}
   set queue [list [list $net 0]]
   set found {}
@@ -153,6 +167,7 @@ proc slice_pin_of {net} {
         continue
       }
       if {![regexp {^(BUF|HB|INV)} [$master getName] kind]} continue
+      if {$path ne ""} { dict set passed [$inst getName] 1 }
       foreach other [$inst getITerms] {
         if {$other eq $iterm || [$other getNet] eq "NULL" || [$other getSigType] ne "SIGNAL"} continue
         lappend queue [list [$other getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]]

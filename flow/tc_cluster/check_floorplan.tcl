@@ -18,11 +18,6 @@ set end_fraction 0.1
 set corner_distance 2.0
 
 read_check_layout $::env(CHECK_DEF)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
 
 # flow settings
 check_routing_layers $top_layer
@@ -158,12 +153,7 @@ foreach bterm [$block getBTerms] {
     pin_fault "port $name belongs to no interface"
   }
 }
-if {$pin_faults > 10} {
-  fault "$pin_faults pin faults in all"
-}
-if {!$wrong} {
-  passed "[llength [$block getBTerms]] ports on their edges on $pin_layer, $over_slice straight over their slice pins"
-}
+pin_verdict "[llength [$block getBTerms]] ports on their edges on $pin_layer, $over_slice straight over their slice pins"
 
 # wires, the spine's scan chains and scan enable to the spine and every slice
 check_wire_layers $top_layer
