@@ -93,7 +93,8 @@ flat-cells:
 	@status=0; $(call flat_session,flow/flat_cells.tcl,func,SS,cells,cells.txt); exit $$status
 
 # the floorplan checks of each level on its final layout: utilization as the
-# specification defines it, channels between slices and each level's SLVT share
+# specification defines it, channels between slices and each level's SLVT share;
+# a version with another floorplan names its own check in TC_CLUSTER_CHECK_SCRIPT
 final-floorplan: final-floorplan-slice final-floorplan-cluster
 
 final-floorplan-slice:
@@ -105,8 +106,8 @@ final-floorplan-slice:
 final-floorplan-cluster:
 	@mkdir -p $(FLAT_DIR)
 	$(tc_cluster_env) BLOCK_DIR=$(FLAT_SLICE_BUILD) CHECK_DEF=$(FLAT_CLUSTER_DEF) \
-	  $(call timed,$(FLAT_DIR)/floorplan_cluster,$(call LAYOUT_SCRIPT,flow/tc_cluster/check_floorplan.tcl))
-	@grep -E '^(ok|FAIL|check_floorplan)' $(FLAT_DIR)/floorplan_cluster.log
+	  $(call timed,$(FLAT_DIR)/floorplan_cluster,$(call LAYOUT_SCRIPT,$(TC_CLUSTER_CHECK_SCRIPT)))
+	@grep -E '^(ok|FAIL|note|check_floorplan)' $(FLAT_DIR)/floorplan_cluster.log
 
 # Each check on its bad input from tests/cases: the target passes only when
 # the check fails for the expected reason. The inputs are made from the

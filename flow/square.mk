@@ -86,3 +86,32 @@ tc_cluster-hold-classes: $(TC_CLUSTER_BUILD)/clock.odb $(TC_CLUSTER_FINAL)
 	$(foreach stage,clock final,$(tc_cluster_clocked_env) HOLD_STAGE=$(stage) \
 	  $(call timed,$(TC_CLUSTER_BUILD)/hold_classes_$(stage),$(call LAYOUT_SCRIPT,flow/tc_cluster_square/hold_classes.tcl)) \
 	  && cat $(TC_CLUSTER_BUILD)/$(stage).hold_classes.txt;)
+
+# Flat timing, clock arrivals, SLVT share and floorplan targets of the square,
+# every slice instance on the changed slice's netlist and parasitics (four of
+# them mirrored, which the flat netlist and parasitics do not see), against
+# the patched constraints of make eco-src. The cluster's floorplan check is
+# the square's.
+FLAT_SQUARE_DIR ?= build/flat-square
+FLAT_SQUARE_VARS = $(TC_CLUSTER_SQUARE_VARS) $(TC_CLUSTER_SQUARE_FLAT_VARS) FLAT_DIR=$(FLAT_SQUARE_DIR) \
+  FLAT_SLICE_RESERVE_UM2=0
+
+.PHONY: flat-square flat-budgets-square square-checks
+flat-square:
+	@$(MAKE) --no-print-directory flat $(FLAT_SQUARE_VARS)
+
+# the square's share of each slice port group against the slice's budgets
+flat-budgets-square:
+	@$(MAKE) --no-print-directory flat-budgets $(FLAT_SQUARE_VARS)
+
+# Scan shift through all 50 chains of the routed square on the changed
+# slice's routed netlist, and the four-state runs of the changed RTL and the
+# changed slice's synthesized netlist, with outputs in build/checks-square
+SQUARE_CHECKS_VARS = CHECKS_DIR=build/checks-square \
+  SCAN_SLICE_NETLIST=$(TC_SLICE_ECO_BUILD)/final.v SCAN_CLUSTER_NETLIST=$(TC_CLUSTER_SQUARE_BUILD)/final.v \
+  FOURSTATE_SLICE_RTL="$(call design_files,designs/tc_slice_eco.json)" \
+  FOURSTATE_CLUSTER_RTL="$(call design_files,designs/tc_cluster_square.json)" \
+  FOURSTATE_SLICE_NETLIST=$(TC_SLICE_ECO_BUILD)/synth.v
+
+square-checks: eco-src
+	$(MAKE) --no-print-directory checks $(SQUARE_CHECKS_VARS)
