@@ -115,3 +115,46 @@ SQUARE_CHECKS_VARS = CHECKS_DIR=build/checks-square \
 
 square-checks: eco-src
 	$(MAKE) --no-print-directory checks $(SQUARE_CHECKS_VARS)
+
+# Each check of the square on a bad input from tests/cases, which passes only
+# when the check fails for the expected reason: the square's floorplan check
+# on the placed square with a south slice turned to R0 and with column 3
+# moved past the 10 um channel, the slice's floorplan check on the changed
+# slice with a west SRAM turned, and flat-bad's inputs made from the square's
+# files
+SQUARE_BAD := build/square-bad
+SQUARE_BAD_DEF ?= $(TC_CLUSTER_SQUARE_BUILD)/place.def
+SQUARE_BAD_SLICE_DEF ?= $(TC_SLICE_ECO_BUILD)/final.def
+
+# $(call square_bad_check,CASE,DEF,TARGET,DEF_VARIABLE,PATTERN,CHECK): the
+# floorplan check of TARGET on DEF as tests/cases/CASE.sed edits it, in
+# SQUARE_BAD/CASE, which must fail with a line that matches PATTERN
+square_bad_check = sed -f tests/cases/$(1).sed $(2) > $(SQUARE_BAD)/$(1).def; \
+  cmp -s $(2) $(SQUARE_BAD)/$(1).def && { echo "tests/cases/$(1).sed left $(2) unchanged"; exit 1; }; \
+  $(MAKE) --no-print-directory $(3) $(FLAT_SQUARE_VARS) FLAT_DIR=$(SQUARE_BAD)/$(1) $(4)=$(SQUARE_BAD)/$(1).def \
+    > $(SQUARE_BAD)/$(1).log 2>&1; \
+  $(call flat_expect,$(SQUARE_BAD)/$(1)/$(subst -,_,$(subst final-,,$(3))).log,$(5),$(6))
+
+.PHONY: square-bad square-bad-turned square-bad-moved square-bad-slice square-bad-flat
+square-bad: square-bad-turned square-bad-moved square-bad-slice square-bad-flat
+
+square-bad-turned:
+	@mkdir -p $(SQUARE_BAD)
+	@$(call square_bad_check,tc_cluster_square_turned,$(SQUARE_BAD_DEF),final-floorplan-cluster,FLAT_CLUSTER_DEF,\
+	  '^FAIL: u_slice3 is R0. not MX$$',square floorplan check)
+
+# the wide channel must be the only fault
+square-bad-moved:
+	@mkdir -p $(SQUARE_BAD)
+	@$(call square_bad_check,tc_cluster_square_moved,$(SQUARE_BAD_DEF),final-floorplan-cluster,FLAT_CLUSTER_DEF,\
+	  '^FAIL: channel of 10.368 um between columns 2 and 3$$',square floorplan check)
+	@grep -q '^check_floorplan: 1 faults' $(SQUARE_BAD)/tc_cluster_square_moved/floorplan_cluster.log \
+	  || { echo "square floorplan check found more than the wide channel"; exit 1; }
+
+square-bad-slice:
+	@mkdir -p $(SQUARE_BAD)
+	@$(call square_bad_check,tc_slice_flipped_sram,$(SQUARE_BAD_SLICE_DEF),final-floorplan-slice,FLAT_SLICE_DEF,\
+	  '^FAIL: g_bank.*0.* in the west column is R0. not MY$$',slice floorplan check)
+
+square-bad-flat:
+	@$(MAKE) --no-print-directory flat-bad $(FLAT_SQUARE_VARS) FLAT_DIR=$(SQUARE_BAD)/flat FLAT_BAD_LEAF_NET=clock_net_leaf_3
