@@ -10,15 +10,17 @@ source flow/tc_cluster/grid.tcl
 # of the slice's middle, where sign-off feeds the slice's current.
 set strap_width 0.288
 set strap_spacing 0.096
+# The offset places the centre of a pair's first strap, which pdngen gives to
+# VSS, with VDD one strap width and spacing (0.384 um) above it.
 set middle [expr {[microns [$slice_master getHeight]] / 2.0}]
-set first_vdd [expr {$middle - ($strap_width + $strap_spacing) / 2.0 - $strap_width / 2.0}]
+set first_strap [expr {$middle - ($strap_width + $strap_spacing) / 2.0}]
 foreach row {north south} {
   set members [lmap slice $slices {
     expr {([$slice getOrient] eq "R0") == ($row eq "north") ? [$slice getName] : [continue]}
   }]
   set low [expr {$row eq "north" ? $free_end : 0.5}]
   set high [expr {[microns [$slice_master getHeight]] - ($row eq "north" ? 0.5 : $free_end)}]
-  set offset [expr {$first_vdd - floor(($first_vdd - $low) / $slice_strap_pitch) * $slice_strap_pitch}]
+  set offset [expr {$first_strap - floor(($first_strap - $low) / $slice_strap_pitch) * $slice_strap_pitch}]
   set straps [expr {int(floor(($high - $offset - 2 * $strap_width - $strap_spacing) / $slice_strap_pitch)) + 1}]
   define_pdn_grid -name slices_$row -voltage_domains CORE -macro -instances $members \
     -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
