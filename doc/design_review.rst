@@ -2,10 +2,10 @@
 Honeyberry-TC design review
 ============================
 
-The plan was reviewed twice, and the 1.1 GHz grade once, each time by
-working concrete cases through it by reading. Each row below is a fault shown
-with its failing case, the fix now in the specification (or the reason for
-none), and the test or run that covers it.
+The plan was reviewed twice, and the 1.1 GHz grade and the square cluster
+once each, each time by working concrete cases through it by reading. Each
+row below is a fault shown with its failing case, the fix now in the
+specification (or the reason for none), and the test or run that covers it.
 Serious faults lose or corrupt data, deadlock, or miss a target of the
 specification. Minor ones cost margin or clarity.
 
@@ -298,3 +298,63 @@ Second review
        specification).
      - the grade's flat timing (``make flat-fast``, recorded in
        ``runs/fast-signoff.rst``)
+
+Square derivative
+=================
+
+The plan's section on the square cluster was reviewed once, by recomputing
+its outline, pin density, channel tracks and clock lengths. The review found
+no serious fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The middle channel cannot route the bus that runs along it. A
+       9.936 um channel has about 207 M4 and 155 M6 tracks, 362 in all
+       before the clock trunk and any strap, against 294 fill bits between
+       stages, the miss links, the reset copies, ``scan_en`` and up to 72
+       slice scan wires, about 370 to 450 nets, plus the fill pins at each
+       column.
+     - minor
+     - The fill bus and the miss links may run on M6 over the slices'
+       spine-side ends, where the cluster's M6 straps leave 20 um of each
+       slice free, about 312 tracks on each side. The slices' scan ports
+       stand on their outer edges, so no slice scan wire runs along the
+       channel.
+     - global and detailed routing of the square's layouts, with the
+       overflow and the tracks taken at cuts across the channel
+       (``flow/channel_tracks.py``), in ``runs/square-layout.rst``
+   * - S2
+     - The channel's cell area was not planned, and the east column was
+       sized for the whole spine. By the block list the channel holds about
+       1,830 flops (four fill stages, eight skids, four pair nodes) and the
+       east column about 1,000. At 2 um of clearance to each row the
+       channel's rows would be 83% full at 1,950 um2.
+     - minor
+     - The channel's rows keep 1.0 um clear of the slices (28 rows), its
+       density is held to at most 70% at the first placement, and the east
+       column is sized from its own cells.
+     - the square's floorplan check (``make tc_cluster_square-check``) and
+       ``runs/square-layout.rst``: 37% in the channel, 51% in its busiest
+       column
+   * - S3
+     - The named hold case had no paths. No path runs from the east column
+       to the port flops of the west slices, since the fill bus and the miss
+       tree are registered in every column. The hold paths that do change
+       are each fill stage to its two slices (about 5 um of wire where the
+       strip had tens of microns, with 0 ps minimum delays at the slice's
+       south edge) and the spine's paths between columns 1 and 2, whose
+       clocks part at the trunk's middle.
+     - minor
+     - Both classes are read for hold at FF with the derates at the first
+       clock tree, and their delay cells count in the channel's area.
+     - ``make tc_cluster_square-hold-classes`` at the first tree and on the
+       final layout, sign-off's slack check and flat timing, in
+       ``runs/square-layout.rst``

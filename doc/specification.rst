@@ -13,7 +13,8 @@ ASAP7 at 1.0 GHz with 64 SRAM macros and 225,478 cells as placed, against the
 
 The ports, the registers and the outcome wherever requests meet are given in
 ``interface.rst``. A second product runs the same cluster at 1.1 GHz, as
-described under `1.1 GHz grade`_.
+described under `1.1 GHz grade`_, and a third places the changed slices in
+two rows of four, as described under `Square derivative`_.
 
 Levels
 ======
@@ -1706,3 +1707,325 @@ The grade is signed off by ``signoff/tc_slice_fast.toml`` and
 ``signoff/tc_cluster_fast.limits.toml``. The cluster's configuration reads
 the grade slice's views from ``build/fast/tc_slice``. The project's own
 checks on the grade are ``make fast-checks`` and ``make flat-fast``.
+
+Square derivative
+=================
+
+A second GPU places the texture cache between two SM arrays, one to the north
+and one to the south, with the L2 crossbar to the east. Its cluster,
+``tc_cluster_square``, takes requests on both long edges and is about 1:1. It
+has the function of the changed design at 1.0 GHz: the same RTL (the frozen
+RTL with ``eco/clamp_to_border.patch``), ports, cycle behaviour and benches,
+and the constraints of the changed cluster. The slice is not rebuilt. Each of
+the eight places takes the signed-off changed slice, ``tc_slice_eco``, with
+its routed layout, abstract, timing views, parasitics and GDS as they are.
+Only the top level is new: outline, slice places, pins, spine placement,
+power grid and clock tree.
+
+Slice places
+------------
+
+The slices stand in two rows of four with the spine's channel between the
+rows. Column c (0 to 3, west to east) holds slice 2c in the north row in R0
+and slice 2c+1 in the south row in MX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x of the slices
+     - north row, R0, y 192.024 um
+     - south row, MX, y 5.508 um
+     - fill stage
+     - miss pair node
+   * - 0
+     - 4.752 um
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_stage3``
+     - ``gen_pair[0]``
+   * - 1
+     - 106.704 um
+     - ``u_slice2``
+     - ``u_slice3``
+     - ``u_stage2``
+     - ``gen_pair[1]``
+   * - 2
+     - 208.656 um
+     - ``u_slice4``
+     - ``u_slice5``
+     - ``u_stage1``
+     - ``gen_pair[2]``
+   * - 3
+     - 310.608 um
+     - ``u_slice6``
+     - ``u_slice7``
+     - ``u_stage0``
+     - ``gen_pair[3]``
+
+The fill broadcast registers the bus once for every two slices, and the miss
+tree pairs slices 2c and 2c+1, so each column has one fill stage and one pair
+node, and both sit in the channel between the column's two slices. The fill
+bus runs west from the east column one column at a time. MX turns the south
+row's request and return pins to the south edge and its spine-side pins
+(fill, miss, clock, reset and scan) to its north edge, so every slice faces
+the middle channel with its spine side. MX mirrors about the x axis, so the
+x positions and order of the pins and of the slice's M5 straps stay as they
+are.
+
+The changed slice's abstract allows MX by a ``SYMMETRY X`` statement after
+its size, which the abstract's writer adds for the changed slice
+(``TC_SLICE_ECO_SYMMETRY`` in ``flow/eco_views.mk``). The slice's layout,
+pins and timing views are those of its signed-off run. ``make
+square-slice-views`` checks that the square's layout, GDS, sign-off
+configuration and flat timing read exactly the files of the changed slice's
+hand-off.
+
+Outline
+-------
+
+The outline is derived from the slices, the channels and the spine's own
+cells.
+
+- Width: a west margin of 4.752 um (11 steps of the 0.432 um slice grid),
+  four slices of 92.016 um and three channels of 9.936 um (402.624 um), then
+  1.08 um of clearance, the east column of 16.2 um and the core margin of
+  1.08 um, rounded up to the slice grid: 421.200 um.
+- Height: a band of 5.508 um at the south edge, the south row of 176.580 um,
+  the middle channel of 9.936 um, the north row and a band of 5.508 um at the
+  north edge: 374.112 um. Every value is on the 0.027 um fin grid, so a slice
+  lands on it in both orientations.
+- Die: 421.200 x 374.112 um, 157,576 um2, 1.13 to 1, within the goal of
+  165,000 um2.
+
+The middle channel is a channel between slices and is held to 10 um like the
+others: 9.936 um, 368 fin pitches. Its rows keep 1.0 um clear of the slices
+on each side, which is what the taps' halo needs, so 28 rows of 0.27 um
+remain (7.56 um). Per column it holds a fill stage (about 300 flops), two miss
+skids and a pair node (about 160 flops), the reset copies, the clock tap and
+their logic. At the first placement the channel's cells took 1,160 um2 of its
+3,168 um2 of rows, 37%, and the busiest column (column 3, beside the east
+column) 51%, against the review's target of at most 70% (finding S2). The
+channels between the columns have no rows, as in the strip, because they are
+too narrow for taps.
+
+The east column holds the registers of the merge table, the L2 request port,
+the fill input and the root of the miss tree, held in a region within 60 um
+of the channel's middle, level with the L2 pins, with their logic free
+around them. Those cells took 636 um2 at the first placement. A first
+column of 10.8 um held them at 34% but left the global routes at the
+column's south end 15% over what detailed routing can fill, with the 329
+L2 pins on its east edge and the fill bus leaving it westward; at 16.2 um
+the tightest place moved into the channel's east end
+(``runs/square-layout.rst``).
+
+The bands at the north and south edges hold eight rows each, 2 um clear of
+the slices, for the port buffers.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - edge
+     - ports
+     - place
+   * - north (M5)
+     - ``req_*``, ``ret_*`` and the scan ports of slices 0, 2, 4, 6
+     - each straight above the slice pin that it meets
+   * - south (M5)
+     - ``req_*``, ``ret_*`` and the scan ports of slices 1, 3, 5, 7
+     - each straight below the mirrored slice pin that it meets
+   * - east (M4)
+     - ``l2_*``
+     - 0.192 um apart, centred on the middle channel's height
+   * - west (M4)
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[49:48]``,
+       ``scan_out[49:48]``
+     - 0.384 um apart, centred on the middle channel, ``clk`` in the
+       middle
+
+Every request and return port passes a port cell in its band, straight over
+or under its pin. Inputs take the HB2xp67 delay cell as in the strip, and
+outputs take HB1xp67: the slices' clock pins are reached by half the wire of
+the strip, so the slice registers that drive the return bits are clocked
+earlier against the spine's mean arrival, and a plain buffer missed hold at
+FF by up to 7 ps.
+
+The scan ports of each slice go where its chains are shortest. A slice's
+scan pins face the channel, and its six scan inputs and six outputs lie at
+x 21.5 to 22.2 um and 69.8 to 70.6 um, outside the 23.6 to 68.4 um that its
+request and return pins take on the outer edge. Each slice's scan ports
+therefore stand on its outer edge straight over its scan pins, and their
+wires cross the slice on M7, about 180 um. Ports at the west end would have
+put up to 48 scan wires of up to 360 um along the channel, which the fill bus
+needs. The spine's two chains start and end at the west edge beside the
+clock.
+
+Clock
+-----
+
+A root buffer beside the ``clk`` pin on the west edge drives a trunk along
+the middle of the channel on M6 and M7 to its middle (x 203.6 um), and a
+balanced tree from there reaches one tap per column in the channel, at the
+x of the column's clock pins. Each tap drives the two clock pins of its
+column, which face each other across the channel about 5 um away, and the
+spine's flops of the column behind local trees. The east column's flops hang
+off column 3's tap. Every slice is reached by about 354 um of wire, against
+about 720 um in the strip. The clock stage is the strip's
+(``flow/tc_cluster/clock.tcl``), which gives one leaf to the slices whose
+clock pins share an x.
+
+Two classes of hold path differ from the strip (review finding S3): each fill
+stage to the two slices of its column, across about 5 um of channel, and the
+fill bus between columns 1 and 2, whose clocks part at the trunk's middle.
+``make tc_cluster_square-hold-classes`` reads both at FF with the 5% derates,
+at the first clock tree and on the final layout.
+
+Power grid
+----------
+
+The square takes the strip's own grid: M1 and M2 rails in its rows, M5 straps
+from the rails up to M6, and M6 and M7 straps on a 5.4 um pitch over the
+whole die, with the M7 straps as the supply pins. Over each slice, M6 straps
+of 0.288 um on a 2.7 um pitch land on the slice's M5 supply pins. They stop
+20 um short of each slice's spine-side end, which carries the fill bus and
+the miss links along the channel (review finding S1). Each row's grid counts
+from the lower edge of its slices, so that in both rows the VDD and VSS
+straps stand 0.192 um either side of the slice's middle, where sign-off feeds
+the slice's current, and both rails meet every slice in the same pattern.
+In the strip the VDD strap sat on the slice's middle and the VSS strap
+0.39 um away, and VSS read 1.25% against VDD's 1.00%.
+
+Routing along the channel
+-------------------------
+
+The channel's own tracks (207 on M4 and 155 on M6 in 9.936 um) cannot carry
+the 294-bit fill bus between stages, the miss links, the reset copies and the
+scan enable together. The slices route M1 to M5 only, so the cluster's M6
+over their spine-side ends adds about 312 tracks on each side of the channel
+within the 20 um that the grid leaves free. ``flow/channel_tracks.py``
+counts the horizontal wires at cuts across the channel on the routed layout.
+At each cut between columns the channel's M4 and M6 carry most of the bus
+and the slice ends on M6 take the rest (``runs/square-layout.rst``).
+
+Budgets of the square
+---------------------
+
+The slice is not rebuilt, so its 1.0 GHz budgets stand (see `Slice port
+budgets`_). The square's own sign-off times every path into and out of a
+slice through the slice's timing view, and flat timing with the changed
+slice in all eight places, four of them mirrored, times both shares together
+(``make flat-square``). A share of a path can exceed the slice's budget and
+the path still meet timing, because the slice's own part of it is short.
+
+The table gives the square's largest cluster share in each port group, from
+its flat timing (``make flat-budgets-square``, script
+``flow/flat_budgets.tcl``, ``func`` at SS on the flow's extracted
+parasitics, report ``build/flat-square/budgets.txt``, run 5 of
+``runs/square-layout.rst``). Shares count from each slice's mean register
+clock arrival (361.6 to 363.3 ps), as in the grade's derivation, and each
+excess is covered by the named flat path, whose slack is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 9 9 44 8
+
+   * - group
+     - slice's budget
+     - square's share
+     - excess
+     - flat path with the largest share
+     - its slack
+   * - north inputs
+     - 410 ps
+     - 551.0 ps
+     - 141.0 ps
+     - ``req_data[638]`` through its HB2xp67 port cell to
+       ``u_slice4/u_req_port.skid_data[70]``
+     - +205.9 ps
+   * - north outputs
+     - 410 ps
+     - 513.1 ps
+     - 103.1 ps
+     - ``u_slice2/u_ret_port.ret_valid[1]`` through its HB1xp67 port cell
+       to ``ret_valid[5]``
+     - +242.6 ps
+   * - fill control
+     - 300 ps
+     - 412.8 ps
+     - 112.8 ps
+     - ``u_stage1.out_select[4]`` to ``u_slice4/u_fill_input.beat_valid``
+     - +350.8 ps
+   * - fill payload
+     - 300 ps
+     - 665.3 ps
+     - 365.3 ps
+     - ``u_stage1.out_data[24]`` through four repeaters to
+       ``u_slice4/u_fill_input.beat_data[24]``
+     - +180.6 ps
+   * - spine handshake
+     - 300 ps
+     - 369.8 ps
+     - 69.8 ps
+     - ``gen_skid[6].u_miss_skid.spare_valid_q`` to
+       ``u_slice6/u_miss_port``'s clock gate enable
+     - +438.7 ps
+   * - miss request
+     - 150 ps
+     - 314.0 ps
+     - 164.0 ps
+     - ``u_slice6/u_miss_port.miss_key[18]`` to
+       ``gen_skid[6].u_miss_skid.out_data_q[18]``
+     - +496.4 ps
+
+The strip's changed version shows the same pattern: its fill payload takes
+661.5 ps of its flat path against the slice's 300 ps (``make
+flat-budgets-eco``). ``integration.rst`` states what this means for a chip
+that takes either cluster.
+
+Targets and checks of the square
+--------------------------------
+
+The targets are the cluster's, with the square's own die-area goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - the square
+   * - core clock
+     - 1.0 GHz at SS, uncertainty 30 ps setup and 8 ps hold, 5% derates,
+       hold at SS and FF
+   * - port budgets
+     - 400 ps request and return, 550 ps L2
+   * - insertion delay
+     - at most 600 ps from the ``clk`` pin
+   * - skew across both levels
+     - at most 100 ps
+   * - channels between slices
+     - at most 10 um, the middle channel included
+   * - SLVT share
+     - at most 32%
+   * - static IR drop, of 0.7 V
+     - 1.5% for the cluster, with the slice's 0.5% as signed off
+   * - die area
+     - at most 165,000 um2
+   * - hit latency
+     - at most 12 cycles
+   * - merged, conflict throughput
+     - 2.0 and 1.0 footprints per cycle
+
+The square is signed off by ``signoff/tc_cluster_square.toml`` with the
+locked limits ``signoff/tc_cluster_square.limits.toml``. Its levels check
+reads the changed slice's own whole run. The project's own checks on the
+square are ``make tc_cluster_square-check`` (the floorplan on the placed
+layout), ``make square-checks`` (scan shift through all 50 chains and the
+four-state runs), ``make flat-square`` (flat timing in both modes at SS and
+FF, insertion delay and skew, the SLVT share, and the floorplan checks of
+both levels on the final layouts) and ``make square-slice-views``. ``make
+square-bad`` and ``make square-slice-views-bad`` show each of them failing
+on a bad input from ``tests/cases``.
