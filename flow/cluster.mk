@@ -168,12 +168,13 @@ tc_cluster-early: $(TC_CLUSTER_BUILD)/place.odb
 # picture of the placed cluster for the documents, rows about one pixel tall
 # as for the slice
 TC_CLUSTER_PICTURE_NAME ?= tc_cluster
+TC_CLUSTER_PICTURE_WIDTH ?= 3200
 tc_cluster-picture: $(TC_CLUSTER_BUILD)/place.odb
-	PICTURE_LEFS="$(TC_CLUSTER_LEFS)" PICTURE_DEF=$(TC_CLUSTER_BUILD)/place.def PICTURE=doc/images/$(TC_CLUSTER_PICTURE_NAME)_place.png PICTURE_WIDTH=3200 \
+	PICTURE_LEFS="$(TC_CLUSTER_LEFS)" PICTURE_DEF=$(TC_CLUSTER_BUILD)/place.def PICTURE=doc/images/$(TC_CLUSTER_PICTURE_NAME)_place.png PICTURE_WIDTH=$(TC_CLUSTER_PICTURE_WIDTH) \
 	  $(call timed,$(TC_CLUSTER_BUILD)/picture,$(call PICTURE,flow/picture.tcl))
 
 # picture of the routed cluster, with its wires
 tc_cluster-route-picture: $(TC_CLUSTER_FINAL)
 	PICTURE_LEFS="$(TC_CLUSTER_LEFS) $(TC_CLUSTER_CLOCK_LEFS)" PICTURE_DEF=$(TC_CLUSTER_BUILD)/final.def \
-	  PICTURE=doc/images/$(TC_CLUSTER_PICTURE_NAME)_route.png PICTURE_WIDTH=3200 PICTURE_WIRES=1 \
+	  PICTURE=doc/images/$(TC_CLUSTER_PICTURE_NAME)_route.png PICTURE_WIDTH=$(TC_CLUSTER_PICTURE_WIDTH) PICTURE_WIRES=1 \
 	  $(call timed,$(TC_CLUSTER_BUILD)/route_picture,$(call PICTURE,flow/picture.tcl))

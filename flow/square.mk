@@ -21,7 +21,7 @@ TC_CLUSTER_SQUARE_VARS = TC_CLUSTER_BUILD=$(TC_CLUSTER_SQUARE_BUILD) \
   TC_CLUSTER_GRADE_FILES="$(TC_CLUSTER_SQUARE_LAYOUT_FILES)" \
   TC_CLUSTER_FLOORPLAN_SCRIPT=flow/tc_cluster_square/floorplan.tcl \
   TC_CLUSTER_CHECK_SCRIPT=flow/tc_cluster_square/check_floorplan.tcl \
-  TC_CLUSTER_PICTURE_NAME=tc_cluster_square
+  TC_CLUSTER_PICTURE_NAME=tc_cluster_square TC_CLUSTER_PICTURE_WIDTH=1400
 
 tc_cluster_square-%: eco-src
 	@$(MAKE) --no-print-directory tc_cluster-$* $(TC_CLUSTER_SQUARE_VARS)
