@@ -1924,9 +1924,9 @@ the path still meet timing, because the slice's own part of it is short.
 The table gives the square's largest cluster share in each port group, from
 its flat timing (``make flat-budgets-square``, script
 ``flow/flat_budgets.tcl``, ``func`` at SS on the flow's extracted
-parasitics, report ``build/flat-square/budgets.txt``, run 5 of
+parasitics, report ``build/flat-square/budgets.txt``, run 6 of
 ``runs/square-layout.rst``). Shares count from each slice's mean register
-clock arrival (361.6 to 363.3 ps), as in the grade's derivation, and each
+clock arrival (362.9 to 364.2 ps), as in the grade's derivation, and each
 excess is covered by the named flat path, whose slack is given.
 
 .. list-table::
@@ -1941,45 +1941,51 @@ excess is covered by the named flat path, whose slack is given.
      - its slack
    * - north inputs
      - 410 ps
-     - 551.0 ps
-     - 141.0 ps
-     - ``req_data[638]`` through its HB2xp67 port cell to
-       ``u_slice4/u_req_port.skid_data[70]``
-     - +205.9 ps
+     - 551.1 ps
+     - 141.1 ps
+     - ``req_data[70]`` through its HB2xp67 port cell to
+       ``u_slice0/u_req_port.skid_data[70]``
+     - +206.1 ps
    * - north outputs
      - 410 ps
-     - 513.1 ps
-     - 103.1 ps
-     - ``u_slice2/u_ret_port.ret_valid[1]`` through its HB1xp67 port cell
-       to ``ret_valid[5]``
-     - +242.6 ps
+     - 512.7 ps
+     - 102.7 ps
+     - ``u_slice5/u_ret_port.ret_valid[1]`` through its HB1xp67 port cell
+       to ``ret_valid[11]``
+     - +242.0 ps
    * - fill control
      - 300 ps
-     - 412.8 ps
-     - 112.8 ps
+     - 412.6 ps
+     - 112.6 ps
      - ``u_stage1.out_select[4]`` to ``u_slice4/u_fill_input.beat_valid``
-     - +350.8 ps
+     - +354.3 ps
    * - fill payload
      - 300 ps
-     - 665.3 ps
-     - 365.3 ps
+     - 650.4 ps
+     - 350.4 ps
      - ``u_stage1.out_data[24]`` through four repeaters to
        ``u_slice4/u_fill_input.beat_data[24]``
-     - +180.6 ps
+     - +195.7 ps
    * - spine handshake
      - 300 ps
-     - 369.8 ps
-     - 69.8 ps
-     - ``gen_skid[6].u_miss_skid.spare_valid_q`` to
-       ``u_slice6/u_miss_port``'s clock gate enable
-     - +438.7 ps
+     - 369.4 ps
+     - 69.4 ps
+     - ``gen_skid[6].u_miss_skid.spare_valid_q`` to the enable of
+       ``u_slice6/u_miss_port``'s clock gate
+     - +439.2 ps
    * - miss request
      - 150 ps
-     - 314.0 ps
-     - 164.0 ps
-     - ``u_slice6/u_miss_port.miss_key[18]`` to
-       ``gen_skid[6].u_miss_skid.out_data_q[18]``
-     - +496.4 ps
+     - 295.6 ps
+     - 145.6 ps
+     - ``u_slice6/u_miss_port.miss_key[25]`` to
+       ``gen_skid[6].u_miss_skid.out_data_q[25]``
+     - +523.4 ps
+
+The north shares hold the cluster's 400 ps outside the die and the port
+cells in the bands. The fill payload's share is the stage register in the
+channel and four repeaters of about 95 ps each, which the layout put on the
+stage's output where it fans out to its two slices and to the next stage,
+101.952 um to the west.
 
 The strip's changed version shows the same pattern: its fill payload takes
 661.5 ps of its flat path against the slice's 300 ps (``make

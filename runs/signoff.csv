@@ -51,18 +51,18 @@ tc_cluster_square,bench_conflict_footprints_per_cycle,1
 tc_cluster_square,bench_cycles,12239
 tc_cluster_square,bench_hit_latency_cycles,9
 tc_cluster_square,bench_merged_footprints_per_cycle,2
-tc_cluster_square,cell_area_um2,2374.76
+tc_cluster_square,cell_area_um2,2355.19
 tc_cluster_square,core_area_um2,155775
 tc_cluster_square,die_area_um2,157576
 tc_cluster_square,excepted_endpoints,0
 tc_cluster_square,exceptions,2
-tc_cluster_square,hold_slack_ns,0.016779
+tc_cluster_square,hold_slack_ns,0.015755
 tc_cluster_square,period_ns,1
-tc_cluster_square,power_mw,340.661
-tc_cluster_square,setup_slack_ns,0.078548
+tc_cluster_square,power_mw,340.631
+tc_cluster_square,setup_slack_ns,0.07586
 tc_cluster_square,synth_cells,8011
 tc_cluster_square,timed_endpoints,25272
-tc_cluster_square,wire_length_um,280346
+tc_cluster_square,wire_length_um,278197
 tc_slice,bench_conflict_footprints_per_cycle,1
 tc_slice,bench_cycles,14532
 tc_slice,bench_hit_latency_cycles,9

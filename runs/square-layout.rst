@@ -3,13 +3,14 @@ The square cluster, from synthesis to routed GDS
 ===============================================
 
 The square cluster was built with ``make tc_cluster_square-final``, eight
-threads, about a minute a run on the changed slice's views. There were five
+threads, about a minute a run on the changed slice's views. There were six
 runs. Runs 1 to 3 ran on the working tree before commit 47a6ee8, run 4 is
-that commit and run 5 is commit 9a40e93. Each was judged at placement and
-global routing by the flow's reports, on the final layout by flat timing
-(``make flat-timing flat-clock`` with the square's files), and from run 3 on
-by sign-off's ``--only`` checks. Run 4 also had a whole sign-off run, which
-was stopped (see below).
+that commit, run 5 is commit 9a40e93 and run 6 is commit 6b43ad1, the
+layout of release 1.2. Each was judged at placement and global routing by
+the flow's reports, on the final layout by flat timing (``make flat-timing
+flat-clock`` with the square's files, later ``make flat-square``), and from
+run 3 on by sign-off's ``--only`` checks. Runs 4 and 5 also had whole
+sign-off runs; the first was stopped (see below) and the second passed.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,12 @@ was stopped (see below).
      - scan enable tree counts slice loads at their pins
      - +82.4, +17.1
      - 169 gcell edges, none short of tracks; tightest 113%
-     - none; whole sign-off run follows
+     - SIGNOFF PASS; VSS drop 1.33% against VDD's 1.08%
+   * - 6
+     - M6 slice straps symmetric about each slice's middle
+     - +82.2, +16.2
+     - 320 gcell edges, none short of tracks; tightest 113%
+     - VSS 1.04%, VDD 1.08%
 
 Run 1: the first floorplan
 --------------------------
@@ -123,24 +129,114 @@ BUFx12f, as in the 1.1 GHz grade. The stage stamps now take only the
 square's settings and stage scripts, so that a report script beside them
 starts no stage.
 
-Run 5
------
+Run 5: the first whole sign-off run
+-----------------------------------
 
 The final layout has 17,238 cells of its own (15,868 RVT, 980 LVT, 390 SLVT),
 2,466.7 um2, with 0 routing violations. The flow's timing gives +82.4 ps of
-setup at SS and +17.1 ps of hold at FF, and sign-off's ``electrical`` and
-``slack`` pass. The release 1.0 and 1.1 layouts rebuilt with the shared
-scripts are equal to release 1.1's build (DEF and netlist, ``cmp``).
+setup at SS and +17.1 ps of hold at FF. The release 1.0 and 1.1 layouts
+rebuilt with the shared scripts are equal to release 1.1's build (DEF and
+netlist, ``cmp``). A whole sign-off run (``signoff run
+signoff/tc_cluster_square.toml -j 8 --record``, 28 minutes) passed::
+
+  SIGNOFF PASS tc_cluster_square: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with +78.5 ps of setup and +16.8 ps of hold, 340.7 mW, 0 DRC violations, a
+port skew of 23.1 ps and a clock latency of 428.2 ps at SS, and a static drop
+of 1.08% on VDD and 1.33% on VSS. The rails' drops at each slice's feed
+point, in mV (sign-off's ``ir/NET.voltage.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - VDD, run 5
+     - 4.97
+     - 4.98
+     - 6.33
+     - 6.35
+     - 7.08
+     - 7.10
+     - 7.50
+     - 7.53
+   * - VSS, run 5
+     - 8.01
+     - 7.76
+     - 7.43
+     - 7.20
+     - 8.76
+     - 8.49
+     - 9.31
+     - 9.02
+   * - VDD, run 6
+     - 4.94
+     - 5.00
+     - 6.29
+     - 6.37
+     - 7.03
+     - 7.13
+     - 7.45
+     - 7.56
+   * - VSS, run 6
+     - 5.72
+     - 5.65
+     - 5.00
+     - 4.94
+     - 6.63
+     - 6.54
+     - 7.28
+     - 7.17
+
+Sign-off feeds each slice's current at one point per rail, on the slice's
+middle supply pins at the slice's middle height (93.798 um in the south row,
+280.314 um in the north row). The M6 straps over the slices had been meant
+to stand 0.192 um either side of that height, but pdngen counts a grid's
+offset to the centre of the first strap of a pair, which it gives to VSS, so
+VDD stood 0.048 um above the middle and VSS 0.336 um below it, in both rows
+alike. VSS's current then ran further along the slice's 0.12 um M5 pin, and
+every slice read 1.5 to 3.0 mV more on VSS, as the strip's VSS did against
+its M6 strap phase.
+
+Run 6: symmetric straps
+-----------------------
+
+Fix: the offset now places the VSS strap's centre 0.192 um below the middle
+and VDD 0.192 um above it (``flow/tc_cluster_square/pdn.tcl``). Placement and
+the clock tree are those of run 5; global routing and repair changed a
+little with the straps. The final layout has 17,006 cells of its own,
+2,447.2 um2, 0 routing violations, +82.2 ps of setup at SS and +16.2 ps of
+hold at FF in the flow. Sign-off's ``placement``, ``routing``, ``power``,
+``ir``, ``slack``, ``electrical`` and ``clocks`` passed on it (``--only``,
+with ``--record``): +75.9 ps of setup, +15.8 ps of hold, 340.6 mW, and a
+static drop of 1.08% on VDD and 1.04% on VSS. At every slice the two rails
+now read within 1.5 mV of each other, and VSS is the lower in six of the
+eight. What is left differs in sign between columns and was not traced
+further. Both rails are within the cluster's 1.5%. ``make flat-square``
+on this layout meets flat timing in both modes at SS and FF (setup
++41.2 ps, hold +8.3 ps at FF), with 468.0 ps of insertion delay and
+86.7 ps of skew at SS.
+
+The figures below are of run 6.
 
 At placement the channel held 1,160 um2 of cells in 3,168 um2 of rows (37%);
 by column 152, 330, 285 and 394 um2 in 771 um2 of rows each, at most 51%
-(review finding S2, target at most 70%). The final layout has 1,364 um2
-there (43%, column 3 60%) after the clock tree, repair and hold cells.
+(review finding S2, target at most 70%). The square's floorplan check
+counts 1,361.2 um2 of cells in 3,035.7 um2 of rows (44.8%, rows less taps)
+on the final layout, after the clock tree, repair and hold cells.
 
-Global routing, after repair on the routes::
+Global routing, before and after repair on the routes::
 
-  [INFO GRT-9010] 169 gcell edges exceed the adjusted capacity by 172 tracks; all have free tracks.
+  [INFO GRT-9010] 186 gcell edges exceed the adjusted capacity by 195 tracks; all have free tracks.
   [INFO GRT-9011] Tightest area (400.1, 184.7) (402.4, 187.0) um: 113% of what detailed routing can fill; 0.1% of the die is above 100%.
+  [INFO GRT-9010] 320 gcell edges exceed the adjusted capacity by 335 tracks; all have free tracks.
 
 The tightest place is where the channel meets the east column. The horizontal
 signal wires that cross cuts of the routed layout, by layer, against the
@@ -148,24 +244,24 @@ tracks of each band (``flow/channel_tracks.py``, review finding S1; the
 slice ends are the 20 um that the M6 straps leave free)::
 
    cut x um band               M2 used/tracks   M4 used/tracks   M6 used/tracks
-    101.736 south slice end        0/555            7/416           21/312
-    101.736 channel               62/276          136/207          104/155
-    101.736 north slice end        0/555            4/416           10/312
-    203.688 south slice end        1/555           17/416           17/312
-    203.688 channel               68/276          124/207          108/155
-    203.688 north slice end        0/555            4/416            5/312
-    305.640 south slice end        1/555           20/416           35/312
-    305.640 channel               55/276          128/207          109/155
-    305.640 north slice end        5/555           26/416           38/312
-    403.164 south slice end        5/555           79/416          118/312
-    403.164 channel              162/276          123/207           83/155
-    403.164 north slice end        6/555           83/416          104/312
+    101.736 south slice end        0/555           10/416           24/312
+    101.736 channel               45/276          137/207          108/155
+    101.736 north slice end        0/555            7/416           12/312
+    203.688 south slice end        0/555           17/416           20/312
+    203.688 channel               64/276          128/207          104/155
+    203.688 north slice end        0/555            3/416            8/312
+    305.640 south slice end        1/555           21/416           29/312
+    305.640 channel               52/276          129/207          109/155
+    305.640 north slice end        3/555           25/416           41/312
+    403.164 south slice end        6/555           78/416          110/312
+    403.164 channel              161/276          123/207           90/155
+    403.164 north slice end        3/555           72/416          106/312
 
 Cuts at 101.736, 203.688 and 305.640 um are the channels between the
 columns, and 403.164 um the gap before the east column. Between columns the
 channel's M4 and M6 are 60 to 70% taken and the slice ends on M6 under 15%,
 so the fill bus fits with room. At the east column the slice ends carry
-about 220 wires on M6 and 160 on M4, which is where the global routes were
+about 215 wires on M6 and 150 on M4, which is where the global routes were
 tightest.
 
 Hold at FF with the 5% derates on the two classes of review finding S3
@@ -179,19 +275,19 @@ Hold at FF with the 5% derates on the two classes of review finding S3
      - final
    * - fill stage 0 to slices 6 and 7 (column 3)
      - +99.1, +99.9
-     - +101.6, +101.2
+     - +99.7, +100.4
    * - fill stage 1 to slices 4 and 5 (column 2)
      - +110.5, +110.0
-     - +117.2, +117.0
+     - +114.5, +114.1
    * - fill stage 2 to slices 2 and 3 (column 1)
      - +123.1, +122.5
-     - +125.4, +124.7
+     - +124.9, +124.3
    * - fill stage 3 to slices 0 and 1 (column 0)
      - +115.1, +114.6
-     - +114.7, +114.3
+     - +117.6, +117.2
    * - fill stage 1 (column 2) to fill stage 2 (column 1)
      - -24.0
-     - +33.0
+     - +27.8
 
 The fill stages meet hold into their slices with about 100 ps to spare: the
 spine's flops of a column hang off the column's tap behind local trees
