@@ -350,6 +350,19 @@ review or a failing test, and a record here.
      - 168,422
      - 3345e31
 
+   * - `square-layout`_
+     - tc_cluster_square
+     - routed, GDS (run 6)
+     - +82.2
+     - 0
+     - +16.2
+     - 320 (1)
+     - 0
+     - 17,006 own
+     - channel 44.8%
+     - 157,576
+     - 6b43ad1
+
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
 .. _slice-route-first: slice-route-first.rst
@@ -368,3 +381,4 @@ review or a failing test, and a record here.
 .. _fast-layout: fast-layout.rst
 .. _fast-signoff: fast-signoff.rst
 .. _make-signoff-release11: make-signoff-release11.rst
+.. _square-layout: square-layout.rst

@@ -1,6 +1,6 @@
-===============================================
+================================================
 The square cluster, from synthesis to routed GDS
-===============================================
+================================================
 
 The square cluster was built with ``make tc_cluster_square-final``, eight
 threads, about a minute a run on the changed slice's views. There were six
