@@ -9,14 +9,45 @@ the single L2 request port and broadcasts fills and configuration packets.
 The design is eight identical hardened slices (`tc_slice`) and the top level
 (`tc_cluster`) in ASAP7 at 1.0 GHz. A 1.1 GHz grade of the version with the
 late change (`tc_slice_fast`, `tc_cluster_fast`) is built from the same RTL
-and floorplans as a drop-in for it.
+and floorplans as a drop-in for it. A square derivative, `tc_cluster_square`,
+places the same changed slices in two rows of four facing the spine's
+channel, for a GPU that feeds the cache from the north and the south.
 
 ![routed cluster](doc/images/tc_cluster_route.png)
 
 The routed cluster: eight slices under the north edge, the spine strip along
 the south edge (run `cluster-route-shrink`).
 
+![routed square cluster](doc/images/tc_cluster_square_route.png)
+
+The routed square cluster: slices 0, 2, 4 and 6 in the north row, their
+mirrored neighbours in the south row, the spine in the middle channel and
+the east column under the L2 pins (run 6 of `runs/square-layout.rst`).
+
 ## Status
+
+Release 1.2 is signed off: the square cluster, commit 59c8bb7, beside
+releases 1.0 and 1.1. One `make signoff` on a fresh clone of 59c8bb7, with
+an empty build folder and an empty HOME and the locked files beside it,
+rebuilt every level of all four versions and gave SIGNOFF PASS for all
+seven configurations with every project check passing; `signoff run
+--release` then gave SIGNOFF PASS for `tc_cluster_square` in the same
+clone, with nothing pending (`runs/make-signoff-release12.rst`). The
+rebuilt layouts of release 1.0's and 1.1's six levels equal release 1.1's
+build, and the square's equals the layout of its run 6. Later commits
+change records, documents, the picture targets and CI's schedule.
+
+The square cluster (`signoff/tc_cluster_square.toml`) is the changed design
+at 1.0 GHz on a floorplan of two rows of four: column c holds slice 2c in R0
+in the north row and slice 2c+1 in MX in the south row, the spine stands in
+the 9.936 um channel between the rows and an east column under the L2 pins,
+and the clock enters on the west edge at the channel. Each slice is the
+signed-off changed slice, its layout, abstract, views, parasitics and GDS
+used as they are (`make square-slice-views` checks the files and the GDS
+cell, and is seen to fail on a changed pin); its abstract now states the
+symmetry that allows MX. No RTL change was needed. The way there is in
+`runs/square-layout.rst`, and the floorplan, clock, grid and budgets are
+derived in the specification's section on the square.
 
 Release 1.1 is signed off: the 1.1 GHz grade, commit 3345e31, beside
 release 1.0. One `make signoff` on a fresh clone of 3345e31, with an empty
@@ -106,6 +137,19 @@ Closed:
   (`make dropin`, seen to fail on a moved SRAM)
 - the ECO's share check fails on any moved or turned SRAM (`make
   eco-share-bad`)
+- the square cluster: layout from synthesis to GDS on the changed slice's
+  views, its hand-off (`build/handoff/square/tc_cluster`), SIGNOFF PASS in
+  a whole run and in release 1.2, review findings S1 to S3 with their runs,
+  and the project's checks on it: the floorplan check (`make
+  tc_cluster_square-check`, also on the final layout), scan through all 50
+  chains and four-state (`make square-checks`), flat timing in every mode
+  and corner with the slice in all eight places, insertion delay, skew and
+  SLVT share (`make flat-square`), the slice-view check, and the hold
+  classes of S3 (`make tc_cluster_square-hold-classes`); each check is seen
+  to fail on a bad input (`make square-bad`, `make square-slice-views-bad`)
+- release 1.2: `make signoff` on a fresh clone, SIGNOFF PASS for all seven
+  configurations with every project check passing, and `signoff run
+  --release` on the square, SIGNOFF PASS
 
 Open:
 - sign-off's own bench still counts five slice mutants as surviving in every
@@ -113,17 +157,27 @@ Open:
   caught by the checkers that `make sim` binds into the clock gates, which
   sign-off's flattened bench cannot bind, and one is shown equivalent by a
   proof (`runs/signoff-tc_slice-shrink.rst`)
-- the cluster's VSS rail reads 1.25% against 1.00% on VDD (1.38% against
-  1.11% in the grade; all within the cluster's 1.5%); the cause is traced
-  to where sign-off feeds each slice's current against the M6 strap phase,
-  and the grid was left as signed off (`runs/signoff-tc_cluster-shrink.rst`)
+- the strip cluster's VSS rail reads 1.25% against 1.00% on VDD (1.38%
+  against 1.11% in the grade; all within the cluster's 1.5%); the cause is
+  traced to where sign-off feeds each slice's current against the M6 strap
+  phase, and the grid was left as signed off
+  (`runs/signoff-tc_cluster-shrink.rst`). The square's grid stands its M6
+  straps symmetric about that feed point, and its rails read 1.08% on VDD
+  and 1.04% on VSS; a residual difference of up to 1.5 mV between the rails
+  at a slice, of either sign by column, was not traced
+  (`runs/square-layout.rst`)
+- every slice port group's cluster share in the square exceeds the slice's
+  1.0 GHz budget (the fill payload takes 650.4 ps against 300 ps), and each
+  path meets timing flat; the slice's budgets were not derived again for
+  the square, since the slice is reused as signed off (the specification's
+  section on the square, `doc/integration.rst`)
 - the SRAM is a black box without layout in DRC and LVS, and its timing and
   power rest on a typical-only view, so those figures are estimates
 - sign-off's `drc` runs the deck on a drawn share of each die's windows (36
   of 180 in a slice, 345 of 1,722 in the cluster) and does not judge the
   markers of rules that stock blocks break too; the release runs and four
-  further draws of release 1.0 passed, and the grade had no further draw,
-  which still leaves windows unchecked (`runs/make-signoff-release.rst`,
+  further draws of release 1.0 passed, and the grade and the square had no
+  further draw, which still leaves windows unchecked (`runs/make-signoff-release.rst`,
   `runs/make-signoff-release11.rst`)
 
 ## Targets and results
@@ -137,30 +191,34 @@ for the frozen design, `runs/slice-route-shrink.rst` and
 release 1.1, commit 3345e31: `make signoff` on a fresh clone and `signoff
 run --release` there (`runs/make-signoff-release11.rst`), whose layouts
 equal those of commit c8bd0c6 (`runs/fast-layout.rst`,
-`runs/fast-signoff.rst`). Timing is at sign-off's
-slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on extracted
-parasitics; flat timing, insertion delay and skew come from `make flat`,
-`make flat-eco` and `make flat-fast`.
+`runs/fast-signoff.rst`). Figures of the square cluster are those of
+release 1.2, commit 59c8bb7: `make signoff` on a fresh clone and `signoff
+run --release` there (`runs/make-signoff-release12.rst`), whose layout
+equals run 6 of `runs/square-layout.rst`; its slice is the changed slice as
+signed off, so the slice's rows read as in that column. Timing is at
+sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on
+extracted parasitics; flat timing, insertion delay and skew come from `make
+flat`, `make flat-eco`, `make flat-fast` and `make flat-square`.
 
-| target | specification | frozen | with the late change | 1.1 GHz grade |
-|---|---|---|---|---|
-| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps |
-| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps |
-| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps |
-| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps |
-| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps |
-| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles |
-| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 |
-| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) |
-| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) |
-| SRAM macros | 64 | 64 | 64 | 64 |
-| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% |
-| die area | 16,250 um2 slice, 168,450 um2 cluster | 16,248 um2, 168,422 um2 | unchanged | unchanged |
-| instances in place after the ECO | at least 97% | | 99.14% | |
-| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged |
-| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% |
-| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS |
-| cluster aspect | about 4:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged |
+| target | specification | frozen | with the late change | 1.1 GHz grade | square cluster |
+|---|---|---|---|---|---|
+| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps | the changed slice's |
+| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps | setup +75.9 ps, hold +15.8 ps |
+| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps | setup +41.2 ps, hold +8.3 ps |
+| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps | 468.0 ps |
+| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps | 86.7 ps |
+| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 |
+| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's |
+| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) | spine 10,153 (259,086 routed) |
+| SRAM macros | 64 | 64 | 64 | 64 | 64 |
+| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | the changed slice's |
+| die area | 16,250 um2 slice, 168,450 um2 cluster, 165,000 um2 square | 16,248 um2, 168,422 um2 | unchanged | unchanged | 157,576 um2 |
+| instances in place after the ECO | at least 97% | | 99.14% | | |
+| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too |
+| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% |
+| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS | 0.29%; 1.08% VDD, 1.04% VSS |
+| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 |
 
 Cell counts leave out fill, taps and decap, and count cells as placed: the
 placement stage's layout, before the clock tree, repair and hold buffers,
@@ -171,7 +229,10 @@ cut or padded (`runs/slice-place-depth8.rst`). Sign-off counts the
 synthesized netlists without buffers and ties: 25,657 cells per slice and
 7,956 in the spine, 213,212 in all. The grade's slice has 27,690 cells as placed
 and 30,356 routed, and its spine 11,305 and 17,580; sign-off counts 26,652
-cells per slice and 8,152 in the spine, 221,368 in all.
+cells per slice and 8,152 in the spine, 221,368 in all. The square's spine
+has 10,153 cells as placed and 17,006 routed, beside eight changed slices of
+30,260 routed cells each; sign-off counts 8,011 cells in its spine and
+217,994 in all.
 
 ## Use
 
@@ -199,14 +260,19 @@ outside CI), `make place` (both levels through placement),
 `make tc_slice_eco-final tc_cluster_eco-final` (the ECO on both levels),
 `make tc_slice_fast-final tc_cluster_fast-final` (the 1.1 GHz grade, and
 `tc_slice_fast-STAGE` or `tc_cluster_fast-STAGE` for any stage of the
-levels), `make handoff` (the views of every version in `build/handoff`),
-`make checks`, `make flat`, `make eco-checks`, `make flat-eco`,
-`make fast-checks`, `make flat-fast` and `make dropin` (the project's own
-checks), `make flat-budgets-eco` (the cluster's share of each slice port
-group, from which the grade's budgets come), `make checks-bad` and
-`make flat-bad` (the same checks on bad inputs), and `make signoff`, which
-rebuilds every level and version from a clean checkout, runs the sign-off
-command on all six configurations and the project's checks (outside CI).
+levels), `make tc_cluster_square-final` (the square cluster, and
+`tc_cluster_square-STAGE` for any of its stages), `make handoff` (the views
+of every version in `build/handoff`), `make checks`, `make flat`,
+`make eco-checks`, `make flat-eco`, `make fast-checks`, `make flat-fast`,
+`make dropin`, `make square-checks`, `make flat-square`,
+`make square-slice-views` and `make tc_cluster_square-hold-classes` (the
+project's own checks), `make flat-budgets-eco` and `make
+flat-budgets-square` (the cluster's share of each slice port group),
+`make checks-bad`, `make flat-bad`, `make square-bad` and `make
+square-slice-views-bad` (the same checks on bad inputs), and `make
+signoff`, which rebuilds every level and version from a clean checkout,
+runs the sign-off command on all seven configurations and the project's
+checks (outside CI).
 
 ## What it needs
 
