@@ -363,8 +363,8 @@ as ``tc_cluster_square``, which has the function, ports, constraints and
 budgets of the version after the change at 1.0 GHz and keeps the cell name
 ``tc_cluster``. Its eight slices are the changed slice's signed-off layout
 and views, placed without change. Only the top level is new: outline, slice
-places, pins, spine placement, power grid and clock tree. The square is not
-signed off yet. Its figures below come from its routed layout
+places, pins, spine placement, power grid and clock tree. The square is
+signed off in release 1.2. Its figures below come from its routed layout
 (``make tc_cluster_square-final``) and its pin order file
 (``make handoff-square-tc_cluster``).
 
@@ -512,8 +512,13 @@ For the chip it means the following:
   on the fill payload from whatever drives it.
 
 In the square each column has a fill stage in the channel between its two
-slices, so its shares differ from the strip's. They have not been measured
-yet. Its flat timing covers every path across the slice boundary with the
+slices, so its shares differ from the strip's. Its flat timing (``make
+flat-budgets-square``, report ``build/flat-square/budgets.txt``) gives the
+cluster 650.4 ps of the worst fill payload path, from the broadcast's
+stage 1 in column 2 through four repeaters to ``u_slice4``, which meets
+setup with 195.7 ps to spare. The specification's section on the square
+tables the square's share of every port group against the slice's budgets.
+``make flat-square`` times every path across the slice boundary with the
 slices in all eight places, four of them mirrored.
 
 Hand-off views
