@@ -2035,3 +2035,33 @@ FF, insertion delay and skew, the SLVT share, and the floorplan checks of
 both levels on the final layouts) and ``make square-slice-views``. ``make
 square-bad`` and ``make square-slice-views-bad`` show each of them failing
 on a bad input from ``tests/cases``.
+
+On the layout of release 1.2 (run 6 of ``runs/square-layout.rst``) the
+checks give these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - floorplan (``make tc_cluster_square-check``, placed and final)
+     - all targets met. Die 421.200 x 374.112 um, 1.13 to 1; slices by
+       column, north R0 and south MX; channels 9.936 um; middle channel 38.4%
+       full placed and 44.8% final; SLVT 2.3% of the spine's cells
+   * - scan and four-state (``make square-checks``)
+     - 50 of 50 chains shift intact, 65,553 flops, 1,246 to 1,596 a chain;
+       the four-state runs pass on the RTL of both levels and on the changed
+       slice's synthesized netlist
+   * - flat timing (``make flat-square``)
+     - met in ``func`` and ``shift`` at SS and FF. Worst setup +41.2 ps
+       (``func`` at SS), worst hold +8.3 ps (at FF)
+   * - flat clock (``make flat-square``)
+     - insertion delay 468.0 ps at SS (limit 600 ps), skew 86.7 ps at SS and
+       63.5 ps at FF over 65,553 registers (limit 100 ps)
+   * - cells (``make flat-square``)
+     - SLVT 2.0% of the whole, 2.3% of the spine (limit 32%)
+   * - slice views (``make square-slice-views``)
+     - every file the square reads for the slice equals the changed slice's
+       hand-off, and the slice cell in the square's GDS equals the hand-off
+       GDS on all 30 layers
