@@ -189,7 +189,7 @@ tc_slice-equiv-place: $(TC_SLICE_BUILD)/place.odb
 # sign-off's early checks on the placed design
 TC_SLICE_SIGNOFF ?= signoff/tc_slice.toml
 tc_slice-early: $(TC_SLICE_BUILD)/place.odb
-	signoff run $(TC_SLICE_SIGNOFF) --early $(TC_SLICE_BUILD)/place.def
+	signoff run $(TC_SLICE_SIGNOFF) -j $(NUM_THREADS) --early $(TC_SLICE_BUILD)/place.def
 
 # Picture of the placed slice for the documents. The viewer leaves out a cell
 # row thinner than a pixel, so the width keeps each 0.27 um row about one pixel
