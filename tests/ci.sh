@@ -16,9 +16,10 @@ make="make --no-print-directory"
 layout=8
 
 # Threads of the sign-off command's function checks. Its bench builds compile
-# with at most four jobs, and the cluster's mutants took 681 s at -j 4 and
-# 678 s at -j 8.
-mutants=4
+# with at most four jobs, and the cluster's function checks took 844 s at -j 3,
+# 681 s at -j 4 and 678 s at -j 8.
+cluster_function=4
+slice_function=3
 benches=2
 
 declare -a order=()
@@ -43,19 +44,19 @@ function_check() {
 }
 
 # Steps by priority. The builds of the slice and of the patched sources that
-# several steps read come first, so that no two steps build one target. The
-# layout steps take eight threads each, so they run one at a time beside the
-# function checks, the longest first.
+# several steps read come first, so that no two steps build one target. Two
+# layout steps do not fit in 15 threads together, so they run one at a time,
+# the longest first, beside the function checks.
 step tools 1 "" $make tools-check
 step eco-source 1 "" $make eco-src
 step slice-place $layout "" $make tc_slice-place NUM_THREADS=$layout
 step slice-views $layout slice-place $make tc_slice-final tc_slice-views NUM_THREADS=$layout
-function_check cluster-function tc_cluster lock,design,bench,coverage,mutants $mutants ""
+function_check cluster-function tc_cluster lock,design,bench,coverage,mutants $cluster_function ""
 step square-flow $layout slice-views,eco-source $make tc_cluster_square-ci NUM_THREADS=$layout
 step slice-fast-flow $layout slice-place,eco-source $make tc_slice_fast-ci NUM_THREADS=$layout
 step slice-flow $layout slice-place $make tc_slice-ci NUM_THREADS=$layout
 step cluster-flow $layout slice-views $make tc_cluster-ci NUM_THREADS=$layout
-function_check slice-function tc_slice lock,design,bench,coverage,mutants $mutants ""
+function_check slice-function tc_slice lock,design,bench,coverage,mutants $slice_function ""
 step benches $benches "" $make sim SIM_JOBS=$benches
 function_check cluster-eco-function tc_cluster_eco lock,design,bench $benches eco-source
 function_check cluster-fast-function tc_cluster_fast lock,design,bench $benches eco-source
