@@ -64,7 +64,6 @@ function_check slice-eco-function tc_slice_eco lock,design,bench $benches eco-so
 function_check slice-fast-function tc_slice_fast lock,design,bench $benches eco-source
 function_check square-function tc_cluster_square lock,design $benches eco-source
 
-# A step of more threads than the budget runs alone
 start() {
   local name=$1
   ( eval "${command[$name]}" ) > "$out/$name.log" 2>&1 &
@@ -114,8 +113,9 @@ report() {
   done
 }
 
-# Starts every step that is ready and fits, in the order of the steps. A step
-# waits for the builds it needs, and fails unrun when one of them failed.
+# Starts every step that is ready and fits, in the order of the steps; one of
+# more threads than the budget runs alone. A step waits for the builds it
+# needs, and fails unrun when one of them failed.
 schedule() {
   local name need ready
   for name in "${order[@]}"; do
@@ -137,6 +137,16 @@ schedule() {
     fi
   done
 }
+
+# Each step runs in a process group of its own, which a stopped run takes down
+stop() {
+  local pid
+  for pid in "${!by_pid[@]}"; do
+    [ "${state[${by_pid[$pid]}]}" = running ] && kill -- "-$pid" 2> /dev/null
+  done
+}
+set -m
+trap 'stop; exit 130' INT TERM
 
 free=$budget
 running=0
