@@ -252,8 +252,7 @@ floorplan check and early sign-off checks, and the grade's slice through
 placement with the same checks and its drop-in check against the frozen
 slice's floorplan (`make tc_slice_fast-ci`). It also runs the lock and
 design checks of the square cluster and its flow through global placement
-(`make tc_cluster_square-ci`), which fail until that level is added. The
-steps run side by side within `CI_JOBS` threads (15 by default), each at a
+(`make tc_cluster_square-ci`). The steps run side by side within `CI_JOBS` threads (15 by default), each at a
 fixed thread count and the layout stages at eight, as in the releases. It
 ends with a line `ci: N passed, M failed`. Two runs within 7 threads took
 27 minutes each, with stand-ins for the square cluster's two steps (its
