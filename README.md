@@ -254,10 +254,9 @@ slice's floorplan (`make tc_slice_fast-ci`). It also runs the lock and
 design checks of the square cluster and its flow through global placement
 (`make tc_cluster_square-ci`). The steps run side by side within `CI_JOBS` threads (15 by default), each at a
 fixed thread count and the layout stages at eight, as in the releases. It
-ends with a line `ci: N passed, M failed`. Two runs within 7 threads took
-27 minutes each, with stand-ins for the square cluster's two steps (its
-flow taken as the changed slice's ECO stage and three minutes more), and
-the same schedule within 15 threads comes to 13 to 14 minutes.
+ends with a line `ci: N passed, M failed`. A run within 7 threads, beside
+other runs on the machine, took 25 minutes, and the same schedule within 15
+threads comes to about 13.
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
