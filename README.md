@@ -252,11 +252,11 @@ floorplan check and early sign-off checks, and the grade's slice through
 placement with the same checks and its drop-in check against the frozen
 slice's floorplan (`make tc_slice_fast-ci`). It also runs the lock and
 design checks of the square cluster and its flow through global placement
-(`make tc_cluster_square-ci`). The steps run side by side within `CI_JOBS` threads (15 by default), each at a
-fixed thread count and the layout stages at eight, as in the releases. It
-ends with a line `ci: N passed, M failed`. A run within 7 threads, beside
-other runs on the machine, took 25 minutes, and the same schedule within 15
-threads comes to about 13.
+(`make tc_cluster_square-ci`). The steps run side by side within `CI_JOBS`
+threads (15 by default), each at a fixed thread count and the layout stages
+at eight, as in the releases. It ends with a line `ci: N passed, M failed`.
+A run within 7 threads, beside other runs on the machine, took 25 minutes,
+and the same schedule within 15 threads comes to about 13.
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
