@@ -342,7 +342,8 @@ no serious fault.
        density is held to at most 70% at the first placement, and the east
        column is sized from its own cells.
      - the square's floorplan check (``make tc_cluster_square-check``) and
-       ``runs/square-layout.rst``: 37% in the channel, 51% in its busiest
+       ``runs/square-layout.rst``: 38.4% of the channel's rows less taps at
+       the first placement (44.8% on the final layout), 51% in its busiest
        column
    * - S3
      - The named hold case had no paths. No path runs from the east column

@@ -1804,8 +1804,10 @@ on each side, which is what the taps' halo needs, so 28 rows of 0.27 um
 remain (7.56 um). Per column it holds a fill stage (about 300 flops), two miss
 skids and a pair node (about 160 flops), the reset copies, the clock tap and
 their logic. At the first placement the channel's cells took 1,160 um2 of its
-3,168 um2 of rows, 37%, and the busiest column (column 3, beside the east
-column) 51%, against the review's target of at most 70% (finding S2). The
+3,168 um2 of rows, 37% (38.4% of the rows less their taps, as the
+square's floorplan check counts it), and the busiest column (column 3,
+beside the east column) 51%, against the review's target of at most 70%
+(finding S2). The
 channels between the columns have no rows, as in the strip, because they are
 too narrow for taps.
 
