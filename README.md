@@ -176,9 +176,10 @@ Open:
 - sign-off's `drc` runs the deck on a drawn share of each die's windows (36
   of 180 in a slice, 345 of 1,722 in the cluster) and does not judge the
   markers of rules that stock blocks break too; the release runs and four
-  further draws of release 1.0 passed, and the grade and the square had no
-  further draw, which still leaves windows unchecked (`runs/make-signoff-release.rst`,
-  `runs/make-signoff-release11.rst`)
+  further draws of release 1.0 passed, the grade had no further draw, and
+  two further draws of the square (seeds 2 and 3, 327 of its 1,634 windows
+  each) passed, which still leaves windows unchecked (`runs/make-signoff-release.rst`,
+  `runs/make-signoff-release11.rst`, `runs/make-signoff-release12.rst`)
 
 ## Targets and results
 
