@@ -362,6 +362,18 @@ review or a failing test, and a record here.
      - channel 44.8%
      - 157,576
      - 6b43ad1
+   * - `make-signoff-release12`_
+     - all levels, all four versions
+     - sign-off, all seven PASS, and the square's ``--release``
+     - +75.9 square cluster
+     - 0
+     - +15.8
+     -
+     - 0
+     - 17,006 square spine
+     - the changed slice's
+     - 157,576
+     - 59c8bb7
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -382,3 +394,4 @@ review or a failing test, and a record here.
 .. _fast-signoff: fast-signoff.rst
 .. _make-signoff-release11: make-signoff-release11.rst
 .. _square-layout: square-layout.rst
+.. _make-signoff-release12: make-signoff-release12.rst
