@@ -9,7 +9,8 @@ late change, of the 1.1 GHz grade and of the square cluster, wrote the
 hand-off views of all four, checked that the square's slices are the
 changed slice's hand-off views, and ran the sign-off command on all seven
 configurations and the project's checks on every version. Later commits
-change records, documents, the picture target and CI's schedule.
+change records, documents, the square's picture target, CI's schedule
+(``tests/ci.sh``) and the thread count of the slice's early check in CI.
 
 make signoff
 ============

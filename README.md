@@ -35,7 +35,8 @@ seven configurations with every project check passing; `signoff run
 clone, with nothing pending (`runs/make-signoff-release12.rst`). The
 rebuilt layouts of release 1.0's and 1.1's six levels equal release 1.1's
 build, and the square's equals the layout of its run 6. Later commits
-change records, documents, the picture targets and CI's schedule.
+change records, documents, the square's picture target, CI's schedule
+(`tests/ci.sh`) and the thread count of the slice's early check in CI.
 
 The square cluster (`signoff/tc_cluster_square.toml`) is the changed design
 at 1.0 GHz on a floorplan of two rows of four: column c holds slice 2c in R0
