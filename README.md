@@ -257,8 +257,9 @@ design checks of the square cluster and its flow through global placement
 (`make tc_cluster_square-ci`). The steps run side by side within `CI_JOBS`
 threads (15 by default), each at a fixed thread count and the layout stages
 at eight, as in the releases. It ends with a line `ci: N passed, M failed`.
-A run within 7 threads, beside other runs on the machine, took 25 minutes,
-and the same schedule within 15 threads comes to about 13.
+`.ci/run` on a fresh clone of commit d79c37a, with an empty HOME and
+nothing else running, passed all 16 steps in 13 minutes 46 seconds (826 s,
+the longest step the cluster's function checks at 789 s).
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
