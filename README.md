@@ -34,7 +34,13 @@ seven configurations with every project check passing; `signoff run
 --release` then gave SIGNOFF PASS for `tc_cluster_square` in the same
 clone, with nothing pending (`runs/make-signoff-release12.rst`). The
 rebuilt layouts of release 1.0's and 1.1's six levels equal release 1.1's
-build, and the square's equals the layout of its run 6. Later commits
+build (final DEF and netlist), and the square's equals the layout of its
+run 6. Release 1.2 changes shared layout scripts (`flow/cluster.mk`,
+`flow/tc_cluster/`, `flow/lib/scan.tcl`, `flow/lib/views.tcl`) in ways that
+leave the earlier levels' stages doing what they did, and adds `SYMMETRY X`
+to the changed slice's abstract, which is the one change to release 1.0's
+views; both earlier releases' configurations gave their figures again in
+the same run. Later commits
 change records, documents, the square's picture target, CI's schedule
 (`tests/ci.sh`) and the thread count of the slice's early check in CI.
 
