@@ -1,14 +1,19 @@
 #!/bin/sh
 # Proves a netlist of the flow equal to the RTL with eqcheck.
-# Usage: tools/equivalence.sh TOP BUILD STAGE "RTL FILES" "LIBERTY FILES"
+# Usage: tools/equivalence.sh TOP BUILD STAGE "RTL FILES" "LIBERTY FILES" [NAME "CELL:PIN[:WIDTH] ..."]
 # STAGE is synth (BUILD/synth.v) or place (BUILD/place.v, scan held off).
+# The proof runs in BUILD/equiv_STAGE, or in BUILD/equiv_NAME. Each CELL:PIN
+# given is left out of the comparison in both designs: the pin of every
+# instance of the macro CELL is tied to WIDTH (default 1) zeros, or a clock
+# pin to clk.
 set -e
 top=$1
 build=$(realpath "$2")
 stage=$3
 rtl=$4
 libs=$5
-work=$build/equiv_$stage
+work=$build/equiv_${6:-$stage}
+cut=${7:-}
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -41,6 +46,27 @@ fi
 
 gatesyn ref --top "$top" $lib_args $scan_args -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl
 cp -r "$build/stages" "$work/in/stages"
+
+if [ -n "$cut" ]; then
+  python3 - "$work/in/ref.v" "$work/in/netlist.v" $cut <<'PY'
+import re, sys
+files, cuts = sys.argv[1:3], [(item.split(":") + ["1"])[:3] for item in sys.argv[3:]]
+for path in files:
+    text = open(path).read()
+    for cell, pin, width in cuts:
+        tie = "clk" if pin == "clk" else f"{{{width}{{1'b0}}}}"
+        def tied(match):
+            body, count = re.subn(r"\." + pin + r"\((\{[^}]*\}|[^()]*)\)", "." + pin + "(" + tie + ")", match.group(0))
+            if count != 1:
+                sys.exit(f"{path}: pin {pin} of an instance of {cell} not found once")
+            return body
+        text, instances = re.subn(r"\b" + cell + r"\s[^;]*?\);", tied, text, flags=re.S)
+        if not instances:
+            sys.exit(f"{path}: no instance of {cell}")
+        print(f"{path}: {cell}:{pin} left out at {instances} instances")
+    open(path, "w").write(text)
+PY
+fi
 
 # An x of the RTL (such as a read past the end of an array that no reachable
 # state makes) may then take any value in the netlist.

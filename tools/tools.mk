@@ -48,10 +48,12 @@ LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" STAGE_ALLOW="$(LAYOUT_A
 # A script that only reads a layout
 LAYOUT_SCRIPT = $(LAYPNR) -threads $(NUM_THREADS) -no_splash -exit $(1)
 
-# $(call EQUIVALENCE,TOP,BUILD,STAGE,RTL,LIBS): the reference from the RTL, then the
-# proof of BUILD/STAGE.v against it. eqcheck refuses links in its paths and
-# inputs in its own folder, so it runs in the real folder with its inputs below.
-EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)"
+# $(call EQUIVALENCE,TOP,BUILD,STAGE,RTL,LIBS[,NAME,CUTS]): the reference from the
+# RTL, then the proof of BUILD/STAGE.v against it, in BUILD/equiv_STAGE or
+# BUILD/equiv_NAME, with the macro pins CUTS (CELL:PIN) left out of it. eqcheck
+# refuses links in its paths and inputs in its own folder, so it runs in the
+# real folder with its inputs below.
+EQUIVALENCE = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)" $(6) $(if $(7),"$(7)")
 
 # Tools that the checks of every landing run, from the machine
 TOOLS_NEEDED := signoff verilator openroad $(GATESYN) $(LAYPNR) $(EQCHECK)
