@@ -1533,7 +1533,7 @@ layout of the grade failed sign-off's ``port_buffers`` item on
 
 At the slice, the leaf buffer of each SRAM's clock pin also moves off the
 end of its row, over the first M5 strap inside the row
-(``flow/tc_slice_fast/sram_clock.tcl``, run by the clock stage before
+(``flow/tc_slice/sram_clock.tcl``, run by the clock stage before
 legalization). The rows beside an SRAM column end in its halo, where the
 straps above meet no rail, so a cell at a row end draws its current along
 the M1 and M2 rails from the nearest strap inside. A leaf buffer switches

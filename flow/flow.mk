@@ -127,7 +127,7 @@ $(TC_SLICE_BUILD)/place.odb: $(TC_SLICE_BUILD)/place.stamp
 # clock tree and scan chains by clock leaf
 $(TC_SLICE_BUILD)/clock.stamp: $(TC_SLICE_BUILD)/place.odb FORCE
 	@STAMP_TEXT="$(TC_SLICE_CLOCK_VT)" flow/stamp.sh $@ $(TC_SLICE_BUILD)/place.odb flow/tc_slice/clock.tcl \
-	  flow/tc_slice/restitch.tcl $(TC_SLICE_LAYOUT_COMMON)
+	  flow/tc_slice/restitch.tcl flow/tc_slice/sram_clock.tcl $(TC_SLICE_LAYOUT_COMMON)
 
 $(TC_SLICE_BUILD)/clock.odb: $(TC_SLICE_BUILD)/clock.stamp
 	$(tc_slice_clocked_env) $(call timed,$(TC_SLICE_BUILD)/clock,$(call LAYOUT_STAGE,flow/tc_slice/clock.tcl,$(LAYOUT_CHECKS_CLOCK)))

@@ -106,7 +106,7 @@ the placement's choice), so their current ran along the M1 and M2 rails.
 The slice's power rose from 41.2 to 45.5 mW with the clock, and its drop
 from 0.29% to 0.53%. Fix: the clock stage moves each SRAM leaf buffer over
 the first strap inside its row before legalization
-(``flow/tc_slice_fast/sram_clock.tcl``)::
+(``flow/tc_slice/sram_clock.tcl``)::
 
   clock: SRAM clock leaves moved off the row ends: clkbuf_leaf_71_clk 3.328 um, clkbuf_leaf_64_clk 3.166 um,
   clkbuf_leaf_48_clk 3.328 um, clkbuf_leaf_84_clk -4.664 um, clkbuf_leaf_73_clk -4.448 um, clkbuf_leaf_54_clk -4.286 um

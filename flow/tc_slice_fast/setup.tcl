@@ -7,4 +7,4 @@
 set port_ready_cells {^(BUF|INV|HB|fakeram)}
 
 # clock tree
-set clock_tree_scripts {flow/tc_slice_fast/sram_clock.tcl}
+set clock_tree_scripts {flow/tc_slice/sram_clock.tcl}
