@@ -20,6 +20,9 @@ repair_timing -setup {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+if {$repair_after_hold} {
+  repair_design
+}
 global_connect
 detailed_placement
 check_placement -verbose

@@ -50,6 +50,9 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(req|ret)_} [$bterm getName]]} {
       set cell [expr {[$bterm getIoType] eq "INPUT" ? $port_input_cell : $port_output_cell}]
     }
+    if {[llength [lmap pattern $plain_port_inputs { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]]} {
+      set cell $port_buffer_cell
+    }
     $net setDoNotTouch 0
   }
   set buffer [insert_buffer -buffer_cell $cell -net [$net getName] {*}$place \

@@ -98,6 +98,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # are HB2xp67, which leave 8 ps of hold and 100 ps of setup.
 set port_input_cell HB2xp67_ASAP7_75t_R
 set port_output_cell $port_buffer_cell
+# north inputs whose slice pins ask less hold, which take the plain buffer
+set plain_port_inputs {}
 # whether the net between every other port and its buffer keeps out of repair
 set keep_port_nets 0
 set port_ready_cells {^(BUF|INV|HB|SDFH)}
@@ -105,6 +107,9 @@ set hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # options of setup repair after the tree, such as a margin
 set setup_repair_options {}
+# whether slew and capacitance are repaired again after hold repair on the
+# global routes
+set repair_after_hold 0
 
 # routing
 # scripts that change the repaired layout before its global routes

@@ -15,14 +15,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A port that meets logic gets a buffer of its own. Registers, buffers,
-# inverters and the SRAM at a port need none. Behind an output's buffer only
-# the port stays; other loads go back to the driver's net.
+# inverters and the SRAM at a port need none, unless the port is one of
+# always_buffered_ports. Behind an output's buffer only the port stays; other
+# loads go back to the driver's net. With keep_port_cells, every port buffer,
+# and a buffer or inverter that stands at a port in place of one, is kept
+# from later repair, which may otherwise take it out as it did at miss_ready.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  if {![llength [lsearch -all -inline -not -regexp $masters $port_ready_cells]]} continue
-  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+  set always [lmap pattern $always_buffered_ports { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]
+  if {![llength $always] && ![llength [lsearch -all -inline -not -regexp $masters $port_ready_cells]]} {
+    if {$keep_port_cells} {
+      foreach iterm [$net getITerms] {
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+      }
+    }
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
+  if {$keep_port_cells} { [[ord::get_db_block] findInst [get_name $buffer]] setDoNotTouch 1 }
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set port_side [$bterm getNet]
   set buffer [lsearch -inline -regexp [lmap iterm [$port_side getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] .]

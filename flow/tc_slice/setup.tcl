@@ -72,10 +72,15 @@ set clock_tree_scripts {}
 set repair_corners {SS FF}
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_ready_cells {^(BUF|INV|HB|SDFH|fakeram)}
+set always_buffered_ports {}
+set keep_port_cells 0
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # options of setup repair after the tree, such as a margin
 set setup_repair_options {}
+# whether slew and capacitance are repaired again after hold repair on the
+# global routes
+set repair_after_hold 0
 
 # routing
 # scripts that change the repaired layout before its global routes
