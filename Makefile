@@ -12,6 +12,7 @@ include flow/eco_views.mk
 include flow/eco_cluster.mk
 include flow/fast.mk
 include flow/square.mk
+include flow/lp.mk
 include flow/handoff.mk
 include flow/flat.mk
 include tb/sim.mk

@@ -33,3 +33,22 @@ eco-sim-cluster: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/sim.mk sim-cluster SIM_DIR=$(ECO_SIM_DIR)
 
 eco-sim: eco-sim-slice eco-sim-cluster
+
+# The low-power version: its patch on a copy of the changed sources
+LP_PATCH := eco/low_power.patch
+LP_SRC := build/lp/src
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/applied
+
+$(LP_SRC).stamp: $(ECO_SRC)/applied FORCE
+	@flow/stamp.sh $@ $(LP_PATCH) $(ECO_SRC)/applied $(ECO_SOURCES)
+
+$(LP_SRC)/applied: $(LP_SRC).stamp
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cd $(ECO_SRC) && cp -a rtl tb tests constraints designs $(CURDIR)/$(LP_SRC)/
+	cd $(LP_SRC) && patch -p1 -F0 --batch --no-backup-if-mismatch < $(CURDIR)/$(LP_PATCH) > patch.log 2>&1 \
+	  || { cat patch.log; echo "$(LP_PATCH) does not apply"; exit 1; }
+	@if grep -E -i 'offset|fuzz' $(LP_SRC)/patch.log; then echo "$(LP_PATCH) does not apply cleanly"; exit 1; fi
+	cp $(LP_SRC)/patch.log $@

@@ -1,0 +1,8 @@
+# Settings of the cluster's low-power version over flow/tc_cluster/setup.tcl
+
+# repair after the tree
+# The low-power slice spends its whole 410 ps budget on req_valid, which the
+# changed slice met with 100 ps to spare, so the 59 ps of the HB2xp67 port
+# cell left the cluster 26 ps of setup there. The pin asks 49 ps of hold at
+# FF, against 88 ps at the data pins, so req_valid takes the plain buffer.
+set plain_port_inputs {req_valid*}
