@@ -39,61 +39,16 @@ model:
 ci:
 	tests/ci.sh
 
-# Sign-off of every level and every version, outside CI: the frozen layouts
-# and their views, the ECO of the late change on the frozen slice and the
-# cluster with the changed slices, the 1.1 GHz grade of both levels, the
-# square cluster on the changed slice, the hand-off of all four, the check
-# that the square's slices are the changed slice's hand-off views, the
-# sign-off command on each configuration (a cluster's levels check reads its
-# slice's whole run, so each slice goes first), and the project's own checks
-# on the routed netlists of every version. A step runs even when an earlier one failed, and the target fails
-# at the end if any did. A sign-off step passes on SIGNOFF PASS alone. Logs
+# Sign-off of every level and every version, outside CI: the layouts of the
+# frozen design, of the late change's ECO, of the 1.1 GHz grade, of the
+# low-power version and of the square cluster, rebuilt with their views, the
+# hand-off of all of them, the check that the square's slices are the changed
+# slice's hand-off views, the sign-off command on each configuration, and the
+# project's own checks and flat timing on the routed layouts of every version.
+# The steps run side by side within SIGNOFF_THREADS threads (15), with at most
+# SIGNOFF_HEAVY (2) sign-off runs of a cluster at once for their memory. A
+# step runs even when an unrelated one failed, and the target fails at the end
+# if any did. A sign-off step passes on SIGNOFF PASS alone. Logs, the schedule
 # and the summary go to build/make_signoff.
-SIGNOFF_LOG_DIR := build/make_signoff
-SIGNOFF_JOBS := 8
-SIGNOFF_STEPS := slice-layout cluster-layout eco-slice-layout eco-cluster-layout fast-slice-layout fast-cluster-layout \
-  square-layout handoff square-slice-views slice-signoff cluster-signoff eco-slice-signoff eco-cluster-signoff \
-  fast-slice-signoff fast-cluster-signoff square-signoff checks eco-checks fast-checks square-checks flat flat-eco \
-  flat-fast flat-square
-SIGNOFF_slice-layout := $(MAKE) --no-print-directory tc_slice-final tc_slice-views
-SIGNOFF_cluster-layout := $(MAKE) --no-print-directory tc_cluster-final tc_cluster-views
-SIGNOFF_eco-slice-layout := $(MAKE) --no-print-directory tc_slice_eco-final tc_slice_eco-views tc_slice_eco-share
-SIGNOFF_eco-cluster-layout := $(MAKE) --no-print-directory tc_cluster_eco-synth tc_cluster_eco-final tc_cluster_eco-views
-SIGNOFF_fast-slice-layout := $(MAKE) --no-print-directory tc_slice_fast-final tc_slice_fast-views
-SIGNOFF_fast-cluster-layout := $(MAKE) --no-print-directory tc_cluster_fast-final tc_cluster_fast-views
-SIGNOFF_square-layout := $(MAKE) --no-print-directory tc_cluster_square-final tc_cluster_square-views
-SIGNOFF_handoff := $(MAKE) --no-print-directory handoff
-SIGNOFF_square-slice-views := $(MAKE) --no-print-directory square-slice-views
-SIGNOFF_slice-signoff := signoff run signoff/tc_slice.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_cluster-signoff := signoff run signoff/tc_cluster.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_eco-slice-signoff := signoff run signoff/tc_slice_eco.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_eco-cluster-signoff := signoff run signoff/tc_cluster_eco.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_fast-slice-signoff := signoff run signoff/tc_slice_fast.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_fast-cluster-signoff := signoff run signoff/tc_cluster_fast.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_square-signoff := signoff run signoff/tc_cluster_square.toml -j $(SIGNOFF_JOBS)
-SIGNOFF_checks := $(MAKE) --no-print-directory checks \
-  SCAN_SLICE_NETLIST=$(TC_SLICE_BUILD)/final.v SCAN_CLUSTER_NETLIST=$(TC_CLUSTER_BUILD)/final.v
-SIGNOFF_eco-checks := $(MAKE) --no-print-directory eco-checks
-SIGNOFF_fast-checks := $(MAKE) --no-print-directory fast-checks
-SIGNOFF_square-checks := $(MAKE) --no-print-directory square-checks
-SIGNOFF_flat := $(MAKE) --no-print-directory flat
-SIGNOFF_flat-eco := $(MAKE) --no-print-directory flat-eco
-SIGNOFF_flat-fast := $(MAKE) --no-print-directory flat-fast
-SIGNOFF_flat-square := $(MAKE) --no-print-directory flat-square
-
-# $(call signoff_step,STEP): one step, logged in SIGNOFF_LOG_DIR/STEP.log, and
-# its line in the summary; a sign-off step's line carries the verdict line,
-# and the step passes when that line starts with SIGNOFF PASS
-signoff_verdict = $$(grep -E '^SIGNOFF [A-Z]+' $(1) | tail -n 1)
-signoff_step = start=$$(date +%s); log=$(SIGNOFF_LOG_DIR)/$(1).log; \
-  if $(SIGNOFF_$(1)) > $$log 2>&1 $(if $(filter %-signoff,$(1)),&& [ "$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1 | cut -d ' ' -f 1-2)" = "SIGNOFF PASS" ]); \
-  then result="ok  "; else result=FAIL; failed=$$((failed + 1)); fi; \
-  echo "$$result $(1) ($$(( $$(date +%s) - start )) s)$(if $(filter %-signoff,$(1)),: $(call signoff_verdict,$$log)), \
-  see $$log" | tee -a $(SIGNOFF_LOG_DIR)/summary.txt
-
-# A clean checkout's build link may point at a folder not made yet
 signoff:
-	@mkdir -p "$$(readlink -m build)" && rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR)
-	@failed=0; $(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step));) \
-	  echo "make signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed" | tee -a $(SIGNOFF_LOG_DIR)/summary.txt; \
-	  [ $$failed -eq 0 ]
+	tests/make_signoff.sh

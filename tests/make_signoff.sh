@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# Every level and version rebuilt, signed off and checked (make signoff)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+source tests/steps.sh
+
+budget=${SIGNOFF_THREADS:-15}
+
+# A clean checkout's build link may point at a folder not made yet
+mkdir -p "$(readlink -m build)"
+out=build/make_signoff
+rm -rf "$out"
+mkdir -p "$out"
+
+# Threads of a sign-off run and of the project's checks, which run at four
+# by default (CHECKS_THREADS, FLAT_THREADS)
+signoff_threads=4
+check_threads=4
+
+# A cluster's sign-off run needs far more memory than a slice's, whose whole
+# run peaked at 5.1 GB. We take 15 GB for a cluster's until it is measured,
+# and run at most SIGNOFF_HEAVY of them at once.
+heavy_budget=${SIGNOFF_HEAVY:-2}
+
+# sign_off NAME CONFIG NEEDS
+sign_off() {
+  step "$1" $signoff_threads "$3" signoff run "signoff/$2.toml" -j $signoff_threads
+  case $2 in
+    tc_cluster*) heavy[$1]=1 ;;
+  esac
+}
+
+# Steps by priority. Only one layout step fits in the budget at a time, so the
+# layouts come first and run back to back, with one sign-off run beside them.
+# The cluster runs, at about 28 minutes each, are the longest chain, so they
+# take free threads ahead of the slice runs and the checks. The changed
+# version's layouts are the reference of the grade's and the low-power
+# version's frozen and drop-in checks, so those steps wait for them too.
+step sources 1 "" $make eco-src lp-src
+
+step slice-layout $layout sources $make tc_slice-final tc_slice-views NUM_THREADS=$layout
+step eco-slice-layout $layout slice-layout \
+  $make tc_slice_eco-final tc_slice_eco-views tc_slice_eco-share NUM_THREADS=$layout
+step cluster-layout $layout slice-layout $make tc_cluster-final tc_cluster-views NUM_THREADS=$layout
+step eco-cluster-layout $layout cluster-layout,eco-slice-layout \
+  $make tc_cluster_eco-synth tc_cluster_eco-final tc_cluster_eco-views NUM_THREADS=$layout
+step fast-slice-layout $layout sources $make tc_slice_fast-final tc_slice_fast-views NUM_THREADS=$layout
+step lp-slice-layout $layout sources $make tc_slice_lp-final tc_slice_lp-views NUM_THREADS=$layout
+step fast-cluster-layout $layout fast-slice-layout $make tc_cluster_fast-final tc_cluster_fast-views NUM_THREADS=$layout
+step lp-cluster-layout $layout lp-slice-layout $make tc_cluster_lp-final tc_cluster_lp-views NUM_THREADS=$layout
+step square-layout $layout eco-slice-layout $make tc_cluster_square-final tc_cluster_square-views NUM_THREADS=$layout
+
+layouts=slice-layout,cluster-layout,eco-slice-layout,eco-cluster-layout,fast-slice-layout,fast-cluster-layout
+layouts+=,lp-slice-layout,lp-cluster-layout,square-layout
+step handoff 1 "$layouts" $make handoff
+step square-slice-views 1 handoff,square-layout $make square-slice-views
+
+# A cluster's levels check reads its slice's whole run
+sign_off cluster-signoff tc_cluster cluster-layout,slice-signoff
+sign_off eco-cluster-signoff tc_cluster_eco eco-cluster-layout,eco-slice-signoff
+sign_off square-signoff tc_cluster_square square-layout,eco-slice-signoff
+sign_off fast-cluster-signoff tc_cluster_fast fast-cluster-layout,fast-slice-signoff,eco-cluster-layout
+sign_off lp-cluster-signoff tc_cluster_lp lp-cluster-layout,lp-slice-signoff,eco-cluster-layout
+sign_off slice-signoff tc_slice slice-layout
+sign_off eco-slice-signoff tc_slice_eco eco-slice-layout
+sign_off fast-slice-signoff tc_slice_fast fast-slice-layout,eco-slice-layout
+sign_off lp-slice-signoff tc_slice_lp lp-slice-layout,eco-slice-layout
+
+# project checks on the routed layouts
+step checks $check_threads slice-layout,cluster-layout $make checks CHECKS_THREADS=$check_threads \
+  SCAN_SLICE_NETLIST=build/tc_slice/final.v SCAN_CLUSTER_NETLIST=build/tc_cluster/final.v
+step fast-checks $check_threads fast-slice-layout,fast-cluster-layout,eco-slice-layout,eco-cluster-layout \
+  $make fast-checks CHECKS_THREADS=$check_threads
+step lp-checks $check_threads lp-slice-layout,lp-cluster-layout,eco-slice-layout,eco-cluster-layout \
+  $make lp-checks CHECKS_THREADS=$check_threads
+step eco-checks $check_threads eco-slice-layout,eco-cluster-layout $make eco-checks CHECKS_THREADS=$check_threads
+step square-checks $check_threads square-layout,eco-slice-layout $make square-checks CHECKS_THREADS=$check_threads
+
+# flat timing across both levels
+step flat $check_threads slice-layout,cluster-layout $make flat FLAT_THREADS=$check_threads
+step flat-eco $check_threads eco-slice-layout,eco-cluster-layout $make flat-eco FLAT_THREADS=$check_threads
+step flat-fast $check_threads fast-slice-layout,fast-cluster-layout $make flat-fast FLAT_THREADS=$check_threads
+step flat-lp $check_threads lp-slice-layout,lp-cluster-layout $make flat-lp FLAT_THREADS=$check_threads
+step flat-square $check_threads square-layout,eco-slice-layout $make flat-square FLAT_THREADS=$check_threads
+
+# A sign-off run passes on SIGNOFF PASS alone. OPEN and PARTIAL exit 0 too,
+# so a cluster still runs on a slice's open run, but neither is a pass.
+verdict() {
+  grep '^SIGNOFF ' "$out/$1.log" | tail -n 1
+}
+
+passes() {
+  [ "${code[$1]}" -eq 0 ] || return 1
+  case $1 in
+    *-signoff) [[ $(verdict "$1") == "SIGNOFF PASS"* ]] ;;
+  esac
+}
+
+# summary line, with a sign-off run's verdict or why a step did not run
+show() {
+  local log=$out/$1.log detail=
+  case $1 in
+    *-signoff) detail=$(verdict "$1") ;;
+  esac
+  [ -n "$detail" ] || detail=$(grep -m 1 '^not run: ' "$log")
+  echo "$3${detail:+: $detail}, see $log" | tee -a "$out/summary.txt"
+}
+
+run_steps
+echo "make signoff: $failed of ${#order[@]} steps failed" | tee -a "$out/summary.txt"
+[ "$failed" -eq 0 ]
