@@ -80,3 +80,50 @@ tc_slice_lp-equiv-changed-bad: tc_slice_lp-synth
 	  if [ $$status -eq 1 ] && grep -q 'Found difference for PO: .*wd_in' $(TC_SLICE_LP_BUILD)/equiv_changed_bad.log; \
 	  then echo "the proof fails at the SRAM write data, as it must"; \
 	  else tail -n 5 $(TC_SLICE_LP_BUILD)/equiv_changed_bad.log; echo "the proof did not fail at the SRAM write data"; exit 1; fi
+
+# The version's checks on their bad inputs from tests/cases, made from its own
+# files: the scan check on its routed slice with two chains swapped, the
+# four-state check on its RTL with an unreset scheduler register, flat timing,
+# clock and cell checks on its scaled parasitics and an all-SLVT slice, the
+# drop-in check on its layouts with an SRAM and a trunk repeater moved, and
+# the proof against the changed RTL with the write data left in
+.PHONY: lp-bad
+lp-bad: lp-src
+	$(MAKE) --no-print-directory scan-bad fourstate-bad dropin-bad CHECKS_DIR=build/checks-lp \
+	  SCAN_SLICE_NETLIST=$(TC_SLICE_LP_BUILD)/final.v \
+	  FOURSTATE_SLICE_RTL="$(call design_files,designs/tc_slice_lp.json)" FOURSTATE_BAD_SOURCE=$(LP_SRC)/rtl \
+	  DROPIN_SLICE_REF=$(TC_SLICE_LP_BUILD)/final.def DROPIN_CLUSTER_REF=$(TC_CLUSTER_LP_BUILD)/final.def
+	$(MAKE) --no-print-directory flat-bad FLAT_DIR=$(FLAT_LP_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_LP_BUILD) \
+	  FLAT_SLICE_BUILD=$(TC_SLICE_LP_BUILD) \
+	  FLAT_SDC_func=$(LP_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(LP_CONSTRAINTS)/tc_cluster_shift.sdc
+	$(MAKE) --no-print-directory tc_slice_lp-equiv-changed-bad
+
+# Benches of the version's copy with the checkers of its new gates bound in
+# (tests/lp_gate_checks.sv): every run of both benches, as make sim runs them
+LP_SIM_DIR := $(CURDIR)/build/lp/sim
+LP_SIM_CHECKS := $(CURDIR)/tests/lp_gate_checks.sv
+LP_SIM_FILES_slice := '$$(SIM_RTL) $$(SIM_MODELS) tb/tc_ref_pkg.sv tb/tc_slice_tb.sv tb/tc_bound_checks.sv $(LP_SIM_CHECKS)'
+LP_SIM_FILES_cluster := '$$(SIM_RTL) $$(SIM_MODELS) tb/tc_ref_pkg.sv tb/tc_cluster_tb.sv tb/tc_bound_checks.sv $(LP_SIM_CHECKS)'
+.PHONY: lp-sim lp-sim-slice lp-sim-cluster lp-sim-bad
+lp-sim: lp-sim-slice lp-sim-cluster
+
+lp-sim-slice lp-sim-cluster: lp-sim-%: lp-src
+	$(MAKE) --no-print-directory -C $(LP_SRC) -f tb/sim.mk sim-$* SIM_DIR=$(LP_SIM_DIR) \
+	  SIM_$(shell echo $* | tr a-z A-Z)_FILES=$(LP_SIM_FILES_$*)
+
+# The checkers on two hand-made faults of the copy, in the workload run of the
+# slice bench: SRAM gates that open for writes alone, and write data gates
+# that open with every beat
+LP_SIM_BAD := $(CURDIR)/build/lp/sim-bad
+lp_sim_bad = rm -rf $(LP_SIM_BAD)/$(1) && mkdir -p $(LP_SIM_BAD)/$(1) && cp -a $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SIM_BAD)/$(1)/ \
+  && sed -f tests/cases/$(1).sed $(LP_SRC)/rtl/$(2).sv > $(LP_SIM_BAD)/$(1)/rtl/$(2).sv \
+  && ! cmp -s $(LP_SRC)/rtl/$(2).sv $(LP_SIM_BAD)/$(1)/rtl/$(2).sv; \
+  $(MAKE) --no-print-directory -C $(LP_SIM_BAD)/$(1) -f tb/sim.mk sim-slice SIM_DIR=$(LP_SIM_BAD)/$(1)/sim \
+    SIM_SLICE_FILES=$(LP_SIM_FILES_slice) SIM_SLICE_RUNS=workload > $(LP_SIM_BAD)/$(1).log 2>&1; \
+  code=$$?; tail -n 3 $(LP_SIM_BAD)/$(1).log; \
+  if [ $$code -ne 0 ] && grep -q $(3) $(LP_SIM_BAD)/$(1)/sim/tc_slice_tb/workload.log; \
+  then echo "$(1): the gate checker fails, as it must"; else echo "$(1): the gate checker missed the fault"; exit 1; fi
+
+lp-sim-bad: lp-src
+	@$(call lp_sim_bad,tc_bank_sram_gate_writes,tc_bank,'gated clock rose 0 times in a cycle whose cause was 1')
+	@$(call lp_sim_bad,tc_fill_write_gate_every_beat,tc_fill_write,'gated clock rose 1 times in a cycle whose cause was 0')

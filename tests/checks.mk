@@ -73,6 +73,8 @@ fourstate-slice-netlist: $(CHECK_CELL_MODELS)
 # the check fails for the expected reason.
 CHECKS_BAD := $(CHECKS_DIR)/bad
 FOURSTATE_BAD_RTL := $(CHECKS_BAD)/rtl
+# the folder whose scheduler the four-state check's bad input is made from
+FOURSTATE_BAD_SOURCE ?= rtl
 
 checks-bad: scan-bad fourstate-bad
 
@@ -89,8 +91,9 @@ fourstate-bad:
 	rm -rf $(FOURSTATE_BAD_RTL)
 	mkdir -p $(FOURSTATE_BAD_RTL)
 	cp $(FOURSTATE_SLICE_RTL) $(FOURSTATE_BAD_RTL)/
-	sed -f tests/cases/tc_scheduler_split_no_reset.sed rtl/tc_scheduler.sv > $(FOURSTATE_BAD_RTL)/tc_scheduler.sv
-	! cmp -s rtl/tc_scheduler.sv $(FOURSTATE_BAD_RTL)/tc_scheduler.sv
+	sed -f tests/cases/tc_scheduler_split_no_reset.sed $(FOURSTATE_BAD_SOURCE)/tc_scheduler.sv \
+	  > $(FOURSTATE_BAD_RTL)/tc_scheduler.sv
+	! cmp -s $(FOURSTATE_BAD_SOURCE)/tc_scheduler.sv $(FOURSTATE_BAD_RTL)/tc_scheduler.sv
 	$(FOURSTATE) tc_slice_bad tc_slice_fourstate_tb 1 $(addprefix $(FOURSTATE_BAD_RTL)/,$(notdir $(FOURSTATE_SLICE_RTL))) \
 	  $(CHECK_MODELS) tests/tc_slice_fourstate_tb.sv > $(CHECKS_BAD)/fourstate.log 2>&1; \
 	  code=$$?; cat $(CHECKS_BAD)/fourstate.log; \
