@@ -1,21 +1,24 @@
-# Hand-off views of both levels, before and after the late change and in the
-# 1.1 GHz grade, and of the square cluster: layout, abstract, timing models,
-# netlist, parasitics, constraints by mode, port budgets and pin order, copied
-# or derived from the stages of flow/flow.mk and flow/cluster.mk in
-# build/handoff/LEVEL, from those of the change in build/handoff/eco/LEVEL,
-# from those of the grade in build/handoff/fast/LEVEL, and from those of the
-# square in build/handoff/square/tc_cluster.
+# Hand-off views of both levels, before and after the late change, in the
+# 1.1 GHz grade and in the low-power version, and of the square cluster:
+# layout, abstract, timing models, netlist, parasitics, constraints by mode,
+# port budgets and pin order, copied or derived from the stages of
+# flow/flow.mk and flow/cluster.mk in build/handoff/LEVEL, from those of the
+# change in build/handoff/eco/LEVEL, from those of the grade in
+# build/handoff/fast/LEVEL, from those of the low-power version in
+# build/handoff/lp/LEVEL, and from those of the square in
+# build/handoff/square/tc_cluster.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := tc_slice tc_cluster
 HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefix fast/,$(HANDOFF_LEVELS)) \
-  square/tc_cluster
+  $(addprefix lp/,$(HANDOFF_LEVELS)) square/tc_cluster
 
 # Each set's constraints, level, build and corners. The slice's mode
 # constraints read its port budgets from a file beside them. The change leaves
 # constraints/ as it is, so both versions at 1.0 GHz take the same
-# constraints, and so does the square, whose build reads the patched copy's;
-# the grade has its own, and shares the cluster's shift mode.
+# constraints, and so do the low-power version and the square, whose builds
+# read the patched copies'; the grade has its own, and shares the cluster's
+# shift mode.
 HANDOFF_SDC_tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_eco/tc_slice := $(TC_SLICE_SDC_ALL)
@@ -23,6 +26,8 @@ HANDOFF_SDC_eco/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_fast/tc_slice := constraints/tc_slice_fast_func.sdc constraints/tc_slice_fast_shift.sdc \
   constraints/tc_slice_fast_interface.sdc
 HANDOFF_SDC_fast/tc_cluster := constraints/tc_cluster_fast_func.sdc constraints/tc_cluster_shift.sdc
+HANDOFF_SDC_lp/tc_slice := $(TC_SLICE_SDC_ALL)
+HANDOFF_SDC_lp/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_square/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_CORNERS_tc_slice := $(TC_SLICE_CORNERS)
 HANDOFF_CORNERS_tc_cluster := $(TC_CLUSTER_CORNERS)
@@ -32,6 +37,8 @@ HANDOFF_BUILD_eco/tc_slice := $(TC_SLICE_ECO_BUILD)
 HANDOFF_BUILD_eco/tc_cluster := $(TC_CLUSTER_ECO_BUILD)
 HANDOFF_BUILD_fast/tc_slice := $(TC_SLICE_FAST_BUILD)
 HANDOFF_BUILD_fast/tc_cluster := $(TC_CLUSTER_FAST_BUILD)
+HANDOFF_BUILD_lp/tc_slice := $(TC_SLICE_LP_BUILD)
+HANDOFF_BUILD_lp/tc_cluster := $(TC_CLUSTER_LP_BUILD)
 HANDOFF_BUILD_square/tc_cluster := $(TC_CLUSTER_SQUARE_BUILD)
 HANDOFF_TITLE_tc_slice := tc_slice
 HANDOFF_TITLE_tc_cluster := tc_cluster
@@ -39,6 +46,8 @@ HANDOFF_TITLE_eco/tc_slice := tc_slice after the clamp-to-border change
 HANDOFF_TITLE_eco/tc_cluster := tc_cluster after the clamp-to-border change
 HANDOFF_TITLE_fast/tc_slice := tc_slice_fast, the slice's 1.1 GHz grade
 HANDOFF_TITLE_fast/tc_cluster := tc_cluster_fast, the cluster's 1.1 GHz grade
+HANDOFF_TITLE_lp/tc_slice := tc_slice_lp, the slice's low-power version
+HANDOFF_TITLE_lp/tc_cluster := tc_cluster_lp, the cluster's low-power version
 HANDOFF_TITLE_square/tc_cluster := tc_cluster_square, the cluster after the change on the square floorplan
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
