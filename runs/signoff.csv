@@ -47,6 +47,22 @@ tc_cluster_fast,setup_slack_ns,0.032091
 tc_cluster_fast,synth_cells,8185
 tc_cluster_fast,timed_endpoints,25272
 tc_cluster_fast,wire_length_um,380809
+tc_cluster_lp,bench_conflict_footprints_per_cycle,1
+tc_cluster_lp,bench_cycles,12239
+tc_cluster_lp,bench_hit_latency_cycles,9
+tc_cluster_lp,bench_merged_footprints_per_cycle,2
+tc_cluster_lp,cell_area_um2,2426.65
+tc_cluster_lp,core_area_um2,166174
+tc_cluster_lp,die_area_um2,168422
+tc_cluster_lp,excepted_endpoints,0
+tc_cluster_lp,exceptions,2
+tc_cluster_lp,hold_slack_ns,0.000991
+tc_cluster_lp,period_ns,1
+tc_cluster_lp,power_mw,216.952
+tc_cluster_lp,setup_slack_ns,0.038555
+tc_cluster_lp,synth_cells,8034
+tc_cluster_lp,timed_endpoints,25272
+tc_cluster_lp,wire_length_um,381564
 tc_cluster_square,bench_conflict_footprints_per_cycle,1
 tc_cluster_square,bench_cycles,12239
 tc_cluster_square,bench_hit_latency_cycles,9
@@ -111,3 +127,19 @@ tc_slice_fast,setup_slack_ns,0.020659
 tc_slice_fast,synth_cells,26659
 tc_slice_fast,timed_endpoints,33318
 tc_slice_fast,wire_length_um,292783
+tc_slice_lp,bench_conflict_footprints_per_cycle,1
+tc_slice_lp,bench_cycles,14532
+tc_slice_lp,bench_hit_latency_cycles,9
+tc_slice_lp,bench_merged_footprints_per_cycle,2
+tc_slice_lp,cell_area_um2,5148.88
+tc_slice_lp,core_area_um2,15672.7
+tc_slice_lp,die_area_um2,16248.2
+tc_slice_lp,excepted_endpoints,0
+tc_slice_lp,exceptions,2
+tc_slice_lp,hold_slack_ns,0.012163
+tc_slice_lp,period_ns,1
+tc_slice_lp,power_mw,25.4056
+tc_slice_lp,setup_slack_ns,0.078096
+tc_slice_lp,synth_cells,26003
+tc_slice_lp,timed_endpoints,33350
+tc_slice_lp,wire_length_um,292092
