@@ -17,9 +17,9 @@ mkdir -p "$out"
 signoff_threads=4
 check_threads=4
 
-# A cluster's sign-off run needs far more memory than a slice's, whose whole
-# run peaked at 5.1 GB. We take 15 GB for a cluster's until it is measured,
-# and run at most SIGNOFF_HEAVY of them at once.
+# A cluster's sign-off run needs more memory than a slice's: the low-power
+# version's whole runs peaked at 9.0 GB at the cluster and 6.2 GB at the
+# slice. At most SIGNOFF_HEAVY cluster runs go at once.
 heavy_budget=${SIGNOFF_HEAVY:-2}
 
 # sign_off NAME CONFIG NEEDS
