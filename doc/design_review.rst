@@ -2,8 +2,9 @@
 Honeyberry-TC design review
 ============================
 
-The plan was reviewed twice, and the 1.1 GHz grade and the square cluster
-once each, each time by working concrete cases through it by reading. Each
+The plan was reviewed twice, the 1.1 GHz grade and the square cluster once
+each, and the low-power version twice, its plan and then its patch and
+records, each time by working concrete cases through it by reading. Each
 row below is a fault shown with its failing case, the fix now in the
 specification (or the reason for none), and the test or run that covers it.
 Serious faults lose or corrupt data, deadlock, or miss a target of the
@@ -359,3 +360,127 @@ no serious fault.
      - ``make tc_cluster_square-hold-classes`` at the first tree and on the
        final layout, sign-off's slack check and flat timing, in
        ``runs/square-layout.rst``
+
+Low-power version
+=================
+
+The plan's section on the low-power version was reviewed once, by
+recomputing the power of its levers and the limits of the clock gates. Its
+patch, specification section and first run records were reviewed once more
+before sign-off (rows L1 to L6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The register gating lever aims at registers that are gated already.
+       Only 592 of the slice's 7,479 flops sit behind no gate, and stopping
+       them in every cycle saves about 0.44 mW at TT, under 1 mW with their
+       leaves, against the saving that the goal asks, with requests valid in
+       70% of the cycles.
+     - serious
+     - The plan ranks the clock tree, sizes and thresholds first, the slice
+       goal is 10% of the slice's logic power (38.0 mW), and the power table
+       decides. The table found the SRAMs' clock energy, 21.56 of the 31.64
+       mW of cell power, the largest line, so the SRAM clock gate came first.
+     - the baseline table by unit and cell class (``runs/lp-baseline.rst``)
+       and the table of each lever (``runs/lp-layout.rst``)
+   * - P2
+     - A FIFO entry's gate driving its 286 flops directly loads it with
+       136 fF, against 46 fF for ``ICGx1`` and 92 fF for the larger sizes;
+       the crossbar's bank stage and each 160-bit lane fail the same way.
+     - serious
+     - A gate drives its registers only through the tree builder's leaves,
+       within its Liberty limit, and each added gate's clock pin counts
+       against its saving (in the table by class).
+     - sign-off's electrical check on ``tc_slice_lp``, every capacitance and
+       slew at every corner (``runs/lp-signoff.rst``), and the tree's cells:
+       555 buffers and 109 gates before, 457 and 125 after
+   * - P3
+     - The cluster goal did not close with the spine as measured: the spine
+       is 343.36 - 8 x 41.24 = 13.46 mW, and at the first goals
+       8 x 37.0 + 13.46 = 309.46 mW exceeds 309.
+     - serious
+     - The cluster goal is eight slice goals and a spine of 13.0 mW,
+       317 mW, with sizes and thresholds as the spine's lever.
+     - the cluster's power with the spine's share tabled in the
+       specification's results of the version. The rebuilt spine reads
+       13.71 mW, over its 13.0 mW share; no spine lever was taken, and the
+       cluster is 100.0 mW under its goal
+   * - P4
+     - The static drop does not simply fall with the current: in the
+       1.1 GHz slice SRAM clock leaves at row ends took it from 0.29% to over
+       0.5%, and the low-power tree rebuilds those leaves.
+     - minor
+     - The version's slice moves its SRAM clock leaves, now the SRAMs'
+       clock gates, off the row ends as the 1.1 GHz slice does, and the
+       drop is read after every change to the tree.
+     - the drop of both rails in each layout of ``runs/lp-layout.rst``
+       (0.21% and 0.20% on the signed-off slice)
+   * - P5
+     - The measured window has 1,608 reset cycles with every gate open, 11%
+       of the slice's run and 13% of the cluster's, so a change that acts
+       only in reset would read as a saving.
+     - minor
+     - The measure keeps the whole run, and no change is made for a saving
+       in reset alone. The specification gives the cycles that each hunk
+       acts in and the share of the reset cycles (2.5 of 15.8 mW).
+     - the baseline runs (41.24 and 343.36 mW, ``runs/lp-baseline.rst``)
+       and the patch table of the specification
+   * - L1
+     - The first text gave "up to about 14 mW more" a slice for a compiled
+       SRAM that spends little clock energy while disabled. Behind the gate
+       the SRAM sees only enabled edges, so the version's figure stays; it
+       is the changed design's figure, and so the saving, that would fall.
+     - serious
+     - The specification and the integration notes state that the
+       version's figure does not depend on it, and that the saving would
+       then be about 1.4 mW a slice.
+     - the specification's section on the patch and the integration notes
+   * - L2
+     - The proof against the changed RTL leaves the gated clock and the
+       write data out, so a gate enable wired to ``sram_write``, which drops
+       every read edge, passes it, while the text claimed every register
+       agreed.
+     - serious
+     - The text says what the proof compares. Checkers bound into both new
+       gates hold each gated clock to exactly the cycles of its cause in
+       every bench run.
+     - ``make lp-sim`` (every run of both benches passes) and ``make
+       lp-sim-bad`` (both faults fail)
+   * - L3
+     - The cluster's first whole run failed sign-off's port buffer check at
+       ``l2_req_ready``, where repair tied a gate of its own to the port
+       ahead of its buffer, as in the square.
+     - serious
+     - The net between each port and its buffer keeps out of repair
+       (``keep_port_nets``).
+     - the cluster's second whole run (``runs/lp-signoff.rst``)
+   * - L4
+     - Behind the gate the SRAM's output holds, so a dropped read of the same
+       word as the read before it (a conflict pair whose other sample reads
+       that word) returns the right texels and the benches pass.
+     - minor
+     - As L2: the checkers see the missing edge itself.
+     - ``make lp-sim`` and ``make lp-sim-bad``
+   * - L5
+     - The 13.0 mW share of the spine from P3 was dropped without a figure
+       for the rebuilt spine.
+     - minor
+     - The specification tables the spine against its share.
+     - the specification's results of the version
+   * - L6
+     - The specification's rule that every clock gate's enable includes
+       reset, and its description of the SRAM clock leaves, do not hold for
+       the version's 16 new gates.
+     - minor
+     - The version's section states the exceptions: the new gates stay shut
+       in reset, since nothing behind them is reset.
+     - the specification's section on the version
+

@@ -16,6 +16,8 @@ The sections below hold for both unless `The two versions`_ says otherwise.
 A second product runs the block at 1.1 GHz in the same place, and
 `The 1.1 GHz grade`_ gives how it differs. A second GPU takes the version
 after the change on a square outline, which `The square cluster`_ describes.
+A low-power version of the version after the change takes the same place at
+1.0 GHz, and `The low-power version`_ gives how it differs.
 
 Placement and pins
 ==================
@@ -521,15 +523,70 @@ tables the square's share of every port group against the slice's budgets.
 ``make flat-square`` times every path across the slice boundary with the
 slices in all eight places, four of them mirrored.
 
+The low-power version
+=====================
+
+The low-power version has the function, ports, clock and budgets of the
+version after the change, and draws less power: sign-off reads 25.41 mW for
+the slice and 216.95 mW for the cluster, against 41.24 and 343.36 mW, at TT
+on the workload of the benches (``runs/lp-signoff.rst``). Twelve clusters
+then take about 2.6 W. Its levels, ``tc_slice_lp`` and ``tc_cluster_lp``, keep
+the cell names ``tc_slice`` and ``tc_cluster``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - after the change
+     - low-power version
+   * - function, configuration packets, ports and budgets
+     - clamp-to-border
+     - the same, every port the same in every cycle
+   * - outline, pins, pin order, SRAM places, slice places, ``clk`` entry
+       and clock trunk
+     - as above
+     - the same
+   * - clock and modes
+     - 1.0 GHz, ``func`` and ``shift``
+     - the same
+   * - power at TT, slice and cluster
+     - 41.24 and 343.36 mW
+     - 25.41 and 216.95 mW
+   * - RTL inside the slice
+     - the changed RTL
+     - a clock gate in front of each SRAM and on each bank's write data
+   * - layouts, netlists, parasitics and timing views
+     - the ECO on the frozen slice, the frozen cluster
+     - built anew at 1.0 GHz
+
+The chip's floorplan and its routing to the block's pins stay as they are,
+and every other view is exchanged together. The clock trees under the trunk
+are built again, so the chip's clock tree should balance ``clk`` against the
+clock tree path in the version's own timing views. The scan chains are
+stitched again, each at most 2,000 flops, and the SRAMs' clock gates pass
+the clock in shift with ``scan_en``. The IR drop shares of 0.5% and 1.5%
+stay, with each SRAM at 1.2 mW.
+
+Most of the saving rests on the SRAM's model, whose Liberty view charges its
+clock energy on every edge whether or not it is enabled. Behind its gate the
+SRAM sees only enabled edges, so the version's own figures do not depend on
+that. With a compiled SRAM that spends little clock energy while disabled,
+the version after the change would itself read about 26.8 mW a slice, and
+the low-power version would save about 1.4 mW a slice over it instead of
+15.8 (see `Estimates`_).
+
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels in both versions and in the
-1.1 GHz grade, and those of the square cluster. The frozen ones go to
+``make handoff`` writes the views of both levels in both versions, in the
+1.1 GHz grade and in the low-power version, and those of the square cluster. The frozen ones go to
 ``build/handoff/tc_slice`` and ``build/handoff/tc_cluster``, those after the
 change to ``build/handoff/eco/tc_slice`` and ``build/handoff/eco/tc_cluster``,
 those of the grade to ``build/handoff/fast/tc_slice`` and
-``build/handoff/fast/tc_cluster``, and the square's to
+``build/handoff/fast/tc_cluster``, those of the low-power version to
+``build/handoff/lp/tc_slice`` and ``build/handoff/lp/tc_cluster``, and the
+square's to
 ``build/handoff/square/tc_cluster``. The square hands off no slice of its own,
 because its slices are those of ``build/handoff/eco/tc_slice``. Each folder has a ``MANIFEST.txt`` with the
 size and checksum of every file. ``make handoff-eco-tc_cluster`` and its kin
@@ -567,17 +624,17 @@ sign-off runs of both levels and both versions
      - every pin with its edge, layer and position, from the routed layout
 
 The constraints are the same in both versions, because the change touches no
-constraint, and the square takes the same. The grade has its own: the slice's ``tc_slice_fast_func.sdc``,
+constraint, and the square and the low-power version take the same. The grade has its own: the slice's ``tc_slice_fast_func.sdc``,
 ``tc_slice_fast_shift.sdc`` and ``tc_slice_fast_interface.sdc``, and the
 cluster's ``tc_cluster_fast_func.sdc`` with the shared
 ``tc_cluster_shift.sdc``. Its other files carry the level names
 ``tc_slice`` and ``tc_cluster``. The views come from the layout stages of
 ``flow/flow.mk``, ``flow/cluster.mk``, ``flow/eco.mk``, ``flow/eco_views.mk``,
-``flow/eco_cluster.mk``, ``flow/fast.mk`` and ``flow/square.mk``. ``make
-handoff`` runs whatever stage of the frozen and the changed levels is out of
-date, and takes the layouts and views of the grade and of the square as they
-are built (for the square, ``make tc_cluster_square-final
-tc_cluster_square-views``).
+``flow/eco_cluster.mk``, ``flow/fast.mk``, ``flow/square.mk`` and
+``flow/lp.mk``. ``make handoff`` runs whatever stage of the frozen and the
+changed levels is out of date, and takes the layouts and views of the grade,
+the low-power version and the square as they are built (for the square,
+``make tc_cluster_square-final tc_cluster_square-views``).
 
 Estimates
 =========
@@ -587,5 +644,8 @@ view that serves every corner. Whatever passes through it is therefore an
 estimate: the slice's SS and FF views of paths through the SRAMs, flat timing
 of those paths (which takes 10% of derate on the SRAM in place of 5%), the
 1.2 mW taken for each SRAM in the IR drop analysis, and the power figures.
+The SRAM's clock energy, which its view charges on every edge whatever
+``ce_in`` is, makes up most of the low-power version's saving, so that saving
+is an estimate as well.
 The GDS has no layout inside the SRAMs, so DRC and LVS stop at their
 boundary.

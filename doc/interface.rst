@@ -12,6 +12,11 @@ of ``clk``. A valid and ready pair transfers at an edge at which both are high.
 Below, "edge n" counts rising edges of ``clk`` from an event at edge 0, and a
 signal "at edge n" is the value registered there and seen in the cycle after it.
 
+The low-power version (``tc_slice_lp``, ``tc_cluster_lp``) drives every port
+as the version after the clamp-to-border change does, in every cycle, and
+nothing below differs for it. Its changes stay inside the slice, where the
+SRAMs' clock and write data registers are gated.
+
 Cluster ports
 =============
 

@@ -2067,3 +2067,360 @@ checks give these results.
      - every file the square reads for the slice equals the changed slice's
        hand-off, and the slice cell in the square's GDS equals the hand-off
        GDS on all 30 layers
+
+Low-power version
+=================
+
+The GPU carries twelve clusters, and at the changed design's 343.4 mW each
+the texture cache takes about 4.1 W. The low-power version fits about 3.8 W:
+at most 38.0 mW for a slice and 317 mW for the cluster (eight slices and a
+spine of 13.0 mW). Its levels are ``tc_slice_lp`` and ``tc_cluster_lp``,
+whose RTL tops are still ``tc_slice`` and ``tc_cluster``. It has the function
+of the changed design at 1.0 GHz, the same modes, ports and benches, and it is
+a drop-in for release 1.0's changed version, held as the 1.1 GHz grade is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - level
+     - kept from release 1.0's changed version
+     - held by
+   * - slice
+     - outline 92.016 x 176.580 um, pins and their order on each edge, ports,
+       places and orientations of the eight SRAMs
+     - the [frozen] items of ``signoff/tc_slice_lp.toml``, and
+       ``make dropin-slice`` for the SRAMs
+   * - cluster
+     - outline 815.184 x 206.606 um, pins and their order on each edge,
+       ports, places of the eight slices, the clock entry and the trunk
+     - the [frozen] items of ``signoff/tc_cluster_lp.toml``, and
+       ``make dropin-cluster`` for the slices, the clock entry and the trunk
+
+Every timing, drop, SLVT, insertion, skew, channel and latency target of the
+changed version holds. Setup keeps at least 20 ps at sign-off at both levels
+and flat, so that no margin is given away for power.
+
+The measure
+-----------
+
+Power is sign-off's ``power_mw`` on the level's final netlist with its
+extracted parasitics, in ``func`` at TT, with the activity of the workload run
+of the benches (``test=workload``) over the whole run, and 1.2 mW added for
+each SRAM. The cluster counts each slice with the power of the slice's own
+whole run. This is how release 1.0's changed version was measured, and the
+version's configurations change nothing in it. The workload has 14,532 cycles
+at the slice and 12,239 at the cluster, and each starts with 1,608 cycles of
+reset (11.1% and 13.1%) in which every register's gate is open.
+
+Run on release 1.0's changed layouts, the version's configurations read
+41.24 mW for the slice and 343.36 mW for the cluster again
+(``runs/lp-baseline.rst``). The spine is therefore 343.36 - 8 x 41.24 =
+13.46 mW.
+
+Where the power is
+------------------
+
+``flow/power_breakdown.py`` sums sign-off's ``power/instances.tsv`` by cell
+class and by unit. A cell whose synthesized name lost its hierarchy, and a
+buffer that layout added, counts to the unit of the first named instance that
+it drives, and clock buffers are those that the clock reaches through
+buffers, inverters and clock gates. The figures below are the cells' own
+power, without the fixed 1.2 mW of each SRAM, on release 1.0's changed slice
+and spine (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slice cells
+     - internal
+     - switching
+     - leakage
+     - slice total
+     - spine total
+   * - SRAM
+     - 8
+     - 21.559
+     - 0.035
+     - 1.031
+     - 22.626
+     - none
+   * - register
+     - 7,799
+     - 3.783
+     - 0.600
+     - 0.003
+     - 4.386
+     - 2.729
+   * - clock gate
+     - 109
+     - 0.127
+     - 0.072
+     - 0.003
+     - 0.203
+     - 0.178
+   * - clock buffer
+     - 555
+     - 0.784
+     - 1.384
+     - 0.019
+     - 2.187
+     - 2.223
+   * - other
+     - 21,797
+     - 0.599
+     - 1.634
+     - 0.003
+     - 2.236
+     - 8.331
+   * - all
+     - 30,268
+     - 26.854
+     - 3.725
+     - 1.059
+     - 31.638
+     - 13.461
+
+By unit the slice's banks take 23.42 mW (22.63 of it the SRAMs), the
+directory 2.27, the fill write stage 1.23 (0.89 of it its 512 write data
+flops), the FIFO 1.21 and the crossbar 0.92 mW. In the spine the fill
+broadcast takes 8.63 mW, two thirds of it the repeaters and stages of the
+256-bit fill bus along the strip, and the port buffers of the cluster's
+outputs 3.20 mW. The tables by unit are in ``runs/lp-baseline.rst``.
+
+The SRAM line is the surprise. The macro's Liberty view charges 1.345 pJ on
+each edge of its clock, 2.69 pJ a cycle, whatever ``ce_in`` is, and its clock
+pin sees every edge of ``clk``. ``ce_in`` is high in 32% to 36% of the
+workload's cycles by bank, 33% on average, so two thirds of the SRAMs' 21.56
+mW of clock energy falls in cycles in which they neither read nor write. Taken away, the slice's logic is 9.0
+mW, not 31.6, and the 3.24 mW that the goal asks is a third of it: the clock
+tree, sizes and thresholds alone would not reach it. So the SRAM clock is the
+first lever.
+
+The patch
+---------
+
+The RTL change is ``eco/low_power.patch``, which make applies after the
+clamp-to-border patch to a copy in ``build/lp/src`` (``make lp-src``). Each
+hunk answers one line of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - hunk
+     - change
+     - table line
+     - cycles it acts in
+   * - ``tc_bank.sv``
+     - a clock gate in front of each SRAM's clock pin, open when
+       ``sram_enable`` is high, with ``scan_en`` as its test enable
+     - SRAM, 21.56 mW internal on the clock pins
+     - every cycle without a read or a write, reset included
+   * - ``tc_fill_write.sv``
+     - a clock gate per bank on the write data registers, open with a fill
+       beat for that bank (``fill_write_valid`` and the beat's bank parity)
+     - register, ``u_fill_write``, 0.89 mW on 512 ungated flops
+     - every cycle without a beat for the bank, reset included
+
+The gate's enable is the registered ``sram_enable`` that already drives the
+macro's ``ce_in``, so the macro takes an edge exactly when it is enabled. The
+write data registers feed only the macros' ``wd_in``, which a macro reads
+only with ``we_in``, and the write data now holds its last beat instead of
+following the fill bus. No port changes in any cycle, and hit latency stays 9
+cycles. The scheduler's 64 address and 16 strobe registers, the other flops
+without a gate, were left as they are: the address must follow the read or
+fill in every enabled cycle, and the whole scheduler's registers take 0.24
+mW.
+
+The saving in the 1,608 reset cycles is counted apart. In reset
+``sram_enable`` is low, so the SRAM gates are shut there as in every idle
+cycle. At 21.56 pJ a cycle for the eight SRAMs' clocks, the reset cycles hold
+21.56 x 0.111 = 2.39 mW of the gate's saving, and those of the write data
+gates about 0.12 mW with their leaf buffers. Without any saving in reset the
+slice would read about 27.9 mW, still well inside the goal. No change was
+made that saves power in reset alone.
+
+The saving is an estimate, because it rests on the macro's model, whose
+Liberty view charges the same clock energy on an edge with ``ce_in`` low as
+with it high. Behind the gate the macro sees only enabled edges, so the
+version's own figure does not depend on that. The changed design's does: a
+compiled SRAM that spends no clock energy while disabled would have given the
+changed slice about 41.24 - 21.56 x 0.67 = 26.8 mW. The SRAM gates would then
+save nothing, and the version would save about 1.4 mW a slice over the
+changed design, from the write data gates and its layout, instead of 15.8.
+
+Equivalence
+-----------
+
+``make tc_slice_lp-equiv-changed`` proves the version's synthesized slice
+equal to the changed RTL from reset on, with every SRAM's ``clk`` and
+``wd_in`` pins left out in both designs. The proof compares the slice's
+outputs and the SRAMs' ``ce_in``, ``we_in`` and ``addr_in``, with registers
+matched by behaviour rather than one to one, and takes the SRAMs' outputs as
+free values, so the logic that reads them agrees for any read data. It shows
+that the patch changes nothing at the ports or at those SRAM pins. It says
+nothing of the two gates themselves, since the gated clock and the write
+data drive only the pins that are left out. Run with the pins compared, the
+proof fails at exactly the eight ``clk`` pins and the 512 write data
+registers, which the patch changes by design (``runs/lp-layout.rst``), and
+``make tc_slice_lp-equiv-changed-bad`` shows it failing at ``wd_in`` when only
+``clk`` is left out.
+
+The gates are checked in simulation. ``make lp-sim`` runs every run of both
+benches on the version's copy with the checkers of ``tests/lp_gate_checks.sv``
+bound in: each SRAM's gated clock rises in exactly the cycles whose edge
+found ``sram_enable`` high, and each bank's write data clock in exactly those
+with a fill beat for the bank. ``make lp-sim-bad`` shows them failing on two
+faults made with ``tests/cases``, SRAM gates that open for writes alone and
+write data gates that open with every beat. The benches alone would miss
+some dropped edges. The SRAM model makes its output unknown after an edge
+without ``ce_in``, to show a design that reads stale data, but behind the gate
+the macro sees no such edge and its output holds, so a dropped read of the
+same word as the read before it returns the right texels. The logic that
+reads the output is the changed design's, proved equal above and verified
+with that guard. The scan check shifts through the write data registers,
+whose gates must pass the shift clock on their test enable. The SRAM gates'
+test enable is not exercised by any check, since no scan chain runs through
+an SRAM.
+
+Flow of the version
+-------------------
+
+``flow/lp.mk`` calls each level's targets with the version's sources, the
+changed version's constraints, the version's settings and its sign-off
+configuration, and builds in ``build/lp``. The settings,
+``flow/tc_slice_lp/setup.tcl`` and ``flow/tc_cluster_lp/setup.tcl``, are
+sourced after each level's own.
+
+At the slice, each SRAM's clock leaf, now its clock gate, moves off the end
+of its row over the first strap inside it (``flow/tc_slice/sram_clock.tcl``),
+as in the 1.1 GHz slice. Registers stand at the data ports as in the changed
+slice, scan inputs always take a port buffer, and every port buffer is kept
+from later repair. Slew and capacitance are repaired again after hold repair
+on the global routes. At the cluster, ``req_valid`` takes the plain port
+buffer in place of ``HB2xp67``. The runs that called for each of these are in
+``runs/lp-layout.rst``.
+
+The clock tree keeps the changed version's cells and settings. Its cell count
+fell from 555 buffers and 109 gates to 457 and 125, since the SRAM leaves now
+hang behind their gates and the write data behind eight more. Unlike every
+gate of the changed design, the 16 new gates stay shut in reset: neither the
+SRAM nor the write data registers have a reset, so they need no edge there. Each gate drives
+its registers through the tree builder's leaves, which keep within the gate's
+Liberty ``max_capacitance``, and sign-off's electrical check reads every
+clock net's capacitance and slew.
+
+The other levers of the plan were each measured on the slice and not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - lever
+     - power (mW)
+     - outcome
+   * - LVT clock buffers and gates in place of SLVT
+     - +0.08
+     - slower leaves needed more of them; insertion 242 to 260 ps against 205
+       to 219 ps. Not taken.
+   * - power recovery on the global routes, setup margin 50, 30 and 20 ps
+     - 0.00
+     - the repair took each attempt back, as it cost slack or saved nothing.
+       Not taken.
+   * - leaves aimed at 55 ps of slew in place of 37.5 ps
+     - -0.18
+     - 426 leaf buffers against 457; the saving is under 1% of the slice
+       and the clock slew would move toward sign-off's 60 ps limit. Not
+       taken.
+
+The spine keeps its design. Its registers are gated already, two thirds of
+its power is the fill bus's wire, and the cluster's goal holds by far with
+the version's slices. Built again around the new slices, it reads 13.71 mW,
+0.25 mW more than before and 0.71 mW over the 13.0 mW share that the plan
+gave it, mostly in the port buffers of the return data (3.53 mW against
+3.20). No spine lever was taken, since the cluster is 100 mW under its goal.
+
+Targets of the version
+----------------------
+
+The targets are those of the changed version, with the power goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - the low-power version
+   * - power, ``func`` at TT, the workload's whole run
+     - at most 38.0 mW slice and 317 mW cluster
+   * - core clock, both levels and flat
+     - 1.0 GHz at SS, with at least 20 ps of setup slack at sign-off; hold at
+       SS and FF
+   * - insertion delay
+     - at most 600 ps
+   * - skew across both levels
+     - at most 100 ps
+   * - SLVT share
+     - at most 32% of each level and of the whole
+   * - static IR drop, of 0.7 V
+     - 0.5% slice and 1.5% cluster, each SRAM at 1.2 mW
+   * - channels, die area, outlines
+     - those of the changed version, kept
+   * - hit latency
+     - at most 12 cycles (9 as designed)
+   * - merged, conflict throughput
+     - 2.0 and 1.0 footprints per cycle
+
+The version is signed off by ``signoff/tc_slice_lp.toml`` and
+``signoff/tc_cluster_lp.toml``, with the locked limits
+``signoff/tc_slice_lp.limits.toml`` and ``signoff/tc_cluster_lp.limits.toml``.
+The project's own checks on it are ``make lp-checks`` (scan shift through
+every chain, the four-state runs and the drop-in checks) and ``make flat-lp``
+(flat timing in both modes at SS and FF, insertion delay and skew, the SLVT
+share and the floorplan checks of both levels on the final layouts), and
+``make lp-bad`` shows each of them failing on a bad input from
+``tests/cases`` made from the version's own files. The SDCs set no slew limit
+on clock paths, so there is no clock slew check of the project's own.
+
+On the layouts of the whole runs (``runs/lp-signoff.rst``) the checks give
+these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - power, sign-off (``func``, TT, whole run)
+     - slice 25.41 mW (goal 38.0), of which the SRAMs 8.20 mW and their fixed
+       9.60 mW; cluster 216.95 mW (goal 317), eight slices at 25.41 mW and
+       the spine at 13.71 mW
+   * - setup and hold, sign-off
+     - slice +78.1 ps and +12.2 ps; cluster +38.6 ps and +1.0 ps (a scan
+       input of the spine to a scan flop's test input, at FF)
+   * - flat timing (``make flat-lp``)
+     - met in ``func`` and ``shift`` at SS and FF. Worst setup +41.2 ps
+       (``func`` at SS), worst hold +4.9 ps (the same scan input, at FF)
+   * - flat clock (``make flat-lp``)
+     - insertion delay 525.4 ps at SS (limit 600 ps), skew 61.1 ps at SS and
+       46.7 ps at FF over 65,553 registers (limit 100 ps)
+   * - cells (``make flat-lp``)
+     - SLVT 1.8% of the whole, 1.8% of the slice and 2.0% of the spine
+       (limit 32%)
+   * - static drop, sign-off
+     - slice 0.21% VDD and 0.20% VSS (0.5%); cluster 0.62% VDD and 0.77%
+       VSS (1.5%)
+   * - floorplan and drop-in (``make flat-lp``, ``make lp-checks``)
+     - every target met on both final layouts; slice utilization 51.8%; the
+       drop-in check passes 825 items of the slice and 4,189 of the cluster
+   * - scan and four-state (``make lp-checks``)
+     - 6 of 6 slice chains and 50 of 50 cluster chains shift intact, 65,553
+       flops, 1,299 to 1,609 a chain; the four-state runs pass on the RTL of
+       both levels and on the slice's synthesized netlist
+   * - gate checkers (``make lp-sim``)
+     - every run of both benches passes with the checkers bound in; hit
+       latency 9 cycles, merged 2.0 and conflict 1.0 footprints a cycle
+   * - equivalence with the changed RTL (``make tc_slice_lp-equiv-changed``)
+     - equivalent with the SRAMs' ``clk`` and ``wd_in`` left out

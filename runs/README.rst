@@ -374,6 +374,54 @@ review or a failing test, and a record here.
      - the changed slice's
      - 157,576
      - 59c8bb7
+   * - `lp-baseline`_
+     - tc_slice_lp, tc_cluster_lp
+     - sign-off's power on release 1.0's changed layouts
+     -
+     -
+     -
+     -
+     -
+     - 30,260
+     - 51.9%
+     - 16,248
+     - a1c9b8a
+   * - `lp-layout`_
+     - tc_slice_lp
+     - routed, GDS (whole run 3's layout)
+     - +62.7
+     - 0
+     - +12.9
+     -
+     - 0
+     - 29,753
+     - 51.8%
+     - 16,248
+     - a1c9b8a
+   * - `lp-layout`_
+     - tc_cluster_lp
+     - routed, GDS
+     - +33.5
+     - 0
+     - +12.7
+     -
+     - 0
+     - 17,759 own
+     - the slice's
+     - 168,422
+     - 91377a5
+   * - `lp-signoff`_
+     - tc_slice_lp, tc_cluster_lp
+     - sign-off, both PASS (25.41 and 216.95 mW)
+     - +78.1 slice, +38.6 cluster
+     - 0
+     - +12.2, +1.0
+     -
+     - 0
+     - 29,753, 17,759 own
+     - 51.8%
+     - 16,248, 168,422
+     - 91377a5
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -395,3 +443,6 @@ review or a failing test, and a record here.
 .. _make-signoff-release11: make-signoff-release11.rst
 .. _square-layout: square-layout.rst
 .. _make-signoff-release12: make-signoff-release12.rst
+.. _lp-baseline: lp-baseline.rst
+.. _lp-layout: lp-layout.rst
+.. _lp-signoff: lp-signoff.rst
