@@ -2303,6 +2303,15 @@ on the global routes. At the cluster, ``req_valid`` takes the plain port
 buffer in place of ``HB2xp67``. The runs that called for each of these are in
 ``runs/lp-layout.rst``.
 
+.. figure:: images/tc_slice_lp_route.png
+   :width: 190
+
+   The routed low-power slice (``make tc_slice_lp-route-picture``).
+
+.. figure:: images/tc_cluster_lp_route.png
+
+   The routed low-power cluster (``make tc_cluster_lp-route-picture``).
+
 The clock tree keeps the changed version's cells and settings. Its cell count
 fell from 555 buffers and 109 gates to 457 and 125, since the SRAM leaves now
 hang behind their gates and the write data behind eight more. Unlike every

@@ -24,7 +24,7 @@ TC_CLUSTER_LP_VARS = TC_CLUSTER_BUILD=$(TC_CLUSTER_LP_BUILD) \
   TC_CLUSTER_SDC=$(LP_CONSTRAINTS)/tc_cluster_func.sdc \
   TC_CLUSTER_SDC_ALL="$(addprefix $(LP_CONSTRAINTS)/,tc_cluster_func.sdc tc_cluster_shift.sdc)" \
   TC_CLUSTER_SETTINGS=$(TC_CLUSTER_LP_SETTINGS) TC_CLUSTER_SIGNOFF=signoff/tc_cluster_lp.toml \
-  TC_CLUSTER_PICTURE_NAME=tc_cluster_lp
+  TC_CLUSTER_PICTURE_NAME=tc_cluster_lp TC_CLUSTER_PICTURE_WIDTH=1400
 
 tc_slice_lp-%: lp-src
 	@$(MAKE) --no-print-directory tc_slice-$* $(TC_SLICE_LP_VARS)
