@@ -46,7 +46,7 @@ ci:
 # slice's hand-off views, the sign-off command on each configuration, and the
 # project's own checks and flat timing on the routed layouts of every version.
 # The steps run side by side within SIGNOFF_THREADS threads (15), with at most
-# SIGNOFF_HEAVY (2) sign-off runs of a cluster at once for their memory. A
+# SIGNOFF_HEAVY (3) sign-off runs of a cluster at once for their memory. A
 # step runs even when an unrelated one failed, and the target fails at the end
 # if any did. A sign-off step passes on SIGNOFF PASS alone. Logs, the schedule
 # and the summary go to build/make_signoff.

@@ -19,8 +19,9 @@ check_threads=4
 
 # A cluster's sign-off run needs more memory than a slice's: the low-power
 # version's whole runs peaked at 9.0 GB at the cluster and 6.2 GB at the
-# slice. At most SIGNOFF_HEAVY cluster runs go at once.
-heavy_budget=${SIGNOFF_HEAVY:-2}
+# slice. At most SIGNOFF_HEAVY cluster runs go at once. Release 1.3's run
+# took two and waited on them for an hour; three used under 28 GB.
+heavy_budget=${SIGNOFF_HEAVY:-3}
 
 # sign_off NAME CONFIG NEEDS
 sign_off() {
