@@ -595,7 +595,9 @@ build one folder.
 Release 1.0 is commit b1acf37: its views are the ones that ``make handoff``
 builds from that commit, and ``make signoff`` builds them on the way to the
 sign-off runs of both levels and both versions
-(``runs/make-signoff-release.rst``).
+(``runs/make-signoff-release.rst``). Release 1.3, commit 4bd83f1, builds the views of
+all five versions the same way, the low-power version's among them
+(``runs/make-signoff-release13.rst``).
 
 .. list-table::
    :header-rows: 1

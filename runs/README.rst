@@ -422,6 +422,18 @@ review or a failing test, and a record here.
      - 51.8%
      - 16,248, 168,422
      - 91377a5
+   * - `make-signoff-release13`_
+     - all levels, all five versions
+     - sign-off, all nine PASS, and the low-power version's ``--release``
+     - +38.6 low-power cluster
+     - 0
+     - +1.0
+     -
+     - 0
+     - 17,759 low-power spine
+     - 51.8%
+     - 168,422
+     - 4bd83f1
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -446,3 +458,4 @@ review or a failing test, and a record here.
 .. _lp-baseline: lp-baseline.rst
 .. _lp-layout: lp-layout.rst
 .. _lp-signoff: lp-signoff.rst
+.. _make-signoff-release13: make-signoff-release13.rst

@@ -11,7 +11,10 @@ The design is eight identical hardened slices (`tc_slice`) and the top level
 late change (`tc_slice_fast`, `tc_cluster_fast`) is built from the same RTL
 and floorplans as a drop-in for it. A square derivative, `tc_cluster_square`,
 places the same changed slices in two rows of four facing the spine's
-channel, for a GPU that feeds the cache from the north and the south.
+channel, for a GPU that feeds the cache from the north and the south. A
+low-power version of the changed design (`tc_slice_lp`, `tc_cluster_lp`)
+gates each SRAM's clock and the fill write data, and is a drop-in for it at
+1.0 GHz.
 
 ![routed cluster](doc/images/tc_cluster_route.png)
 
@@ -25,6 +28,48 @@ mirrored neighbours in the south row, the spine in the middle channel and
 the east column under the L2 pins (run 6 of `runs/square-layout.rst`).
 
 ## Status
+
+The low-power version (`signoff/tc_slice_lp.toml`, `signoff/tc_cluster_lp.toml`)
+passes whole sign-off runs at both levels on the layouts of commit 91377a5:
+SIGNOFF PASS with 25.41 mW for the slice against its 38.0 mW goal and
+216.95 mW for the cluster against 317 mW, where release 1.0's changed
+version reads 41.24 and 343.36 mW with the same configurations
+(`runs/lp-baseline.rst`, `runs/lp-signoff.rst`). The project's checks pass
+on the same layouts (`make lp-checks`, `make flat-lp`, `make lp-sim`, `make
+tc_slice_lp-equiv-changed`), and each is seen to fail on a bad input (`make
+lp-bad`, `make lp-sim-bad`).
+
+Release 1.3 is signed off: the low-power version, commit 4bd83f1, beside
+releases 1.0 to 1.2. One `make signoff` on a fresh clone of 4bd83f1, with
+an empty build folder, an empty HOME and the locked files beside it,
+rebuilt every level of all five versions and gave SIGNOFF PASS for all nine
+configurations with every project check passing, in 192 minutes with its
+steps side by side; `signoff run --release` then gave SIGNOFF PASS for
+`tc_slice_lp` and `tc_cluster_lp` in the same clone, with nothing pending
+(`runs/make-signoff-release13.rst`). The rebuilt layouts of all nine levels
+equal the project's build, and those of the earlier releases the layouts
+that they signed off. The low-power version adds repair settings to the
+levels' shared scripts, each off by default, and moves the SRAM clock leaf
+script beside the slice's stages; the earlier configurations gave their
+figures again in the same run. Later commits change records, documents, the
+picture targets, the tool notes and the number of cluster sign-off runs that
+`make signoff` lets go at once.
+
+The version is the changed design with `eco/low_power.patch`, which make
+applies to a copy after the clamp-to-border patch: a clock gate in front of
+each SRAM, open in the cycles with a read or a write, and one on each bank's
+fill write data, open with a beat for that bank. Sign-off's power table of
+the changed slice put 21.6 of its 31.6 mW of cell power on the SRAMs' clock
+pins, which the SRAM's Liberty view charges on every edge whether or not
+the macro is enabled, and the SRAMs are enabled in a third of the cycles.
+That saving is therefore an estimate on the SRAM's model: with a compiled
+SRAM that spends little clock energy while disabled, the changed slice
+itself would read about 26.8 mW and the version would save about 1.4 mW a
+slice. No port changes in any cycle. Both levels are built afresh at 1.0 GHz
+on release 1.0's floorplans and are drop-ins for the changed version
+(`make dropin`, held to its outlines, pins, SRAMs, slice places and trunk).
+The way there, with the levers that were measured and not taken, is in
+`runs/lp-layout.rst` and the specification's section on the version.
 
 Release 1.2 is signed off: the square cluster, commit 59c8bb7, beside
 releases 1.0 and 1.1. One `make signoff` on a fresh clone of 59c8bb7, with
@@ -157,10 +202,42 @@ Closed:
 - release 1.2: `make signoff` on a fresh clone, SIGNOFF PASS for all seven
   configurations with every project check passing, and `signoff run
   --release` on the square, SIGNOFF PASS
+- the low-power version: the baseline and the power table of the changed
+  design, the patch with the table line of each hunk, both levels from
+  synthesis to GDS, their hand-off (`build/handoff/lp`), SIGNOFF PASS for
+  both in whole runs with both power goals met, review rows P1 to P5 and
+  L1 to L6, and the project's checks on it: scan through all chains,
+  four-state, flat timing in every mode and corner, insertion delay, skew,
+  SLVT share, floorplan and drop-in checks (`make lp-checks`, `make
+  flat-lp`), the checkers of its new gates in every bench run (`make
+  lp-sim`) and the proof against the changed RTL (`make
+  tc_slice_lp-equiv-changed`); each is seen to fail on a bad input (`make
+  lp-bad`, `make lp-sim-bad`)
+- release 1.3: `make signoff` on a fresh clone, SIGNOFF PASS for all nine
+  configurations with every project check passing, and `signoff run
+  --release` on the low-power version's two, SIGNOFF PASS
+- `make signoff` runs its steps side by side within 15 threads
+  (`tests/make_signoff.sh`, sharing CI's scheduler in `tests/steps.sh`)
 
 Open:
+- the low-power version's saving rests on the SRAM's model, which charges
+  its clock energy on every edge whether or not the macro is enabled; with
+  a compiled SRAM that spends little clock energy while disabled, the gates
+  in front of the SRAMs would save almost nothing (the specification's
+  section on the version). The SRAM gates' test enable is exercised by no
+  check, since no scan chain runs through an SRAM
+- the low-power cluster's thinnest margin is hold at FF from the spine's
+  scan input `scan_in[49]` to a skid's scan flop, +1.0 ps at sign-off and
+  +4.9 ps flat; the rebuilt spine reads 13.71 mW, over the 13.0 mW share
+  that the plan gave it, with the cluster 100 mW under its goal
+  (`runs/lp-signoff.rst`)
+- the levers of the plan other than gating (an LVT tree, power recovery in
+  repair, leaves aimed at a slower slew) were measured on the slice and not
+  taken: the first cost power, the repair took the second back, and the
+  third saved 0.18 mW for a clock slew nearer its limit (`runs/lp-layout.rst`)
 - sign-off's own bench still counts five slice mutants as surviving in every
-  version, the grade's included (both draws pass their bars): four are
+  version, the grade's and the low-power version's included (both draws
+  pass their bars): four are
   caught by the checkers that `make sim` binds into the clock gates, which
   sign-off's flattened bench cannot bind, and one is shown equivalent by a
   proof (`runs/signoff-tc_slice-shrink.rst`)
@@ -203,30 +280,37 @@ equal those of commit c8bd0c6 (`runs/fast-layout.rst`,
 release 1.2, commit 59c8bb7: `make signoff` on a fresh clone and `signoff
 run --release` there (`runs/make-signoff-release12.rst`), whose layout
 equals run 6 of `runs/square-layout.rst`; its slice is the changed slice as
-signed off, so the slice's rows read as in that column. Timing is at
-sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates, on
-extracted parasitics; flat timing, insertion delay and skew come from `make
-flat`, `make flat-eco`, `make flat-fast` and `make flat-square`.
+signed off, so the slice's rows read as in that column. Figures of the
+low-power version are those of release 1.3, commit 4bd83f1: `make signoff`
+on a fresh clone and `signoff run --release` there
+(`runs/make-signoff-release13.rst`), whose layouts equal those of its whole
+runs on the scripts of commit 91377a5 (`runs/lp-signoff.rst`). Power is sign-off's figure
+at TT on the workload run of the benches, with 1.2 mW for each SRAM. Timing
+is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates,
+on extracted parasitics; flat timing, insertion delay and skew come from
+`make flat`, `make flat-eco`, `make flat-fast`, `make flat-square` and `make
+flat-lp`.
 
-| target | specification | frozen | with the late change | 1.1 GHz grade | square cluster |
-|---|---|---|---|---|---|
-| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps | the changed slice's |
-| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps | setup +75.9 ps, hold +15.8 ps |
-| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps | setup +41.2 ps, hold +8.3 ps |
-| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps | 468.0 ps |
-| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps | 86.7 ps |
-| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
-| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 |
-| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's |
-| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) | spine 10,153 (259,086 routed) |
-| SRAM macros | 64 | 64 | 64 | 64 | 64 |
-| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | the changed slice's |
-| die area | 16,250 um2 slice, 168,450 um2 cluster, 165,000 um2 square | 16,248 um2, 168,422 um2 | unchanged | unchanged | 157,576 um2 |
-| instances in place after the ECO | at least 97% | | 99.14% | | |
-| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too |
-| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% |
-| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS | 0.29%; 1.08% VDD, 1.04% VSS |
-| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 |
+| target | specification | frozen | with the late change | 1.1 GHz grade | square cluster | low-power version |
+|---|---|---|---|---|---|---|
+| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps | the changed slice's | setup +78.1 ps, hold +12.2 ps |
+| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps | setup +75.9 ps, hold +15.8 ps | setup +38.6 ps, hold +1.0 ps |
+| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps | setup +41.2 ps, hold +8.3 ps | setup +41.2 ps, hold +4.9 ps |
+| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps | 468.0 ps | 525.4 ps |
+| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps | 86.7 ps | 61.1 ps |
+| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 |
+| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's | 26,889 (29,753 routed) |
+| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) | spine 10,153 (259,086 routed) | spine 11,922 (255,783 routed) |
+| SRAM macros | 64 | 64 | 64 | 64 | 64 | 64 |
+| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | the changed slice's | 51.8% |
+| die area | 16,250 um2 slice, 168,450 um2 cluster, 165,000 um2 square | 16,248 um2, 168,422 um2 | unchanged | unchanged | 157,576 um2 | unchanged |
+| power, `func` at TT, workload | 38.0 mW slice and 317 mW cluster for the low-power version | 40.97 mW, 341.24 mW | 41.24 mW, 343.36 mW | 45.48 mW, 376.99 mW | the changed slice's, 340.63 mW | 25.41 mW, 216.95 mW |
+| instances in place after the ECO | at least 97% | | 99.14% | | | |
+| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too | unchanged |
+| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% | 1.8% |
+| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS | 0.29%; 1.08% VDD, 1.04% VSS | 0.21%; 0.62% VDD, 0.77% VSS |
+| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 | unchanged |
 
 Cell counts leave out fill, taps and decap, and count cells as placed: the
 placement stage's layout, before the clock tree, repair and hold buffers,
@@ -240,7 +324,9 @@ and 30,356 routed, and its spine 11,305 and 17,580; sign-off counts 26,652
 cells per slice and 8,152 in the spine, 221,368 in all. The square's spine
 has 10,153 cells as placed and 17,006 routed, beside eight changed slices of
 30,260 routed cells each; sign-off counts 8,011 cells in its spine and
-217,994 in all.
+217,994 in all. The low-power slice has 26,889 cells as placed and 29,753
+routed, and its spine 11,922 and 17,759; sign-off counts 26,003 cells per
+slice and 8,034 in the spine, 216,058 in all.
 
 ## Use
 
@@ -260,12 +346,18 @@ floorplan check and early sign-off checks, and the grade's slice through
 placement with the same checks and its drop-in check against the frozen
 slice's floorplan (`make tc_slice_fast-ci`). It also runs the lock and
 design checks of the square cluster and its flow through global placement
-(`make tc_cluster_square-ci`). The steps run side by side within `CI_JOBS`
-threads (15 by default), each at a fixed thread count and the layout stages
-at eight, as in the releases. It ends with a line `ci: N passed, M failed`.
-`.ci/run` on a fresh clone of commit d79c37a, with an empty HOME and
-nothing else running, passed all 16 steps in 13 minutes 46 seconds (826 s,
-the longest step the cluster's function checks at 789 s).
+(`make tc_cluster_square-ci`), the lock, design and bench checks of both
+levels of the low-power version, its benches with the checkers of its new
+clock gates (`make lp-sim`), and its slice through placement with the same
+checks as the grade's and the proof against the changed RTL (`make
+tc_slice_lp-ci`). The steps run side by side within `CI_JOBS` threads (15
+by default), each at a fixed thread count and the layout stages at eight,
+as in the releases (`tests/ci.sh`, with the scheduler in `tests/steps.sh`).
+It ends with a line `ci: N passed, M failed`. `.ci/run` on a fresh clone of
+commit fb02946, with an empty HOME, passed all 20 steps in 15 minutes 18
+seconds (918 s, the longest step the cluster's function checks at 716 s);
+one sign-off run of release 1.3's `make signoff` at four threads was still
+running beside it.
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
@@ -274,19 +366,24 @@ outside CI), `make place` (both levels through placement),
 `make tc_slice_eco-final tc_cluster_eco-final` (the ECO on both levels),
 `make tc_slice_fast-final tc_cluster_fast-final` (the 1.1 GHz grade, and
 `tc_slice_fast-STAGE` or `tc_cluster_fast-STAGE` for any stage of the
-levels), `make tc_cluster_square-final` (the square cluster, and
+levels), `make tc_slice_lp-final tc_cluster_lp-final` (the low-power
+version, and `tc_slice_lp-STAGE` or `tc_cluster_lp-STAGE` for any stage),
+`make lp-src` and `make lp-sim` (its patched copy and its benches with the
+gate checkers), `make tc_cluster_square-final` (the square cluster, and
 `tc_cluster_square-STAGE` for any of its stages), `make handoff` (the views
 of every version in `build/handoff`), `make checks`, `make flat`,
 `make eco-checks`, `make flat-eco`, `make fast-checks`, `make flat-fast`,
-`make dropin`, `make square-checks`, `make flat-square`,
+`make dropin`, `make lp-checks`, `make flat-lp`,
+`make tc_slice_lp-equiv-changed`, `make square-checks`, `make flat-square`,
 `make square-slice-views` and `make tc_cluster_square-hold-classes` (the
 project's own checks), `make flat-budgets-eco` and `make
 flat-budgets-square` (the cluster's share of each slice port group),
-`make checks-bad`, `make flat-bad`, `make square-bad` and `make
-square-slice-views-bad` (the same checks on bad inputs), and `make
-signoff`, which rebuilds every level and version from a clean checkout,
-runs the sign-off command on all seven configurations and the project's
-checks (outside CI).
+`make checks-bad`, `make flat-bad`, `make square-bad`, `make
+square-slice-views-bad`, `make lp-bad` and `make lp-sim-bad` (the same
+checks on bad inputs), and `make signoff`, which rebuilds every level and
+version from a clean checkout, runs the sign-off command on all nine
+configurations and the project's checks, side by side within 15 threads
+(outside CI; `tests/make_signoff.sh`).
 
 ## What it needs
 
