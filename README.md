@@ -44,7 +44,7 @@ releases 1.0 to 1.2. One `make signoff` on a fresh clone of 4bd83f1, with
 an empty build folder, an empty HOME and the locked files beside it,
 rebuilt every level of all five versions and gave SIGNOFF PASS for all nine
 configurations with every project check passing, in 192 minutes with its
-steps side by side; `signoff run --release` then gave SIGNOFF PASS for
+steps side by side; `signoff run --release` gave SIGNOFF PASS for
 `tc_slice_lp` and `tc_cluster_lp` in the same clone, with nothing pending
 (`runs/make-signoff-release13.rst`). The rebuilt layouts of all nine levels
 equal the project's build, and those of the earlier releases the layouts
