@@ -13,6 +13,8 @@ include flow/eco_cluster.mk
 include flow/fast.mk
 include flow/square.mk
 include flow/lp.mk
+include flow/spare.mk
+include flow/spare_checks.mk
 include flow/handoff.mk
 include flow/flat.mk
 include tb/sim.mk

@@ -191,4 +191,9 @@ check_wire_layers $top_layer
 check_scan_chains $chain_ports $chain_length_limit "scan flops in [llength $chain_ports] chains"
 check_scan_enable $scan_enable_fanout "SE pins"
 
+# spare islands against their plan, on a layout that has them
+if {[info exists ::env(CHECK_SPARES)]} {
+  check_spares $::env(CHECK_SPARES)
+}
+
 check_verdict $::env(CHECK_DEF)

@@ -56,9 +56,11 @@ TC_CLUSTER_PORT_SDCS := $(foreach mode,$(VIEW_MODES),$(TC_CLUSTER_BUILD)/tc_clus
 TC_CLUSTER_FLOORPLAN_SCRIPT ?= flow/tc_cluster/floorplan.tcl
 TC_CLUSTER_CHECK_SCRIPT ?= flow/tc_cluster/check_floorplan.tcl
 
-# A grade's settings come with the scripts beside them
+# A grade's settings come with the scripts beside them, and the files that
+# they source from elsewhere
 TC_CLUSTER_GRADE_FILES := $(if $(TC_CLUSTER_SETTINGS),$(sort $(TC_CLUSTER_SETTINGS) $(wildcard $(dir $(TC_CLUSTER_SETTINGS))*.tcl)))
-TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl $(TC_CLUSTER_GRADE_FILES) flow/tc_cluster/scan.tcl \
+TC_CLUSTER_SOURCED ?=
+TC_CLUSTER_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_cluster/setup.tcl $(TC_CLUSTER_GRADE_FILES) $(TC_CLUSTER_SOURCED) flow/tc_cluster/scan.tcl \
   flow/lib/scan.tcl $(TC_CLUSTER_SDC_ALL) $(TC_CLUSTER_SLICE_VIEWS) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_cluster-synth tc_cluster-floorplan tc_cluster-place tc_cluster-clock tc_cluster-repair \
@@ -156,8 +158,9 @@ $(TC_CLUSTER_VIEWS) $(TC_CLUSTER_PORT_SDCS) &: $(TC_CLUSTER_BUILD)/views.stamp
 	  $(tc_cluster_clocked_env));)
 
 # floorplan and scan targets on the placed cluster
+TC_CLUSTER_SPARE_CHECK ?=
 tc_cluster-check: $(TC_CLUSTER_BUILD)/place.odb
-	$(tc_cluster_env) CHECK_DEF=$(TC_CLUSTER_BUILD)/place.def \
+	$(tc_cluster_env) $(TC_CLUSTER_SPARE_CHECK) CHECK_DEF=$(TC_CLUSTER_BUILD)/place.def \
 	  $(call timed,$(TC_CLUSTER_BUILD)/check,$(call LAYOUT_SCRIPT,$(TC_CLUSTER_CHECK_SCRIPT)))
 
 # sign-off's early checks on the placed cluster

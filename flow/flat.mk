@@ -99,13 +99,13 @@ final-floorplan: final-floorplan-slice final-floorplan-cluster
 
 final-floorplan-slice:
 	@mkdir -p $(FLAT_DIR)
-	$(tc_slice_env) CHECK_DEF=$(FLAT_SLICE_DEF) $(if $(FLAT_SLICE_RESERVE_UM2),CHECK_RESERVE_UM2=$(FLAT_SLICE_RESERVE_UM2)) \
+	$(tc_slice_env) $(TC_SLICE_SPARE_CHECK) CHECK_DEF=$(FLAT_SLICE_DEF) $(if $(FLAT_SLICE_RESERVE_UM2),CHECK_RESERVE_UM2=$(FLAT_SLICE_RESERVE_UM2)) \
 	  $(call timed,$(FLAT_DIR)/floorplan_slice,$(call LAYOUT_SCRIPT,flow/check_floorplan.tcl))
 	@grep -E '^(ok|FAIL|check_floorplan)' $(FLAT_DIR)/floorplan_slice.log
 
 final-floorplan-cluster:
 	@mkdir -p $(FLAT_DIR)
-	$(tc_cluster_env) BLOCK_DIR=$(FLAT_SLICE_BUILD) CHECK_DEF=$(FLAT_CLUSTER_DEF) \
+	$(tc_cluster_env) $(TC_CLUSTER_SPARE_CHECK) BLOCK_DIR=$(FLAT_SLICE_BUILD) CHECK_DEF=$(FLAT_CLUSTER_DEF) \
 	  $(call timed,$(FLAT_DIR)/floorplan_cluster,$(call LAYOUT_SCRIPT,$(TC_CLUSTER_CHECK_SCRIPT)))
 	@grep -E '^(ok|FAIL|note|check_floorplan)' $(FLAT_DIR)/floorplan_cluster.log
 

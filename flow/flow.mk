@@ -82,9 +82,10 @@ TC_SLICE_FINAL := $(addprefix $(TC_SLICE_BUILD)/final.,odb def v spef gds)
 TC_SLICE_GDS := $(foreach vt,$(TC_SLICE_VT) $(TC_SLICE_CLOCK_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE_GDS = klayout -zz -r flow/merge_gds.py
 
-# A grade's settings come with the scripts beside them
+# A grade's settings come with the scripts beside them, and the files that they source from elsewhere
 TC_SLICE_GRADE_FILES := $(if $(TC_SLICE_SETTINGS),$(sort $(TC_SLICE_SETTINGS) $(wildcard $(dir $(TC_SLICE_SETTINGS))*.tcl)))
-TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl $(TC_SLICE_GRADE_FILES) flow/tc_slice/scan.tcl flow/lib/scan.tcl \
+TC_SLICE_SOURCED ?=
+TC_SLICE_LAYOUT_COMMON := flow/lib/common.tcl flow/tc_slice/setup.tcl $(TC_SLICE_GRADE_FILES) $(TC_SLICE_SOURCED) flow/tc_slice/scan.tcl flow/lib/scan.tcl \
   $(TC_SLICE_SDC_ALL) tools/tools.mk tools/stage.tcl
 
 .PHONY: tc_slice-synth tc_slice-floorplan tc_slice-place tc_slice-clock tc_slice-repair tc_slice-groute \
@@ -175,9 +176,11 @@ $(TC_SLICE_VIEWS) $(TC_SLICE_PORT_SDCS) &: $(TC_SLICE_BUILD)/views.stamp
 	$(foreach corner,$(TC_SLICE_CORNERS),$(call view_session,$(TC_SLICE_BUILD),tc_slice,$(corner),$(call tc_slice_insertion,$(corner)),$(TC_SLICE_VIEW_STAGE),$(TC_SLICE_VIEW_SPEF),\
 	  $(tc_slice_clocked_env));)
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design; a version with spare
+# islands names their plan and bounds in TC_SLICE_SPARE_CHECK
+TC_SLICE_SPARE_CHECK ?=
 tc_slice-check: $(TC_SLICE_BUILD)/place.odb
-	$(tc_slice_env) CHECK_DEF=$(TC_SLICE_BUILD)/place.def $(call LAYOUT_SCRIPT,flow/check_floorplan.tcl)
+	$(tc_slice_env) $(TC_SLICE_SPARE_CHECK) CHECK_DEF=$(TC_SLICE_BUILD)/place.def $(call LAYOUT_SCRIPT,flow/check_floorplan.tcl)
 
 # equivalence with the RTL: the synthesized netlist, and the placed one with scan held off
 tc_slice-equiv: $(TC_SLICE_BUILD)/synth.v

@@ -345,3 +345,421 @@ proc check_verdict {def} {
   }
   puts "check_floorplan: all targets met in $def"
 }
+
+# Spare cells
+
+# Faults beyond the first ten of a list are counted, not listed
+proc fault_each {messages what} {
+  foreach message [lrange $messages 0 9] { fault $message }
+  if {[llength $messages] > 10} { fault "[llength $messages] $what in all" }
+}
+
+# What every spare island holds, by master: name, pattern, kind in the plan
+# and count. Gates are of x1 drive or more, so no xp master matches.
+set spare_island_content {
+  {SDFH {^SDFHx[0-9]+_} flop 2}
+  {NAND2 {^NAND2x[0-9]+(p[0-9]+)?_} gate 2}
+  {NOR2 {^NOR2x[0-9]+(p[0-9]+)?_} gate 2}
+  {INV {^INVx[0-9]+(p[0-9]+)?_} gate 2}
+  {AOI22 {^AOI22x[0-9]+(p[0-9]+)?_} gate 1}
+  {OAI22 {^OAI22x[0-9]+(p[0-9]+)?_} gate 1}
+  {XOR2 {^XOR2x[0-9]+(p[0-9]+)?_} gate 1}
+  {AO22 {^AO22x[0-9]+(p[0-9]+)?_} gate 1}
+  {BUFx4 {^BUFx4f?_} gate 1}
+  {TIELO {^TIELOx1_} tie 1}
+  {TIEHI {^TIEHIx1_} tie 1}
+}
+set spare_number {-?([0-9]+\.?[0-9]*|\.[0-9]+)}
+
+# A setting of the spare check from the environment, or "" after a fault
+proc spare_setting {name pattern meaning} {
+  if {![info exists ::env($name)]} {
+    fault "$name is not set, and the spare check needs $meaning"
+    return ""
+  }
+  set value [string trim $::env($name)]
+  if {![regexp "^($pattern)\$" $value]} {
+    fault "$name is '$value', not $meaning"
+    return ""
+  }
+  return $value
+}
+
+# The insertion stage's plan: for each spare instance its island, master,
+# origin in DEF units, orientation as DEF writes it and kind
+proc read_spare_plan {path} {
+  if {[catch {open $path} file]} {
+    fault "spare plan '$path' cannot be read"
+    return {}
+  }
+  set lines [split [read $file] \n]
+  close $file
+  set header [join {island instance master x y orient kind} \t]
+  set unparsed {}
+  if {[lindex $lines 0] ne $header} {
+    lappend unparsed "spare plan line 1 is '[lindex $lines 0]', not the header"
+  }
+  set planned {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    lassign $fields island instance master x y orient kind
+    if {[llength $fields] != 7} {
+      set reason "[llength $fields] fields, not 7"
+    } elseif {![regexp {^\w+$} $island] || ![regexp "^spare_${island}_\\w+\$" $instance]} {
+      set reason "instance '$instance' of island '$island' is not spare_ISLAND_CELL"
+    } elseif {![regexp {^\w+$} $master]} {
+      set reason "master '$master'"
+    } elseif {![regexp {^-?[0-9]+$} $x] || ![regexp {^-?[0-9]+$} $y]} {
+      set reason "origin '$x $y' is not in DEF units"
+    } elseif {$orient ni {N S E W FN FS FE FW}} {
+      set reason "orientation '$orient' is not as DEF writes it"
+    } elseif {$kind ni {flop gate tie}} {
+      set reason "kind '$kind' is not flop, gate or tie"
+    } else {
+      set reason ""
+    }
+    if {$reason ne ""} {
+      lappend unparsed "spare plan line $number is not parsed, $reason: '$line'"
+    } elseif {[dict exists $planned $instance]} {
+      lappend unparsed "spare plan line $number lists $instance again"
+    } else {
+      dict set planned $instance [dict create island $island master $master x $x y $y orient $orient kind $kind]
+    }
+  }
+  fault_each $unparsed "faulty lines of the spare plan"
+  if {![dict size $planned]} { fault "spare plan '$path' lists no spare" }
+  return $planned
+}
+
+# The row site farthest, Manhattan, from every island box (lx ly ux uy in DEF
+# units), among the sites whose centres lie in the region (empty: every site),
+# and the number of sites farther than limit. Along a row the distance to
+# the nearest box is min(x + a, b - x, c) between two box edges, which is
+# concave, so each stretch is settled by the two sites beside its peak and
+# by the bounds of its part above the limit, without a walk over the sites.
+# Gives worst distance, its x and y, sites counted, rows counted, sites over.
+proc spare_farthest_site {boxes region limit} {
+  set worst -1
+  set worst_x 0
+  set worst_y 0
+  set sites 0
+  set rows 0
+  set over 0
+  foreach row [[ord::get_db_block] getRows] {
+    if {[$row getDirection] ne "HORIZONTAL"} {
+      fault "row [$row getName] is not horizontal, which the spare distance does not handle"
+      continue
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set first_x [expr {$origin_x + [$site getWidth] / 2.0}]
+    set y [expr {$origin_y + [$site getHeight] / 2.0}]
+    set low 0
+    set high [expr {[$row getSiteCount] - 1}]
+    if {[llength $region]} {
+      lassign $region llx lly urx ury
+      if {$y < $lly || $y > $ury} continue
+      set low [expr {max($low, int(ceil(($llx - $first_x) / $step)))}]
+      set high [expr {min($high, int(floor(($urx - $first_x) / $step)))}]
+    }
+    if {$low > $high} continue
+    incr rows
+    incr sites [expr {$high - $low + 1}]
+
+    # stretches of sites between box edges
+    set edges {}
+    set spans {}
+    foreach box $boxes {
+      lassign $box lx ly ux uy
+      set dy [expr {max(0, $ly - $y, $y - $uy)}]
+      lappend spans [list $lx $ux $dy]
+      foreach edge [list $lx $ux] {
+        set index [expr {int(ceil(($edge - $first_x) / $step))}]
+        if {$index > $low && $index <= $high} { lappend edges $index }
+      }
+    }
+    set starts [lsort -integer -unique [concat $low $edges]]
+    foreach start $starts end [concat [lrange $starts 1 end] [expr {$high + 1}]] {
+      set end [expr {$end - 1}]
+      set start_x [expr {$first_x + $start * $step}]
+      set end_x [expr {$first_x + $end * $step}]
+      set a Inf
+      set b Inf
+      set c Inf
+      foreach span $spans {
+        lassign $span lx ux dy
+        if {$ux <= $start_x} {
+          set a [expr {min($a, $dy - $ux)}]
+        } elseif {$lx >= $end_x} {
+          set b [expr {min($b, $dy + $lx)}]
+        } else {
+          set c [expr {min($c, $dy)}]
+        }
+      }
+      if {$a == Inf} {
+        set peaks [list $start]
+      } elseif {$b == Inf} {
+        set peaks [list $end]
+      } else {
+        set peak [expr {(($b - $a) / 2.0 - $first_x) / $step}]
+        set peaks [list [expr {int(floor($peak))}] [expr {int(ceil($peak))}]]
+      }
+      foreach index $peaks {
+        set index [expr {min($end, max($start, $index))}]
+        set x [expr {$first_x + $index * $step}]
+        set distance [expr {min($x + $a, $b - $x, $c)}]
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_x $x
+          set worst_y $y
+        }
+      }
+      if {$c > $limit} {
+        set from [expr {$a == Inf ? $start : max($start, int(floor(($limit - $a - $first_x) / $step)) + 1)}]
+        set to [expr {$b == Inf ? $end : min($end, int(ceil(($b - $limit - $first_x) / $step)) - 1)}]
+        incr over [expr {max(0, $to - $from + 1)}]
+      }
+    }
+  }
+  list $worst $worst_x $worst_y $sites $rows $over
+}
+
+# Spare pins off their ties: every gate input and flop D on a net that one
+# tie of its own island drives, no other pin on a gate output's net, and tie
+# outputs to pins of their own island alone. Clock and scan pins of the
+# flops, and the pins that a metal change rewired (used), are left out.
+proc spare_tie_faults {planned placed used} {
+  set messages {}
+  dict for {name inst} $placed {
+    set island [dict get $planned $name island]
+    set kind [dict get $planned $name kind]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $used $name/$pin]} continue
+      if {$kind eq "flop" && $pin ne "D"} continue
+      set net [$iterm getNet]
+      set input [$iterm isInputSignal]
+      if {$input && $kind ne "tie"} {
+        if {$net eq "NULL"} {
+          lappend messages "$name/$pin is on no net, not on one tie of island $island"
+          continue
+        }
+        set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [[$other getInst] getName] : [continue]} }]
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] in {INPUT INOUT}} { lappend drivers "port [$bterm getName]" }
+        }
+        set foreign [lmap driver $drivers {
+          if {[dict exists $planned $driver] && [dict get $planned $driver kind] eq "tie"
+              && [dict get $planned $driver island] eq $island} continue
+          set driver
+        }]
+        if {[llength $drivers] != 1 || [llength $foreign]} {
+          set by [expr {[llength $drivers] ? "driven by [join $drivers {, }]" : "without a driver"}]
+          lappend messages "$name/$pin is on [$net getName], $by, not on one tie of island $island"
+        }
+      } elseif {!$input && $net ne "NULL"} {
+        set loads [lmap other [$net getITerms] {
+          if {$other eq $iterm} continue
+          set other_name [[$other getInst] getName]
+          if {$kind eq "tie" && [dict exists $planned $other_name] && [dict get $planned $other_name island] eq $island} continue
+          string cat $other_name / [[$other getMTerm] getName]
+        }]
+        foreach bterm [$net getBTerms] { lappend loads "port [$bterm getName]" }
+        if {[llength $loads] && $kind eq "tie"} {
+          lappend messages "$name/$pin drives [llength $loads] pins outside island $island, such as [lindex $loads 0]"
+        } elseif {[llength $loads]} {
+          lappend messages "$name/$pin shares [$net getName] with [llength $loads] pins, such as [lindex $loads 0]"
+        }
+      }
+    }
+  }
+  return $messages
+}
+
+# The spare islands against the insertion stage's plan in path. The
+# environment gives the island count (CHECK_SPARE_ISLANDS), the farthest a
+# row site may lie from an island in um (CHECK_SPARE_DISTANCE) and, where
+# set, the region whose sites count ("llx lly urx ury" in um,
+# CHECK_SPARE_REGION) and the file of instance/pin lines of spare pins that a
+# metal change rewired (CHECK_SPARE_USED).
+proc check_spares {path} {
+  global spare_island_content spare_number
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set island_target [spare_setting CHECK_SPARE_ISLANDS {[1-9][0-9]*} "a count of islands"]
+  set limit [spare_setting CHECK_SPARE_DISTANCE {[0-9]*\.?[0-9]+} "a distance in um"]
+  if {$limit ne "" && $limit <= 0} {
+    fault "CHECK_SPARE_DISTANCE is $limit um"
+    set limit ""
+  }
+
+  # A region that is set but cannot be read leaves the distance unchecked
+  # after its fault, rather than checked over every row.
+  set region {}
+  if {[info exists ::env(CHECK_SPARE_REGION)]} {
+    set region [spare_setting CHECK_SPARE_REGION "\\s*($spare_number\\s+){3}$spare_number\\s*" "a region 'llx lly urx ury' in um"]
+    lassign $region llx lly urx ury
+    if {[llength $region] && ($llx >= $urx || $lly >= $ury)} {
+      fault "CHECK_SPARE_REGION '$region' is empty"
+      set region {}
+    }
+    if {![llength $region]} { set limit "" }
+    set region [lmap value $region { expr {$value * $dbu} }]
+  }
+  if {[string trim $path] eq ""} {
+    fault "CHECK_SPARES names no spare plan"
+    return
+  }
+  set planned [read_spare_plan $path]
+  if {![dict size $planned]} return
+
+  # place, master and status of every planned spare
+  set orients {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
+  set placed {}
+  set messages {}
+  dict for {name plan} $planned {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend messages "$name of the spare plan is not in the layout"
+      continue
+    }
+    dict set placed $name $inst
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set orient [dict get $orients [$inst getOrient]]
+    if {$master ne [dict get $plan master]} { lappend messages "$name is $master, planned as [dict get $plan master]" }
+    if {$x != [dict get $plan x] || $y != [dict get $plan y]} {
+      lappend messages "$name at ($x, $y), planned at ([dict get $plan x], [dict get $plan y])"
+    }
+    if {$orient ne [dict get $plan orient]} { lappend messages "$name is $orient, planned [dict get $plan orient]" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend messages "$name is [$inst getPlacementStatus], not FIXED"
+    }
+  }
+  fault_each $messages "spares off their plan"
+  if {![llength $messages]} {
+    passed "[dict size $planned] spares of $path FIXED in their planned places, orientations and masters"
+  }
+
+  # no spare beside the plan, and the islands and what each holds
+  set messages {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![dict exists $planned $name]} {
+      lappend messages "$name is named as a spare but is not in the spare plan"
+    }
+  }
+  set islands {}
+  dict for {name plan} $planned { dict lappend islands [dict get $plan island] $name }
+  if {$island_target ne "" && [dict size $islands] != $island_target} {
+    fault "[dict size $islands] spare islands in the plan, not $island_target"
+    set island_target ""
+  }
+  dict for {island names} $islands {
+    set counts {}
+    foreach name $names {
+      set master [dict get $planned $name master]
+      if {[dict exists $placed $name]} { set master [[[dict get $placed $name] getMaster] getName] }
+      set held ""
+      foreach content $spare_island_content {
+        lassign $content what pattern kind
+        if {[regexp $pattern $master]} { set held $what; break }
+      }
+      if {$held eq ""} {
+        lappend messages "$name is $master, which no spare island holds"
+        continue
+      }
+      dict incr counts $held
+      if {[dict get $planned $name kind] ne $kind} {
+        lappend messages "$name is planned as a [dict get $planned $name kind], but $master is a $kind"
+      }
+    }
+    foreach content $spare_island_content {
+      lassign $content what pattern kind count
+      set held [expr {[dict exists $counts $what] ? [dict get $counts $what] : 0}]
+      if {$held != $count} { lappend messages "island $island holds $held $what, not $count" }
+    }
+  }
+  fault_each $messages "faults of the spare islands"
+  if {![llength $messages] && $island_target ne ""} {
+    set content [join [lmap content $spare_island_content {
+      lassign $content what pattern kind count
+      string cat "$count $what"
+    }] {, }]
+    passed "[dict size $islands] spare islands of $content each, no other spare"
+  }
+
+  # every row site within the distance of an island's box
+  if {$limit ne ""} {
+    set boxes {}
+    set owners {}
+    dict for {island names} $islands {
+      set box {Inf Inf -Inf -Inf}
+      foreach name $names {
+        if {![dict exists $placed $name]} continue
+        set bbox [[dict get $placed $name] getBBox]
+        lassign $box lx ly ux uy
+        set box [list [expr {min($lx, [$bbox xMin])}] [expr {min($ly, [$bbox yMin])}] \
+          [expr {max($ux, [$bbox xMax])}] [expr {max($uy, [$bbox yMax])}]]
+      }
+      if {[lindex $box 0] != Inf} {
+        lappend boxes $box
+        lappend owners $island
+      }
+    }
+    lassign [spare_farthest_site $boxes $region [expr {$limit * $dbu}]] worst x y sites rows over
+    set nearest ""
+    set nearest_distance Inf
+    foreach box $boxes island $owners {
+      lassign $box lx ly ux uy
+      set distance [expr {max(0, $lx - $x, $x - $ux) + max(0, $ly - $y, $y - $uy)}]
+      if {$distance < $nearest_distance} {
+        set nearest $island
+        set nearest_distance $distance
+      }
+    }
+    set figure [format "the farthest, at (%.3f, %.3f) um, %.3f um from island %s" [um $x] [um $y] [um $worst] $nearest]
+    set where [expr {[llength $region] ? "in the region" : "in the rows"}]
+    if {!$sites} {
+      fault "no row site lies in the region CHECK_SPARE_REGION '$::env(CHECK_SPARE_REGION)'"
+    } elseif {$over} {
+      fault "$over of $sites row sites $where lie farther than $limit um from every spare island, $figure"
+    } else {
+      passed "$sites row sites of $rows rows $where within $limit um of a spare island, $figure"
+    }
+  }
+
+  # ties and open outputs, less the pins that a metal change used
+  set used {}
+  set messages {}
+  if {[info exists ::env(CHECK_SPARE_USED)]} {
+    set used_path $::env(CHECK_SPARE_USED)
+    if {[catch {open $used_path} file]} {
+      fault "list of used spare pins '$used_path' cannot be read"
+    } else {
+      set number 0
+      foreach line [split [read $file] \n] {
+        incr number
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*(\S+)/(\w+)\s*$} $line -> name pin]} {
+          lappend messages "used spare pins line $number is not instance/pin: '$line'"
+        } elseif {![dict exists $placed $name] || [[dict get $placed $name] findITerm $pin] eq "NULL"} {
+          lappend messages "used spare pin $name/$pin is no pin of a placed spare"
+        } else {
+          dict set used $name/$pin 1
+        }
+      }
+      close $file
+    }
+  }
+  lappend messages {*}[spare_tie_faults $planned $placed $used]
+  fault_each $messages "spare pins off their ties or loaded"
+  if {![llength $messages]} {
+    passed "spare inputs on their island's ties and outputs open, less [dict size $used] pins listed as used"
+  }
+}

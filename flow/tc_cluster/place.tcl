@@ -16,6 +16,9 @@ set_clock_latency 0 [get_pins u_slice*/clk]
 
 # first placement, with the scan inputs still open
 global_placement -timing_driven -skip_io -density $place_density
+foreach script $place_scripts {
+  source $script
+}
 
 # chains and the scan enable tree by location, then the placement again with them
 stitch_spine_chains $spine_chains $spine_first_chain $scan_chain_limit $scan_column

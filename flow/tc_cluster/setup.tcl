@@ -61,6 +61,8 @@ set scan_enable_block_pins 0
 # The strip is mostly empty, so a moderate density keeps each group of cells
 # near the slice pins that it serves.
 set place_density 0.60
+# scripts that add fixed cells after the first global placement
+set place_scripts {}
 
 # clock tree
 # A root buffer beside the clk pin drives a trunk along the strip to its middle,

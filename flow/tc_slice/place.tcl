@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, with the scan inputs still open
 global_placement -timing_driven -skip_io -density $place_density
+foreach script $place_scripts {
+  source $script
+}
 
 # chains and the scan enable tree by location, then the placement again with them
 stitch_scan_chains $scan_chains $scan_chain_limit $scan_stripe

@@ -14,28 +14,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A port that meets logic gets a buffer of its own. Registers, buffers,
-# inverters and the SRAM at a port need none, unless the port is one of
-# always_buffered_ports. Behind an output's buffer only the port stays; other
-# loads go back to the driver's net. With keep_port_cells, every port buffer,
-# and a buffer or inverter that stands at a port in place of one, is kept
-# from later repair, which may otherwise take it out as it did at miss_ready.
-foreach bterm [[ord::get_db_block] getBTerms] {
+# port buffer, with the loads of an output moved to its input side
+proc buffer_port {bterm} {
+  global port_buffer_cell keep_port_cells
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  set always [lmap pattern $always_buffered_ports { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]
-  if {![llength $always] && ![llength [lsearch -all -inline -not -regexp $masters $port_ready_cells]]} {
-    if {$keep_port_cells} {
-      foreach iterm [$net getITerms] {
-        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
-      }
-    }
-    continue
-  }
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
   if {$keep_port_cells} { [[ord::get_db_block] findInst [get_name $buffer]] setDoNotTouch 1 }
-  if {[$bterm getIoType] ne "OUTPUT"} continue
+  if {[$bterm getIoType] ne "OUTPUT"} return
   set port_side [$bterm getNet]
   set buffer [lsearch -inline -regexp [lmap iterm [$port_side getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] .]
   set driver_side [[[$buffer getInst] findITerm A] getNet]
@@ -46,6 +31,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# net of a signal port, or NULL
+proc signal_port_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return "NULL" }
+  return $net
+}
+
+# A port that meets logic gets a buffer of its own. Registers, buffers,
+# inverters and the SRAM at a port need none, unless the port is one of
+# always_buffered_ports. Behind an output's buffer only the port stays; other
+# loads go back to the driver's net. With keep_port_cells, every port buffer,
+# and a buffer or inverter that stands at a port in place of one, is kept
+# from later repair, which may otherwise take it out as it did at miss_ready.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [signal_port_net $bterm]
+  if {$net eq "NULL"} continue
+  set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  set always [lmap pattern $always_buffered_ports { expr {[string match $pattern [$bterm getName]] ? 1 : [continue]} }]
+  if {![llength $always] && ![llength [lsearch -all -inline -not -regexp $masters $port_ready_cells]]} {
+    if {$keep_port_cells} {
+      foreach iterm [$net getITerms] {
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+      }
+    }
+    continue
+  }
+  buffer_port $bterm
+}
+
 repair_design
 repair_timing -setup
 
@@ -54,6 +68,20 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# A register left at a port by hold repair gets the port buffer that
+# sign-off asks for at every port that switches
+if {$buffer_bare_ports} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [signal_port_net $bterm]
+    if {$net eq "NULL"} continue
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|HB)}]]} {
+      puts "repair: port buffer at [$bterm getName], which meets [join [lsort -unique $masters] {, }]"
+      buffer_port $bterm
+    }
+  }
+}
 global_connect
 
 detailed_placement

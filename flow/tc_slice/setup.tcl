@@ -50,6 +50,8 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.60
+# scripts that add fixed cells after the first global placement
+set place_scripts {}
 
 # clock tree
 # The slice's tree must stay within 200 ps from its pin at the slow corner.
@@ -74,6 +76,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_ready_cells {^(BUF|INV|HB|SDFH|fakeram)}
 set always_buffered_ports {}
 set keep_port_cells 0
+# whether a port that hold repair leaves at a register gets a port buffer
+set buffer_bare_ports 0
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # options of setup repair after the tree, such as a margin

@@ -1,0 +1,73 @@
+# Sign-off of the tc_slice partition's spare version: the low-power design
+# with spare islands, placed and routed afresh at 1.0 GHz. Its layout comes
+# from the folder "slice".
+include = "signoff/tc_slice_spare.limits.toml"
+design = "designs/tc_slice_spare.json"
+
+[vars]
+slice = "build/spare/tc_slice"
+
+[files]
+synth = "$slice/synth.v"
+def = "$slice/final.def"
+gds = "$slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/lp/src/tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["build/lp/src/constraints/tc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/lp/src/constraints/tc_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Port budgets of the changed slice, derived from the cluster's in doc/specification.rst.
+# South edge: fill bus, miss port and reset from the spine.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# North edge: request and return, under the cluster's pins
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The spare version is a drop-in for release 1.0's changed slice: it keeps
+# that slice's outline, its pins and their order on the edges, and its ports.
+# The SRAMs' places and orientations are held by the project's own check
+# (make dropin-slice), and the spares' masters and places by the floorplan
+# check.
+[frozen]
+start = "build/eco/tc_slice/final.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "the spare version replaces release 1.0's changed slice in place, with its outline, pins and macros fixed"
