@@ -20,6 +20,7 @@ include flow/flat.mk
 include tb/sim.mk
 include eco/eco.mk
 include tests/checks.mk
+include flow/metal.mk
 
 .PHONY: help ci place model signoff
 

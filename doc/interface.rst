@@ -265,6 +265,24 @@ of a footprint that lies outside the volume, by the border rule of the
 specification, and the in-range texels as before. The frozen design ignores
 the opcode.
 
+Share control packet (metal version)
+------------------------------------
+
+The metal version (``tc_slice_metal``, ``tc_cluster_metal``) adds a
+configuration packet with opcode 4'h4, which every slice takes. It writes the
+slice's read-sharing control from data[8] and ignores the other data bits. The
+control is 0 after reset, and while it is 0 every port behaves as in the
+low-power version. While it is 1, no request shares a read: every request
+leaves as two beats, 2'b01 with sample 0 and then 2'b10 with sample 1, and
+takes two return credits, whatever words its samples read. A hit that meets
+an idle slice then leaves sample 0 at edge 9, as a shared beat would, and
+sample 1 at edge 10, and a stream of hits gives one footprint per cycle. The
+earlier versions ignore the opcode.
+
+Software writes the control only while the slice has no request in flight.
+The outcome for requests that are in flight is free, as listed under `Where
+requests meet`_.
+
 Registers
 =========
 
@@ -287,6 +305,10 @@ by configuration packets or by the traffic itself, and no port reads them.
      - 16 bits
      - 0
      - configuration opcode 4'h3
+   * - read-sharing control, metal version only
+     - 1 bit
+     - 0 (sharing on)
+     - configuration opcode 4'h4, from data[8]
    * - return credits
      - 4 bits
      - ``RET_CREDITS`` (8)
@@ -429,6 +451,13 @@ free order means that a testbench must accept every outcome listed.
        packet sampled on ``l2_fill`` at edge 0, the new value starts at edge 6
        for slices 7 and 6, 7 for 5 and 4, 8 for 3 and 2, and 9 for 1 and 0.
      - nothing; the two beats of a split request can carry different values
+   * - a share control packet and requests in flight (metal version)
+     - requests accepted at least 16 cycles after the packet was sampled on
+       ``l2_fill`` (4 cycles after ``fill_valid`` at the slice) leave as the
+       new value says
+     - shared or split for requests accepted earlier, with the same texels
+       and order; software writes the control only while no request is in
+       flight
    * - an invalidate packet and requests of that volume in flight
      - requests accepted at least 16 cycles after the packet was sampled on
        ``l2_fill`` (4 cycles after ``fill_valid`` at the slice) return data
@@ -536,6 +565,9 @@ next edge.
    * - volume sizes
      - 4096 on every axis
      - 4096 until a size packet
+   * - read-sharing control (metal version)
+     - 0
+     - 0 until a share control packet
    * - a fill in progress
      - its remaining beats are dropped
      - its ID is free for reuse once the minimum reset length has passed

@@ -454,6 +454,10 @@ A configuration packet is one beat of kind configuration. Its opcode is in bits
      - border value, in the ECO version only (see `Late change`_)
      - vol = data[6:4], border value = data[23:8]; the frozen design ignores
        the opcode
+   * - 4'h4
+     - read-sharing control, in the metal version only (see `Read-sharing
+       control`_)
+     - share_off = data[8]; the earlier versions ignore the opcode
    * - other
      - none
      - ignored
@@ -2433,3 +2437,125 @@ these results.
        latency 9 cycles, merged 2.0 and conflict 1.0 footprints a cycle
    * - equivalence with the changed RTL (``make tc_slice_lp-equiv-changed``)
      - equivalent with the SRAMs' ``clk`` and ``wd_in`` left out
+
+Read-sharing control
+====================
+
+A driver that can turn read sharing off can isolate a fault in the conflict
+scheduler and compare results with sharing on and off. The control is the
+first metal-only change on the spare version, and its levels are
+``tc_slice_metal`` and ``tc_cluster_metal``. Its RTL and bench changes are
+``eco/share_off.patch``, which make applies after the clamp-to-border and
+low-power patches to a copy in ``build/metal/src`` (``make metal-src``), and
+which must apply without offset or fuzz as the other two must.
+
+A configuration packet with opcode 4'h4 writes the register ``share_off`` in
+every slice from data[8], and the register is 0 after reset. While it is 1,
+the conflict scheduler never lets the two samples of one request share a read.
+Every request then issues split, sample 0 and then sample 1, in two beats with
+two return credits, as a pair on different words of one bank does. This holds
+for every pair, including one whose samples read no bank in common. While it
+is 0 the function is the low-power version's, and the earlier versions ignore
+the opcode as they ignore every opcode that they don't know. The control
+applies to the requests whose issue decision comes after the slice has
+registered the packet, one edge after its fill port samples it. Software
+writes it only while the slice has no requests in flight, and
+``interface.rst`` lists the outcome of requests in flight as free. No pin
+changes, and a hit still returns at edge 9. When it is split, its sample 0
+leaves at edge 9 and its sample 1 at edge 10. The merged workload gives 1.0
+footprints per cycle while the control is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - change
+   * - ``rtl/tc_pkg.sv``
+     - opcode ``OP_SHARE_CONTROL`` = 4'h4
+   * - ``rtl/tc_config_decode.sv``
+     - output ``share_off``, a plain register on ``clk``: cleared in reset,
+       loaded with data[8] when a configuration packet with opcode 4'h4 is on
+       the decoder's input, held otherwise
+   * - ``rtl/tc_scheduler.sv``
+     - input ``share_off``; a request merges only when no bank conflicts and
+       ``share_off`` is low
+   * - ``rtl/tc_slice.sv``
+     - ``share_off`` from the decoder to the scheduler
+
+Unlike the decoder's other registers, ``share_off`` has no clock gate, so
+that the spare cells can build it: a compare of the packet's kind and opcode,
+a hold multiplexer and the synchronous reset in front of one spare flop, and
+one gate on the merge condition. Bit 8 already enters the decoder as bit 0 of
+a volume's x size.
+
+The locked benches send opcode 4'h4 with random data among the packets that
+the design ignores, so the metal version cannot run them unchanged (finding
+M1 of the design review). The patch's bench part does the following:
+
+- The reference model and the monitors of both benches follow the control of
+  each slice. A request records the control's value when it is accepted, and
+  must leave split if it was set. A request accepted before the edge at which
+  a share packet was sampled plus the bench's order window (4 edges at the
+  slice's fill port, 16 on ``l2_fill``) was in flight at the packet, and may
+  leave shared or split unless its samples conflict.
+- The runs that measure throughput or give the activity for power keep data[8]
+  of every opcode-4'h4 packet at 0: the workload run of both benches and the
+  cluster's merge run. The merged and conflict runs send no such packet, and
+  the slice's stress run keeps random data. The workload runs stay cycle for
+  cycle those of the low-power version.
+- A new slice run, ``+test=share``, works in phases (finding M5). A clearing
+  packet with every other data bit set and a setting one with every other
+  bit clear are each followed by a hit on an idle slice, which must leave as
+  2'b11 at edge 9 and then as 2'b01 at edge 9 and 2'b10 at edge 10. The merged
+  stream with the control set must give exactly 1,000 footprints in 1,000
+  beats over 1,000 cycles, printed as the figure
+  ``share_off_footprints_per_cycle``, which no goal reads. In mixed
+  traffic with misses the control is then set and cleared 24 times, with
+  invalidate packets among the share packets. Last, the slice is reset in
+  mid-traffic while the control is set, with share packets during the reset,
+  and a pair on one word accepted in the first cycle after reset must leave as
+  one beat. The run fails unless at least 500 requests split on shared words
+  and some request met a share packet in flight.
+- The cluster's credits run sets and clears the control on every slice ten
+  times in traffic with held credits, and checks the same counts (at least
+  100 split requests).
+
+The sign-off command draws its mutants over the whole design and may miss the
+patch's few lines. ``make metal-mutants`` therefore applies eleven mutants of
+those lines to a copy, each made by a ``tests/cases/share_off_*.sed`` script,
+and runs the benches on each, the share run first, until a run fails. The
+mutants are the compare constant with bit 0 or bit 2 inverted, the opcode
+compare lost, data[9] in place of data[8], the hold lost, the load enable
+stuck at 0, a reset value of 1, the value held through reset, and the
+scheduler's ``~share_off`` term stuck at 1, stuck at 0 and inverted. Every
+mutant must be caught, and the share run caught each of them, the one that
+holds its value through reset with the access after the reset. Since the
+share run always fails first, ``make metal-cluster-bad`` runs the cluster's
+credits run alone on the mutant whose term is stuck at 1, and it must fail on
+a pair that leaves as one beat.
+
+The base keeps the locked benches, and ``make lp-sim`` runs them unchanged on
+the low-power copy, where a random 4'h4 packet changes nothing. On the
+sources alone the version gives the results below. The checks that need its
+netlists and layouts are not part of this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - ``make metal-sim``, slice
+     - 12 of 12 runs pass in 3.2 s; merged 2.000, conflict 1.000 and, with
+       the control set, 1.000 footprints per cycle; hit latency 9 cycles;
+       workload 13,762 cycles as in the low-power version
+   * - ``make metal-sim``, cluster
+     - 9 of 9 runs pass in 39.9 s; merged 2.000, conflict 1.000; hit latency
+       9 cycles; workload 10,583 cycles as in the low-power version
+   * - ``make metal-mutants``
+     - 11 of 11 mutants caught
+   * - ``make metal-cluster-bad``
+     - the cluster's credits run fails at cycle 2,139 (slice 2), as it must
+   * - ``make lp-sim`` (locked benches on the low-power copy)
+     - 11 of 11 slice runs and 9 of 9 cluster runs pass

@@ -3,7 +3,10 @@
 
 ECO_PATCH := eco/clamp_to_border.patch
 ECO_SRC := build/eco/src
-ECO_SOURCES = $(sort $(shell find rtl tb tests constraints designs -type f))
+# The copies hold what the patches change and what the versions read from
+# them: RTL, benches and constraints
+ECO_COPIED := rtl tb constraints
+ECO_SOURCES = $(sort $(shell find $(ECO_COPIED) -type f))
 ECO_SIM_DIR := $(CURDIR)/build/eco/sim
 
 .PHONY: eco-src eco-sim eco-sim-slice eco-sim-cluster
@@ -14,16 +17,25 @@ eco-src: $(ECO_SRC)/applied
 $(ECO_SRC).stamp: FORCE
 	@flow/stamp.sh $@ $(ECO_PATCH) $(ECO_SOURCES)
 
-# A hunk that needs an offset or fuzz means that the frozen sources moved under
-# the patch, so it stops the build as a rejected hunk does
+# $(call patched_copy,FROM,PATCH,COPY): FROM's sources with PATCH applied, made
+# in a folder of its own and then moved into place, so that a sign-off run
+# that reads the copy never sees it half made. A hunk that needs an offset or
+# fuzz means that the sources moved under the patch, and one that patch takes
+# as reversed means that the copy was patched twice, so both stop the build as
+# a rejected hunk does.
+patched_copy = set -e; mkdir -p $(dir $(3)); work=$$(mktemp -d $(3).XXXXXX); chmod 755 $$work; \
+  (cd $(1) && cp -a $(ECO_COPIED) $(CURDIR)/$$work/); \
+  if ! (cd $$work && patch -p1 -F0 --batch --no-backup-if-mismatch < $(CURDIR)/$(2) > patch.log 2>&1); \
+  then cat $$work/patch.log; rm -rf $$work; echo "$(2) does not apply"; exit 1; fi; \
+  if grep -E -i 'offset|fuzz|reversed' $$work/patch.log; \
+  then rm -rf $$work; echo "$(2) does not apply cleanly"; exit 1; fi; \
+  cp $$work/patch.log $$work/applied; \
+  rm -rf $(3); \
+  mv $$work $(3); \
+  echo "$(2) applied in $(3)"
+
 $(ECO_SRC)/applied: $(ECO_SRC).stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -a rtl tb tests constraints designs $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 -F0 --batch --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) > patch.log 2>&1 \
-	  || { cat patch.log; echo "$(ECO_PATCH) does not apply"; exit 1; }
-	@if grep -E -i 'offset|fuzz' $(ECO_SRC)/patch.log; then echo "$(ECO_PATCH) does not apply cleanly"; exit 1; fi
-	cp $(ECO_SRC)/patch.log $@
+	@$(call patched_copy,.,$(ECO_PATCH),$(ECO_SRC))
 
 # Benches of the patched copy, every run of the frozen ones and the border run
 eco-sim-slice: eco-src
@@ -45,10 +57,17 @@ $(LP_SRC).stamp: $(ECO_SRC)/applied FORCE
 	@flow/stamp.sh $@ $(LP_PATCH) $(ECO_SRC)/applied $(ECO_SOURCES)
 
 $(LP_SRC)/applied: $(LP_SRC).stamp
-	rm -rf $(LP_SRC)
-	mkdir -p $(LP_SRC)
-	cd $(ECO_SRC) && cp -a rtl tb tests constraints designs $(CURDIR)/$(LP_SRC)/
-	cd $(LP_SRC) && patch -p1 -F0 --batch --no-backup-if-mismatch < $(CURDIR)/$(LP_PATCH) > patch.log 2>&1 \
-	  || { cat patch.log; echo "$(LP_PATCH) does not apply"; exit 1; }
-	@if grep -E -i 'offset|fuzz' $(LP_SRC)/patch.log; then echo "$(LP_PATCH) does not apply cleanly"; exit 1; fi
-	cp $(LP_SRC)/patch.log $@
+	@$(call patched_copy,$(ECO_SRC),$(LP_PATCH),$(LP_SRC))
+
+# The metal-only change: the read-sharing control on a copy of the low-power sources
+METAL_PATCH := eco/share_off.patch
+METAL_SRC := build/metal/src
+
+.PHONY: metal-src
+metal-src: $(METAL_SRC)/applied
+
+$(METAL_SRC).stamp: $(LP_SRC)/applied FORCE
+	@flow/stamp.sh $@ $(METAL_PATCH) $(LP_SRC)/applied $(ECO_SOURCES)
+
+$(METAL_SRC)/applied: $(METAL_SRC).stamp
+	@$(call patched_copy,$(LP_SRC),$(METAL_PATCH),$(METAL_SRC))
