@@ -1,7 +1,7 @@
 #!/bin/sh
 # Proves a netlist of the flow equal to the RTL with eqcheck.
 # Usage: tools/equivalence.sh TOP BUILD STAGE "RTL FILES" "LIBERTY FILES" [NAME "CELL:PIN[:WIDTH] ..."]
-# STAGE is synth (BUILD/synth.v) or place (BUILD/place.v, scan held off).
+# STAGE is synth (BUILD/synth.v), or place or final (BUILD/STAGE.v, scan held off).
 # The proof runs in BUILD/equiv_STAGE, or in BUILD/equiv_NAME. Each CELL:PIN
 # given is left out of the comparison in both designs: the pin of every
 # instance of the macro CELL is tied to WIDTH (default 1) zeros, or a clock
@@ -24,20 +24,20 @@ for lib in $libs; do
   lib_list="$lib_list${lib_list:+, }'$lib'"
 done
 
-# The placed netlist has scan chains that the RTL lacks: scan_en is held low and
-# scan_out, which the RTL ties low, leaves both designs.
+# The placed and routed netlists have scan chains that the RTL lacks: scan_en is
+# held low and scan_out, which the RTL ties low, leaves both designs.
 scan_args=""
 constants=""
-if [ "$stage" = place ]; then
+if [ "$stage" = place ] || [ "$stage" = final ]; then
   scan_args="--remove-port scan_out"
   constants="constants: {scan_en: 0}"
-  python3 - "$build/place.v" "$work/in/netlist.v" <<'PY'
+  python3 - "$build/$stage.v" "$work/in/netlist.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r",\s*scan_out\);", ");", text, count=1)
 text, outputs = re.subn(r"\boutput \[5:0\] scan_out;", "wire [5:0] scan_out;", text, count=1)
 if ports != 1 or outputs != 1:
-    sys.exit("scan_out not found in the placed netlist")
+    sys.exit("scan_out not found in the netlist")
 open(sys.argv[2], "w").write(text)
 PY
 else
@@ -45,7 +45,16 @@ else
 fi
 
 gatesyn ref --top "$top" $lib_args $scan_args -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl
-cp -r "$build/stages" "$work/in/stages"
+
+# The synthesis stages guide the proof where the build has them. A netlist
+# changed after synthesis, such as a metal-only change, goes without them: with
+# the unchanged design's stages the metal slice's proof ended without an answer
+# at its budget, and without them it passes in seconds.
+hints=""
+if [ -d "$build/stages" ]; then
+  cp -r "$build/stages" "$work/in/stages"
+  hints="hints: ['in/stages']"
+fi
 
 if [ -n "$cut" ]; then
   python3 - "$work/in/ref.v" "$work/in/netlist.v" $cut <<'PY'
@@ -90,7 +99,7 @@ $constants
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
-hints: ['in/stages']
+$hints
 threads: ${NUM_THREADS:-8}
 budget_wall_s: 1200
 report_json: 'report.json'
