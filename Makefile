@@ -21,6 +21,8 @@ include tb/sim.mk
 include eco/eco.mk
 include tests/checks.mk
 include flow/metal.mk
+include flow/metal_layout.mk
+include flow/metal_cluster.mk
 
 .PHONY: help ci place model signoff
 

@@ -746,8 +746,8 @@ proc check_spares {path} {
       foreach line [split [read $file] \n] {
         incr number
         if {[string trim $line] eq ""} continue
-        if {![regexp {^\s*(\S+)/(\w+)\s*$} $line -> name pin]} {
-          lappend messages "used spare pins line $number is not instance/pin: '$line'"
+        if {![regexp {^(\S+)\t(\w+)$} $line -> name pin]} {
+          lappend messages "used spare pins line $number is not an instance and a pin: '$line'"
         } elseif {![dict exists $placed $name] || [[dict get $placed $name] findITerm $pin] eq "NULL"} {
           lappend messages "used spare pin $name/$pin is no pin of a placed spare"
         } else {

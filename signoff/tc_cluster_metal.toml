@@ -1,0 +1,60 @@
+# Sign-off of the tc_cluster top's metal version: the spare cluster's top
+# layout as it is, with the metal slice in all eight places. Its layout comes
+# from the folder "cluster", the slices' views from "slice_views" and their
+# whole run from "slice_report".
+include = "signoff/tc_cluster_spare.limits.toml"
+design = "designs/tc_cluster_metal.json"
+
+[vars]
+cluster = "build/metal/tc_cluster"
+slice_views = "build/metal/tc_slice"
+slice_report = "build/signoff/tc_slice_metal/report.json"
+
+[files]
+synth = "build/spare/tc_cluster/synth.v"
+def = "$cluster/final.def"
+gds = "$cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/metal/src/constraints/tc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/metal/src/constraints/tc_cluster_shift.sdc"]
+
+# The version's slice and its own whole run
+[[macro]]
+name = "tc_slice"
+lef = "$slice_views/tc_slice.lef"
+gds = "$slice_views/final.gds"
+lib = { slow = "$slice_views/tc_slice_SS.lib", typical = "$slice_views/tc_slice_TT.lib", fast = "$slice_views/tc_slice_FF.lib" }
+report = "$slice_report"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/metal/src/tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the spine's scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_data[34]", "l2_req_data[35]", "l2_req_data[36]", "l2_req_data[37]", "l2_req_data[38]", "l2_req_data[39]",
+         "l2_req_data[40]", "l2_req_data[41]", "l2_req_data[42]", "l2_req_data[43]", "l2_req_data[44]", "l2_req_data[45]",
+         "l2_req_data[46]", "l2_req_data[47]", "l2_req_data[48]", "l2_req_data[49]", "l2_req_data[50]", "l2_req_data[51]",
+         "l2_req_data[52]", "l2_req_data[53]", "l2_req_data[54]", "l2_req_data[55]", "l2_req_data[56]", "l2_req_data[57]",
+         "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]", "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]"]
+reason = "the L2 request format reserves bits 63 to 34 of l2_req_data, which the specification drives to 0"
+
+# The top keeps the spare cluster's layout whole: every cell in its place and
+# every wire. Its synthesized netlist is the spare cluster's, since the patch
+# leaves the spine's RTL as it is.
+[frozen]
+start = "build/spare/tc_cluster/final.def"
+keep = ["netlist", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "the metal version keeps the spare cluster's top layout as it is, with the metal slice in all eight places"
