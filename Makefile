@@ -15,7 +15,6 @@ include flow/square.mk
 include flow/lp.mk
 include flow/spare.mk
 include flow/spare_checks.mk
-include flow/handoff.mk
 include flow/flat.mk
 include tb/sim.mk
 include eco/eco.mk
@@ -23,6 +22,7 @@ include tests/checks.mk
 include flow/metal.mk
 include flow/metal_layout.mk
 include flow/metal_cluster.mk
+include flow/handoff.mk
 
 .PHONY: help ci place model signoff
 
@@ -46,7 +46,8 @@ ci:
 
 # Sign-off of every level and every version, outside CI: the layouts of the
 # frozen design, of the late change's ECO, of the 1.1 GHz grade, of the
-# low-power version and of the square cluster, rebuilt with their views, the
+# low-power version, of its spare version and the metal-only change on it,
+# and of the square cluster, rebuilt with their views, the
 # hand-off of all of them, the check that the square's slices are the changed
 # slice's hand-off views, the sign-off command on each configuration, and the
 # project's own checks and flat timing on the routed layouts of every version.

@@ -1,17 +1,20 @@
 # Hand-off views of both levels, before and after the late change, in the
-# 1.1 GHz grade and in the low-power version, and of the square cluster:
+# 1.1 GHz grade, the low-power, spare and metal versions, and of the square
+# cluster:
 # layout, abstract, timing models, netlist, parasitics, constraints by mode,
 # port budgets and pin order, copied or derived from the stages of
 # flow/flow.mk and flow/cluster.mk in build/handoff/LEVEL, from those of the
 # change in build/handoff/eco/LEVEL, from those of the grade in
 # build/handoff/fast/LEVEL, from those of the low-power version in
-# build/handoff/lp/LEVEL, and from those of the square in
-# build/handoff/square/tc_cluster.
+# build/handoff/lp/LEVEL, from those of the spare and metal versions in
+# build/handoff/spare/LEVEL and build/handoff/metal/LEVEL, and from those of
+# the square in build/handoff/square/tc_cluster.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := tc_slice tc_cluster
 HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefix fast/,$(HANDOFF_LEVELS)) \
-  $(addprefix lp/,$(HANDOFF_LEVELS)) square/tc_cluster
+  $(addprefix lp/,$(HANDOFF_LEVELS)) $(addprefix spare/,$(HANDOFF_LEVELS)) $(addprefix metal/,$(HANDOFF_LEVELS)) \
+  square/tc_cluster
 
 # Each set's constraints, level, build and corners. The slice's mode
 # constraints read its port budgets from a file beside them. The change leaves
@@ -28,6 +31,10 @@ HANDOFF_SDC_fast/tc_slice := constraints/tc_slice_fast_func.sdc constraints/tc_s
 HANDOFF_SDC_fast/tc_cluster := constraints/tc_cluster_fast_func.sdc constraints/tc_cluster_shift.sdc
 HANDOFF_SDC_lp/tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_lp/tc_cluster := $(TC_CLUSTER_SDC_ALL)
+HANDOFF_SDC_spare/tc_slice := $(TC_SLICE_SDC_ALL)
+HANDOFF_SDC_spare/tc_cluster := $(TC_CLUSTER_SDC_ALL)
+HANDOFF_SDC_metal/tc_slice := $(TC_SLICE_SDC_ALL)
+HANDOFF_SDC_metal/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_square/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_CORNERS_tc_slice := $(TC_SLICE_CORNERS)
 HANDOFF_CORNERS_tc_cluster := $(TC_CLUSTER_CORNERS)
@@ -39,6 +46,10 @@ HANDOFF_BUILD_fast/tc_slice := $(TC_SLICE_FAST_BUILD)
 HANDOFF_BUILD_fast/tc_cluster := $(TC_CLUSTER_FAST_BUILD)
 HANDOFF_BUILD_lp/tc_slice := $(TC_SLICE_LP_BUILD)
 HANDOFF_BUILD_lp/tc_cluster := $(TC_CLUSTER_LP_BUILD)
+HANDOFF_BUILD_spare/tc_slice := $(TC_SLICE_SPARE_BUILD)
+HANDOFF_BUILD_spare/tc_cluster := $(TC_CLUSTER_SPARE_BUILD)
+HANDOFF_BUILD_metal/tc_slice := $(TC_SLICE_METAL_BUILD)
+HANDOFF_BUILD_metal/tc_cluster := $(TC_CLUSTER_METAL_BUILD)
 HANDOFF_BUILD_square/tc_cluster := $(TC_CLUSTER_SQUARE_BUILD)
 HANDOFF_TITLE_tc_slice := tc_slice
 HANDOFF_TITLE_tc_cluster := tc_cluster
@@ -48,6 +59,10 @@ HANDOFF_TITLE_fast/tc_slice := tc_slice_fast, the slice's 1.1 GHz grade
 HANDOFF_TITLE_fast/tc_cluster := tc_cluster_fast, the cluster's 1.1 GHz grade
 HANDOFF_TITLE_lp/tc_slice := tc_slice_lp, the slice's low-power version
 HANDOFF_TITLE_lp/tc_cluster := tc_cluster_lp, the cluster's low-power version
+HANDOFF_TITLE_spare/tc_slice := tc_slice_spare, the slice's spare version
+HANDOFF_TITLE_spare/tc_cluster := tc_cluster_spare, the cluster's spare version
+HANDOFF_TITLE_metal/tc_slice := tc_slice_metal, the spare slice with the read-sharing control in metal
+HANDOFF_TITLE_metal/tc_cluster := tc_cluster_metal, the spare cluster with the metal slice
 HANDOFF_TITLE_square/tc_cluster := tc_cluster_square, the cluster after the change on the square floorplan
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@

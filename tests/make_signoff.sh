@@ -35,9 +35,11 @@ sign_off() {
 # layouts come first and run back to back, with one sign-off run beside them.
 # The cluster runs, at about 28 minutes each, are the longest chain, so they
 # take free threads ahead of the slice runs and the checks. The changed
-# version's layouts are the reference of the grade's and the low-power
-# version's frozen and drop-in checks, so those steps wait for them too.
-step sources 1 "" $make eco-src lp-src
+# version's layouts are the reference of the grade's, the low-power and the
+# spare version's frozen and drop-in checks, so those steps wait for them too.
+# The metal version starts from the routed spare slice and keeps the spare
+# cluster's top layout.
+step sources 1 "" $make eco-src lp-src metal-src
 
 step slice-layout $layout sources $make tc_slice-final tc_slice-views NUM_THREADS=$layout
 step eco-slice-layout $layout slice-layout \
@@ -50,9 +52,16 @@ step lp-slice-layout $layout sources $make tc_slice_lp-final tc_slice_lp-views N
 step fast-cluster-layout $layout fast-slice-layout $make tc_cluster_fast-final tc_cluster_fast-views NUM_THREADS=$layout
 step lp-cluster-layout $layout lp-slice-layout $make tc_cluster_lp-final tc_cluster_lp-views NUM_THREADS=$layout
 step square-layout $layout eco-slice-layout $make tc_cluster_square-final tc_cluster_square-views NUM_THREADS=$layout
+step spare-slice-layout $layout sources $make tc_slice_spare-final tc_slice_spare-views NUM_THREADS=$layout
+step spare-cluster-layout $layout spare-slice-layout $make tc_cluster_spare-final tc_cluster_spare-views NUM_THREADS=$layout
+step metal-slice-layout $layout spare-slice-layout $make tc_slice_metal-synth tc_slice_metal-eco tc_slice_metal-views \
+  METAL_SPARE_GOAL= NUM_THREADS=$layout
+step metal-cluster-layout $layout spare-cluster-layout,metal-slice-layout \
+  $make tc_cluster_metal-final tc_cluster_metal-views NUM_THREADS=$layout
 
 layouts=slice-layout,cluster-layout,eco-slice-layout,eco-cluster-layout,fast-slice-layout,fast-cluster-layout
-layouts+=,lp-slice-layout,lp-cluster-layout,square-layout
+layouts+=,lp-slice-layout,lp-cluster-layout,square-layout,spare-slice-layout,spare-cluster-layout
+layouts+=,metal-slice-layout,metal-cluster-layout
 step handoff 1 "$layouts" $make handoff
 step square-slice-views 1 handoff,square-layout $make square-slice-views
 
@@ -62,10 +71,14 @@ sign_off eco-cluster-signoff tc_cluster_eco eco-cluster-layout,eco-slice-signoff
 sign_off square-signoff tc_cluster_square square-layout,eco-slice-signoff
 sign_off fast-cluster-signoff tc_cluster_fast fast-cluster-layout,fast-slice-signoff,eco-cluster-layout
 sign_off lp-cluster-signoff tc_cluster_lp lp-cluster-layout,lp-slice-signoff,eco-cluster-layout
+sign_off spare-cluster-signoff tc_cluster_spare spare-cluster-layout,spare-slice-signoff,eco-cluster-layout
+sign_off metal-cluster-signoff tc_cluster_metal metal-cluster-layout,metal-slice-signoff
 sign_off slice-signoff tc_slice slice-layout
 sign_off eco-slice-signoff tc_slice_eco eco-slice-layout
 sign_off fast-slice-signoff tc_slice_fast fast-slice-layout,eco-slice-layout
 sign_off lp-slice-signoff tc_slice_lp lp-slice-layout,eco-slice-layout
+sign_off spare-slice-signoff tc_slice_spare spare-slice-layout,eco-slice-layout
+sign_off metal-slice-signoff tc_slice_metal metal-slice-layout
 
 # project checks on the routed layouts
 step checks $check_threads slice-layout,cluster-layout $make checks CHECKS_THREADS=$check_threads \
@@ -74,6 +87,11 @@ step fast-checks $check_threads fast-slice-layout,fast-cluster-layout,eco-slice-
   $make fast-checks CHECKS_THREADS=$check_threads
 step lp-checks $check_threads lp-slice-layout,lp-cluster-layout,eco-slice-layout,eco-cluster-layout \
   $make lp-checks CHECKS_THREADS=$check_threads
+step spare-checks $check_threads spare-slice-layout,spare-cluster-layout,eco-slice-layout,eco-cluster-layout \
+  $make spare-checks CHECKS_THREADS=$check_threads
+step metal-checks $check_threads metal-slice-layout,metal-cluster-layout,eco-slice-layout,eco-cluster-layout \
+  $make metal-checks tc_slice_metal-check tc_slice_metal-equiv metal-mutants CHECKS_THREADS=$check_threads \
+  NUM_THREADS=$check_threads
 step eco-checks $check_threads eco-slice-layout,eco-cluster-layout $make eco-checks CHECKS_THREADS=$check_threads
 step square-checks $check_threads square-layout,eco-slice-layout $make square-checks CHECKS_THREADS=$check_threads
 
@@ -82,6 +100,8 @@ step flat $check_threads slice-layout,cluster-layout $make flat FLAT_THREADS=$ch
 step flat-eco $check_threads eco-slice-layout,eco-cluster-layout $make flat-eco FLAT_THREADS=$check_threads
 step flat-fast $check_threads fast-slice-layout,fast-cluster-layout $make flat-fast FLAT_THREADS=$check_threads
 step flat-lp $check_threads lp-slice-layout,lp-cluster-layout $make flat-lp FLAT_THREADS=$check_threads
+step flat-spare $check_threads spare-slice-layout,spare-cluster-layout $make flat-spare FLAT_THREADS=$check_threads
+step flat-metal $check_threads metal-slice-layout,metal-cluster-layout $make flat-metal FLAT_THREADS=$check_threads
 step flat-square $check_threads square-layout,eco-slice-layout $make flat-square FLAT_THREADS=$check_threads
 
 # A sign-off run passes on SIGNOFF PASS alone. OPEN and PARTIAL exit 0 too,
