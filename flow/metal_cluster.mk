@@ -105,4 +105,24 @@ metal-bad: metal-src
 	$(MAKE) --no-print-directory spare-check-bad SPARE_CHECK_LEVEL=slice SPARE_CHECK_DEF=$(TC_SLICE_METAL_BUILD)/final.def \
 	  SPARE_CHECK_PLAN=$(TC_SLICE_SPARE_BUILD)/spares.tsv SPARE_CHECK_USED=$(TC_SLICE_METAL_BUILD)/spares_used.tsv \
 	  SPARE_CHECK_BAD=build/checks-metal/spare-bad TC_SLICE_SETTINGS=$(TC_SLICE_SPARE_SETTINGS)
-	$(MAKE) --no-print-directory tc_slice_metal-bad METAL_SPARE_GOAL=
+	$(MAKE) --no-print-directory tc_slice_metal-bad tc_cluster_metal-same-bad METAL_SPARE_GOAL=
+
+# The metal cluster's top layout is the spare cluster's: database, DEF,
+# netlist and parasitics equal byte for byte. The bad input is a copy of the
+# metal cluster's files with one component of the DEF moved by one site.
+METAL_CLUSTER_SAME := final.def final.v final.spef final.odb
+METAL_SAME_BAD := build/checks-metal/same-bad
+metal_cluster_same = for file in $(METAL_CLUSTER_SAME); do cmp $(TC_CLUSTER_SPARE_BUILD)/$$file $(1)/$$file || exit 1; done
+
+.PHONY: tc_cluster_metal-same tc_cluster_metal-same-bad
+tc_cluster_metal-same:
+	@$(call metal_cluster_same,$(TC_CLUSTER_METAL_BUILD)); \
+	  echo "the metal cluster's top layout equals the spare cluster's ($(METAL_CLUSTER_SAME))"
+
+tc_cluster_metal-same-bad:
+	@rm -rf $(METAL_SAME_BAD) && mkdir -p $(METAL_SAME_BAD)
+	@cp $(addprefix $(TC_CLUSTER_METAL_BUILD)/,$(METAL_CLUSTER_SAME)) $(METAL_SAME_BAD)/
+	@python3 tests/cases/spare_moved.py $(TC_CLUSTER_METAL_BUILD)/final.def $(METAL_SAME_BAD)/final.def
+	@if ( $(call metal_cluster_same,$(METAL_SAME_BAD)) ) > $(METAL_SAME_BAD).log 2>&1; \
+	  then echo "the comparison missed the moved component"; exit 1; \
+	  else cat $(METAL_SAME_BAD).log; echo "the comparison fails on the moved component, as it must"; fi

@@ -90,7 +90,7 @@ step lp-checks $check_threads lp-slice-layout,lp-cluster-layout,eco-slice-layout
 step spare-checks $check_threads spare-slice-layout,spare-cluster-layout,eco-slice-layout,eco-cluster-layout \
   $make spare-checks CHECKS_THREADS=$check_threads
 step metal-checks $check_threads metal-slice-layout,metal-cluster-layout,eco-slice-layout,eco-cluster-layout \
-  $make metal-checks tc_slice_metal-check tc_slice_metal-equiv metal-mutants CHECKS_THREADS=$check_threads \
+  $make metal-checks tc_slice_metal-check tc_cluster_metal-same tc_slice_metal-equiv metal-mutants CHECKS_THREADS=$check_threads \
   NUM_THREADS=$check_threads
 step eco-checks $check_threads eco-slice-layout,eco-cluster-layout $make eco-checks CHECKS_THREADS=$check_threads
 step square-checks $check_threads square-layout,eco-slice-layout $make square-checks CHECKS_THREADS=$check_threads
