@@ -3,8 +3,8 @@ Honeyberry-TC design review
 ============================
 
 The plan was reviewed twice, the 1.1 GHz grade and the square cluster once
-each, and the low-power version twice, its plan and then its patch and
-records, each time by working concrete cases through it by reading. Each
+each, the low-power version twice, its plan and then its patch and
+records, and the spare version with its metal-only change once, each time by working concrete cases through it by reading. Each
 row below is a fault shown with its failing case, the fix now in the
 specification (or the reason for none), and the test or run that covers it.
 Serious faults lose or corrupt data, deadlock, or miss a target of the
@@ -484,3 +484,88 @@ before sign-off (rows L1 to L6).
        in reset, since nothing behind them is reset.
      - the specification's section on the version
 
+
+Spare version and its metal-only change
+=======================================
+
+The plan's section on spare cells and the metal-only change was reviewed
+once, by counting the change's gates and nets and by working the locked
+benches' packets, the router's behaviour and the slack of the share path
+through it (rows M1 to M7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The locked benches send opcode 4'h4 with random data among the
+       packets that the design ignores, so ``share_off`` would be set in
+       about 14% of the slice's workload runs and 27% of its stress runs,
+       and the cluster's merge run sends 16 such packets. Every later pair
+       on one word would then leave split where the bench expects one
+       shared beat.
+     - serious
+     - The patch's bench part makes the models and monitors follow
+       ``share_off``, keeps data[8] of opcode-4'h4 packets at 0 in the
+       throughput and power runs, and adds one phased run with the control
+       set. Only the spare version runs the locked benches unchanged.
+     - ``make metal-sim`` and sign-off's bench check on the metal version,
+       ``make lp-sim`` and the bench check on the spare version, and the
+       metal version's throughput and power figures
+   * - M2
+     - Rerouting the touched nets on the routed database moves other nets'
+       wires and clock wires, whatever their wire type, so more nets than
+       the change's would be rerouted and the tree's wires would change.
+     - serious
+     - The touched nets are routed in a session of their own from the DEF,
+       with every other net held as special wiring, and their wiring is
+       spliced into the patched DEF, whose other nets are compared with the
+       spare slice's.
+     - the metal slice's [frozen] check (base_layers, clock_tree) and its
+       ``nets_rerouted`` goal of 22, and ``make tc_slice_metal-bad``
+   * - M3
+     - A spare gate 20 um from its nets costs about 85 to 90 ps at SS, more
+       than the slice's 78 ps of worst slack, and the share decision sits on
+       the scheduler's issue path.
+     - serious
+     - Gates of x1 drive in LVT, an island beside the scheduler's issue
+       registers and one beside the configuration decoder, the share path's
+       slack read on the routed spare slice first, and the change cut in at
+       the conflict term with the most slack (bank 7's, 105.4 ps).
+     - ``share_path.txt`` of ``make tc_slice_metal-eco`` in
+       ``runs/metal-layout.rst``, and the metal slice's sign-off and flat
+       timing
+   * - M4
+     - Spare cells contradict the rule that every cell serves the function.
+     - minor
+     - The specification states the spares as a reasoned exception, and the
+       documents count them apart from the design's cells.
+     - the specification's section on the spare version and the cell
+       counts in the README
+   * - M5
+     - The slice bench's runs are near sign-off's 40-second total, and more
+       runs add to the gate-level and mutant repeats.
+     - minor
+     - One run in phases (``test=share``): the control set, packets in
+       mid-traffic, a reset while set and an access in the first cycle
+       after it.
+     - sign-off's bench and mutant checks on the metal version
+   * - M6
+     - The spine cannot have both 1% spares and 20 um to the nearest island,
+       which would take about 45 islands.
+     - minor
+     - 15 islands along the strip, one every 54.2 um, with a bound of 40 um.
+     - the cluster's floorplan check on the spare version (34.1 um)
+   * - M7
+     - dont_touch on a spare flop stops the clock tree builder.
+     - minor
+     - Every spare is placed FIXED, the gates and ties are dont_touch and the
+       flops are left free; the floorplan check holds every spare's master,
+       place and orientation on the final layout.
+     - the floorplan checks of the spare and metal slices, and ``make
+       spare-bad`` (a spare moved, one resized and one taken off its tie)

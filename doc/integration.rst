@@ -576,17 +576,40 @@ the version after the change would itself read about 26.8 mW a slice, and
 the low-power version would save about 1.4 mW a slice over it instead of
 15.8 (see `Estimates`_).
 
+The spare and metal versions
+============================
+
+The spare version is the low-power version with islands of spare cells in
+both levels, and the base that later changes are drawn on in metal. Its
+ports, budgets, clock, outline, pins and slice places are the low-power
+version's, and sign-off reads 25.60 mW for its slice and 217.91 mW for its
+cluster (``runs/spare-signoff.rst``). Its views replace the low-power
+version's together, as those replaced the changed version's; the clock trees
+and scan chains are built again, with the spare flops in the chains (at most
+1,309 flops a slice chain and 1,625 in the spine).
+
+The metal version adds the read-sharing control (configuration opcode 4'h4,
+``doc/interface.rst``) in the spares of the routed spare slice, and changes
+only the slice's masks of V1 to V4 and M2 to M5. The cluster's top layout is
+the spare cluster's, with the metal slice in all eight places, so the chip
+sees the same cluster pins, abstract and grid. The slice's and the cluster's
+timing views are written again from the metal slice, and differ from the
+spare version's by a few picoseconds inside the slice. A driver that leaves
+opcode 4'h4 alone, or writes data[8] as 0, sees the spare version's function.
+
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels in both versions, in the
-1.1 GHz grade and in the low-power version, and those of the square cluster. The frozen ones go to
+1.1 GHz grade and in the low-power, spare and metal versions, and those of
+the square cluster. The frozen ones go to
 ``build/handoff/tc_slice`` and ``build/handoff/tc_cluster``, those after the
 change to ``build/handoff/eco/tc_slice`` and ``build/handoff/eco/tc_cluster``,
 those of the grade to ``build/handoff/fast/tc_slice`` and
 ``build/handoff/fast/tc_cluster``, those of the low-power version to
-``build/handoff/lp/tc_slice`` and ``build/handoff/lp/tc_cluster``, and the
-square's to
+``build/handoff/lp/tc_slice`` and ``build/handoff/lp/tc_cluster``, those of
+the spare and metal versions to ``build/handoff/spare/LEVEL`` and
+``build/handoff/metal/LEVEL``, and the square's to
 ``build/handoff/square/tc_cluster``. The square hands off no slice of its own,
 because its slices are those of ``build/handoff/eco/tc_slice``. Each folder has a ``MANIFEST.txt`` with the
 size and checksum of every file. ``make handoff-eco-tc_cluster`` and its kin

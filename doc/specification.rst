@@ -2438,6 +2438,177 @@ these results.
    * - equivalence with the changed RTL (``make tc_slice_lp-equiv-changed``)
      - equivalent with the SRAMs' ``clk`` and ``wd_in`` left out
 
+Spare version
+=============
+
+Once a version is built, its base layers (every cell, tap and filler in its
+place) cost the most to change, so a later fix should need new metal masks
+only. That needs spare cells in the base from the start. The spare version,
+levels ``tc_slice_spare`` and ``tc_cluster_spare``, is the low-power design
+with spare cells at both levels. It has the low-power version's RTL, ports,
+clock, modes, benches and targets, is a drop-in for release 1.0's changed
+version at 1.0 GHz as the low-power version is, and keeps the low-power goals
+of at most 38.0 mW a slice and 317 mW a cluster, measured the same way. The
+read-sharing control (``tc_slice_metal`` and ``tc_cluster_metal``) is the
+first change drawn in its spares.
+
+Islands
+-------
+
+A control change of the kind that the slice is likeliest to need costs a few
+gates and one register. The read-sharing control needs a compare of the fill
+beat's kind and opcode, a hold multiplexer and a synchronous reset in front
+of one flop, and one gate on the share condition, which is about eight gates
+and a flop. The spares are sized for a few such changes, in islands of
+fifteen cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - serves
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new register, of the design's own scan flop, in a scan chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - compares, enables and the synchronous reset
+   * - ``INVx1``
+     - 2
+     - polarity, and the multiplexer's select
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-level terms, such as a compare of two bits against a constant
+   * - ``XOR2x1``
+     - 1
+     - a compare against a register, a parity
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with an ``INVx1`` on its select
+   * - ``BUFx4``
+     - 1
+     - a long net
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the island's own constants
+
+The gates are LVT (``_ASAP7_75t_L``) of x1 drive, because a change drawn in
+spares pays for the wire to its island and sits on paths that were closed
+without it. An island is about 7.2 um of one row.
+
+Every input of an island's gates and the D pin of its flops sit on the
+island's own ``TIELO``, and the gates' outputs are left open, so a change only
+rewires. ``TIEHI`` is open too, and serves a change that needs a one. The
+flops take ``clk`` ahead of the clock tree, so they are sinks of an ungated
+leaf from the start, and their ``SE`` and ``SI`` join the scan enable tree and
+the chains like every other flop. A used flop keeps its chain and its clock,
+so a change touches no clock net. Every spare is placed FIXED. The gates, the
+ties and the tie nets are dont_touch, so that repair leaves them alone. The
+flops are free of dont_touch, because the tree builder stops on a
+dont_touch sink.
+
+The islands are placed after the first global placement
+(``flow/tc_slice_spare/spares.tcl`` and ``flow/tc_cluster_spare/spares.tcl``,
+with ``flow/lib/spares.tcl``), and the placement is then run again around
+them. The stage writes the plan ``spares.tsv`` (island, instance, master,
+place, orientation), to which the floorplan check holds the final layout.
+
+The slice
+---------
+
+A change can land anywhere in the logic, so the slice's islands form a grid
+over the standard-cell area between the SRAM columns, which is 52.4 um wide
+(2 um of halo off each column) and 174.4 um tall. A grid of 3 by 7 islands
+has a pitch of 17.5 by 24.9 um. With islands 7.2 um long, the farthest row
+site lies 5.1 um across and 12.5 um along from the nearest island, 17.6 um
+in all (Manhattan), within the plan's bound of 20 um. The strips under and
+over the SRAM columns, 16.7 um wide and 2.2 um tall, lie up to 34 um from the
+grid, so each corner strip takes an island of its own. Two more islands
+stand beside the logic that a control change is likeliest to touch: the
+scheduler's issue registers (``split_pending``, ``beat_valid``, ``credits``)
+and the configuration decoder's registers, each placed at the centre of those
+registers after the first global placement.
+
+That makes 27 islands and 405 cells, 1.3% of the slice's 30,570 cells and
+52.8 um2 of cell area. The floorplan check measures the farthest row site
+at 17.4 um from an island.
+
+The spine
+---------
+
+The spine strip is 813 um long and 21.9 um (81 rows) tall, so 20 um to the
+nearest island would need about 45 islands, 3.3% of the spine's cells. The
+strip instead takes 15 islands along its middle, one every 54.2 um, so that
+no row site is farther than about 40 um from one: 23.5 um along the strip
+and 10.9 um across. That is 225 cells, 1.3% of the spine's cells. The
+port band above the slices holds only taps and the north port buffers, which
+a control change does not touch, and takes no island; the distance bound
+counts the strip's rows alone. The floorplan check measures the farthest row
+site at 34.1 um.
+
+An exception to the rule on cells
+---------------------------------
+
+Every cell of the design serves its function, except the spares. They serve
+no function of the base, and are there only so that a later change can be
+drawn in metal. They are counted apart from the design's cells everywhere in
+this document and in the README. Their cost, against the low-power version
+(whole sign-off runs of ``runs/spare-signoff.rst`` and ``runs/lp-signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - spares
+     - standard-cell area (um2)
+     - power, ``func`` at TT (mW)
+   * - slice
+     - 405 in 27 islands, 1.3% of 30,570 cells
+     - 52.8 of 5274.3
+     - 25.60, against 25.41
+   * - spine
+     - 225 in 15 islands, 1.3% of 17,527 cells
+     - 29.3 of 2487.0
+     - 13.13, against 13.70
+   * - cluster
+     - 3,465 in all
+     -
+     - 217.91, against 216.95
+
+The slice's 0.19 mW includes the clock pins of its 54 spare flops and the 30
+port buffers of ``buffer_bare_ports`` as well as the differences of a new
+layout. The spine reads less than the low-power spine, so its spares cost
+less than such differences. Both goals hold with about the same margin as
+before.
+
+Equivalence and test
+--------------------
+
+The synthesized netlist has no spares, since they enter at placement. The
+sign-off command's equivalence checks compare every register of the RTL and
+of the synthesized netlist with the final one. The spare flops have no
+counterpart in either and are left out of those comparisons. Their outputs
+reach only the next flop's scan input, which the functional mode holds off,
+so they can change no compared output. The scan check shifts through every
+chain with the spare flops in it.
+
+Flow settings of the version
+----------------------------
+
+Two settings differ from the low-power version's, each forced by a run. In
+the spare slice's first logic and timing run, hold repair left four
+``fill_data`` ports at their registers, with no buffer, which sign-off's port
+check fails. The low-power slice had taken a hold buffer at every data port,
+so that setting had not shown it. A port that hold repair leaves at a
+register now gets its port buffer (``buffer_bare_ports``), which took 30 of
+them. In the spare cluster, the spare flops joined the scan enable tree,
+whose second level then drove 32 loads over about 200 um of the strip with
+0.339 ns of slew at its loads, against 0.32 ns. The tree is dont_touch, so it
+takes ``BUFx6f`` buffers throughout.
+
 Read-sharing control
 ====================
 

@@ -434,6 +434,54 @@ review or a failing test, and a record here.
      - 51.8%
      - 168,422
      - 4bd83f1
+   * - `spare-layout`_
+     - tc_slice_spare
+     - routed, GDS
+     - +57.5
+     - 0
+     - +9.0
+     -
+     - 0
+     - 30,165 and 405 spares
+     - 52.5%
+     - 16,248
+     - 7feed32
+   * - `spare-layout`_
+     - tc_cluster_spare
+     - routed, GDS
+     - +21.9
+     - 0
+     - +13.9
+     -
+     - 0
+     - 17,302 and 225 spares own
+     - the slice's
+     - 168,422
+     - 7feed32
+   * - `metal-layout`_
+     - tc_slice_metal
+     - metal-only change, routed, GDS
+     - +58.1
+     - 0
+     - +8.8
+     -
+     - 0
+     - the spare slice's
+     - 52.5%
+     - 16,248
+     - 7feed32
+   * - `spare-signoff`_
+     - spare and metal, both levels
+     - sign-off, all four PASS (25.60, 217.91, 25.60, 217.95 mW)
+     - +69.9 slices, +2.7 clusters
+     - 0
+     - +8.9 slices, +13.8 and +11.2 clusters
+     -
+     - 0
+     - as above
+     - 52.5%
+     - 16,248, 168,422
+     - 7feed32, b65b7c6
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -459,3 +507,6 @@ review or a failing test, and a record here.
 .. _lp-layout: lp-layout.rst
 .. _lp-signoff: lp-signoff.rst
 .. _make-signoff-release13: make-signoff-release13.rst
+.. _spare-layout: spare-layout.rst
+.. _metal-layout: metal-layout.rst
+.. _spare-signoff: spare-signoff.rst

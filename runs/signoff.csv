@@ -63,6 +63,38 @@ tc_cluster_lp,setup_slack_ns,0.038555
 tc_cluster_lp,synth_cells,8034
 tc_cluster_lp,timed_endpoints,25272
 tc_cluster_lp,wire_length_um,381564
+tc_cluster_metal,bench_conflict_footprints_per_cycle,1
+tc_cluster_metal,bench_cycles,12239
+tc_cluster_metal,bench_hit_latency_cycles,9
+tc_cluster_metal,bench_merged_footprints_per_cycle,2
+tc_cluster_metal,cell_area_um2,2439.5
+tc_cluster_metal,core_area_um2,166174
+tc_cluster_metal,die_area_um2,168422
+tc_cluster_metal,excepted_endpoints,0
+tc_cluster_metal,exceptions,2
+tc_cluster_metal,hold_slack_ns,0.011199
+tc_cluster_metal,period_ns,1
+tc_cluster_metal,power_mw,217.95
+tc_cluster_metal,setup_slack_ns,0.00273
+tc_cluster_metal,synth_cells,8008
+tc_cluster_metal,timed_endpoints,25332
+tc_cluster_metal,wire_length_um,378217
+tc_cluster_spare,bench_conflict_footprints_per_cycle,1
+tc_cluster_spare,bench_cycles,12239
+tc_cluster_spare,bench_hit_latency_cycles,9
+tc_cluster_spare,bench_merged_footprints_per_cycle,2
+tc_cluster_spare,cell_area_um2,2439.5
+tc_cluster_spare,core_area_um2,166174
+tc_cluster_spare,die_area_um2,168422
+tc_cluster_spare,excepted_endpoints,0
+tc_cluster_spare,exceptions,2
+tc_cluster_spare,hold_slack_ns,0.01377
+tc_cluster_spare,period_ns,1
+tc_cluster_spare,power_mw,217.914
+tc_cluster_spare,setup_slack_ns,0.00273
+tc_cluster_spare,synth_cells,8008
+tc_cluster_spare,timed_endpoints,25332
+tc_cluster_spare,wire_length_um,378217
 tc_cluster_square,bench_conflict_footprints_per_cycle,1
 tc_cluster_square,bench_cycles,12239
 tc_cluster_square,bench_hit_latency_cycles,9
@@ -143,3 +175,36 @@ tc_slice_lp,setup_slack_ns,0.078096
 tc_slice_lp,synth_cells,26003
 tc_slice_lp,timed_endpoints,33350
 tc_slice_lp,wire_length_um,292092
+tc_slice_metal,bench_conflict_footprints_per_cycle,1
+tc_slice_metal,bench_cycles,14532
+tc_slice_metal,bench_hit_latency_cycles,9
+tc_slice_metal,bench_merged_footprints_per_cycle,2
+tc_slice_metal,bench_share_off_footprints_per_cycle,1
+tc_slice_metal,cell_area_um2,5217.41
+tc_slice_metal,core_area_um2,15672.7
+tc_slice_metal,die_area_um2,16248.2
+tc_slice_metal,excepted_endpoints,0
+tc_slice_metal,exceptions,2
+tc_slice_metal,hold_slack_ns,0.008982
+tc_slice_metal,period_ns,1
+tc_slice_metal,power_mw,25.6023
+tc_slice_metal,setup_slack_ns,0.069845
+tc_slice_metal,synth_cells,26027
+tc_slice_metal,timed_endpoints,33460
+tc_slice_metal,wire_length_um,293454
+tc_slice_spare,bench_conflict_footprints_per_cycle,1
+tc_slice_spare,bench_cycles,14532
+tc_slice_spare,bench_hit_latency_cycles,9
+tc_slice_spare,bench_merged_footprints_per_cycle,2
+tc_slice_spare,cell_area_um2,5217.41
+tc_slice_spare,core_area_um2,15672.7
+tc_slice_spare,die_area_um2,16248.2
+tc_slice_spare,excepted_endpoints,0
+tc_slice_spare,exceptions,2
+tc_slice_spare,hold_slack_ns,0.008921
+tc_slice_spare,period_ns,1
+tc_slice_spare,power_mw,25.5979
+tc_slice_spare,setup_slack_ns,0.069854
+tc_slice_spare,synth_cells,26003
+tc_slice_spare,timed_endpoints,33458
+tc_slice_spare,wire_length_um,293342

@@ -14,7 +14,10 @@ places the same changed slices in two rows of four facing the spine's
 channel, for a GPU that feeds the cache from the north and the south. A
 low-power version of the changed design (`tc_slice_lp`, `tc_cluster_lp`)
 gates each SRAM's clock and the fill write data, and is a drop-in for it at
-1.0 GHz.
+1.0 GHz. Its spare version (`tc_slice_spare`, `tc_cluster_spare`) holds
+islands of spare cells at both levels, and the metal version
+(`tc_slice_metal`, `tc_cluster_metal`) adds a read-sharing control drawn in
+those spares as a metal-only change.
 
 ![routed cluster](doc/images/tc_cluster_route.png)
 
@@ -28,6 +31,45 @@ mirrored neighbours in the south row, the spine in the middle channel and
 the east column under the L2 pins (run 6 of `runs/square-layout.rst`).
 
 ## Status
+
+The spare and metal versions pass whole sign-off runs at all four levels
+(`signoff/tc_slice_spare.toml`, `tc_cluster_spare.toml`, `tc_slice_metal.toml`,
+`tc_cluster_metal.toml`), on the layouts of commit 7feed32, the metal
+cluster with the bench fix of commit 70415d4 and the configuration of
+commit b65b7c6: SIGNOFF PASS with 25.60 mW for the
+spare slice and 217.91 mW for the spare cluster, 25.60 mW for the metal
+slice and 217.95 mW for the metal cluster (`runs/spare-signoff.rst`).
+Release 1.4, one `make signoff` of all thirteen configurations on a fresh
+clone and `signoff run --release` on the four new ones, has not been run
+yet, so the two versions are not released and `make signoff`'s time for
+thirteen configurations is not measured.
+
+The spare version is the low-power design with 27 islands of fifteen spare
+cells in the slice and 15 along the spine strip (two scan flops, NAND2,
+NOR2, INV, AOI22, OAI22, XOR2, AO22 and BUFx4 gates of x1 or larger, and
+their own ties), placed FIXED after the first global placement, the flops
+in the scan chains and on the ungated clock. No row site of the slice lies
+farther than 17.4 um from an island (bound 20 um), none of the spine strip
+farther than 34.1 um (bound 40 um). The floorplan check holds every spare's
+master, place and orientation, the islands and the distance on the final
+layouts, and fails on a spare moved, resized or taken off its tie (`make
+spare-bad`). The derivation, and the spares as an exception to the rule
+that every cell serves the function, are in the specification's section on
+the version; `runs/spare-layout.rst` has the way there.
+
+The read-sharing control (configuration opcode 4'h4, `share_off` from
+data[8], every request issues split while it is set) is `eco/share_off.patch`
+on the low-power sources, with its bench part and a phased run (`make
+metal-sim`, all 11 hand mutants caught by `make metal-mutants`). On the
+routed spare slice a scripted stage (`flow/tc_slice_metal/`) finds the
+change's nets by tracing from named registers, takes 33 pins of the spares
+beside the configuration decoder and the scheduler off their ties, routes
+the 22 touched nets alone with every other net held, and splices them into
+the spare slice's DEF: no cell added, removed, moved or resized, and eqcheck
+proves the routed netlist equal to the patched RTL. The masks of V1 to V4 and
+M2 to M5 change, M1 and every base layer do not (`runs/metal-layout.rst`).
+The metal cluster is the spare cluster's top layout as it is, with the metal
+slice in all eight places.
 
 The low-power version (`signoff/tc_slice_lp.toml`, `signoff/tc_cluster_lp.toml`)
 passes whole sign-off runs at both levels on the layouts of commit 91377a5:
@@ -218,8 +260,53 @@ Closed:
   --release` on the low-power version's two, SIGNOFF PASS
 - `make signoff` runs its steps side by side within 15 threads
   (`tests/make_signoff.sh`, sharing CI's scheduler in `tests/steps.sh`)
+- the spare version: islands of spare cells at both levels, placed FIXED
+  after the first global placement (`flow/lib/spares.tcl`), both levels
+  from synthesis to GDS, their hand-off (`build/handoff/spare`), SIGNOFF
+  PASS for both in whole runs with both power goals met, and the project's
+  checks on it: the floorplan check with every spare's master and place,
+  the island count and the distance bound, scan through every chain with
+  the spare flops, four-state, flat timing in every mode and corner,
+  insertion delay, skew, SLVT share and drop-in (`make spare-checks`, `make
+  flat-spare`); each is seen to fail on a bad input (`make spare-bad`)
+- the metal version: the read-sharing control as a patch with its bench
+  part and phased run (`make metal-sim`) and hand mutants of its lines
+  (`make metal-mutants`, 11 of 11 caught), the metal-only ECO stage on the
+  routed spare slice (`make tc_slice_metal-eco`), the proof of its routed
+  netlist against the patched RTL (`make tc_slice_metal-equiv`), both
+  levels' hand-off (`build/handoff/metal`), SIGNOFF PASS for both in whole
+  runs, and the project's checks on it (`make metal-checks`, `make
+  flat-metal`, `make tc_slice_metal-check`, `make tc_cluster_metal-same`),
+  each seen to fail on a bad input (`make metal-bad`)
+- review rows M1 to M7 with their tests and runs (`doc/design_review.rst`)
 
 Open:
+- release 1.4: `make signoff` of all thirteen configurations on a fresh
+  clone and `signoff run --release` on the spare and metal versions' four
+  have not been run, so `make signoff`'s time for thirteen configurations
+  (about four hours allowed) is not measured and the two versions are not
+  released
+- the spare cluster's thinnest margin is setup at SS, +2.7 ps at sign-off
+  (+11.2 ps flat, +8.0 ps flat with the metal slice), on `l2_fill_data[63]`
+  into the fill broadcast's input register behind three hold cells; no
+  lever was tried on it (`runs/spare-signoff.rst`)
+- the metal-only change reroutes its 22 nets whole, so every routing mask
+  above M1 changes (V1 to V4, M2 to M5); the plan expected 12 to 15 nets.
+  Sign-off's [frozen] layers item counts the via enclosures on M1, so it
+  cannot hold M1, whose mask the GDS shows unchanged; the metal slice's
+  [frozen] table holds the base layers, tree, pins, outline and ports, and
+  the masks are read from the GDS (`runs/metal-layout.rst`). Sign-off's
+  frozen check refuses a start equal to the final layout, so the metal
+  cluster's top is held to the spare cluster's by `make
+  tc_cluster_metal-same`
+- the spare flops are in neither the RTL nor the synthesized netlist, so
+  sign-off's equivalence checks leave them out; nothing checks that a spare
+  flop's clock pin sits on an ungated leaf, beyond the scan check's shift
+  through it. The port band above the slices has no island, and the
+  distance bound counts the spine strip's rows alone
+- the metal stage's splice checks, its routing session's violation check
+  and its final timing guards have no bad input of their own, and its cut
+  bank is a setting that it does not choose again if the base changes
 - the low-power version's saving rests on the SRAM's model, which charges
   its clock energy on every edge whether or not the macro is enabled; with
   a compiled SRAM that spends little clock energy while disabled, the gates
@@ -284,33 +371,36 @@ signed off, so the slice's rows read as in that column. Figures of the
 low-power version are those of release 1.3, commit 4bd83f1: `make signoff`
 on a fresh clone and `signoff run --release` there
 (`runs/make-signoff-release13.rst`), whose layouts equal those of its whole
-runs on the scripts of commit 91377a5 (`runs/lp-signoff.rst`). Power is sign-off's figure
+runs on the scripts of commit 91377a5 (`runs/lp-signoff.rst`). Figures of
+the spare and metal versions are those of their whole runs on the layouts
+of commit 7feed32 (`runs/spare-signoff.rst`, `runs/spare-layout.rst`,
+`runs/metal-layout.rst`), which no release has rebuilt yet. Power is sign-off's figure
 at TT on the workload run of the benches, with 1.2 mW for each SRAM. Timing
 is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates,
 on extracted parasitics; flat timing, insertion delay and skew come from
-`make flat`, `make flat-eco`, `make flat-fast`, `make flat-square` and `make
-flat-lp`.
+`make flat`, `make flat-eco`, `make flat-fast`, `make flat-square`, `make
+flat-lp`, `make flat-spare` and `make flat-metal`.
 
-| target | specification | frozen | with the late change | 1.1 GHz grade | square cluster | low-power version |
-|---|---|---|---|---|---|---|
-| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps | the changed slice's | setup +78.1 ps, hold +12.2 ps |
-| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps | setup +75.9 ps, hold +15.8 ps | setup +38.6 ps, hold +1.0 ps |
-| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps | setup +41.2 ps, hold +8.3 ps | setup +41.2 ps, hold +4.9 ps |
-| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps | 468.0 ps | 525.4 ps |
-| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps | 86.7 ps | 61.1 ps |
-| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
-| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 |
-| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's | 26,889 (29,753 routed) |
-| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) | spine 10,153 (259,086 routed) | spine 11,922 (255,783 routed) |
-| SRAM macros | 64 | 64 | 64 | 64 | 64 | 64 |
-| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | the changed slice's | 51.8% |
-| die area | 16,250 um2 slice, 168,450 um2 cluster, 165,000 um2 square | 16,248 um2, 168,422 um2 | unchanged | unchanged | 157,576 um2 | unchanged |
-| power, `func` at TT, workload | 38.0 mW slice and 317 mW cluster for the low-power version | 40.97 mW, 341.24 mW | 41.24 mW, 343.36 mW | 45.48 mW, 376.99 mW | the changed slice's, 340.63 mW | 25.41 mW, 216.95 mW |
-| instances in place after the ECO | at least 97% | | 99.14% | | | |
-| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too | unchanged |
-| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% | 1.8% |
-| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS | 0.29%; 1.08% VDD, 1.04% VSS | 0.21%; 0.62% VDD, 0.77% VSS |
-| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 | unchanged |
+| target | specification | frozen | with the late change | 1.1 GHz grade | square cluster | low-power version | spare version | metal version |
+|---|---|---|---|---|---|---|---|---|
+| core clock, slice | 1.0 GHz; the grade 1.1 GHz | setup +74.9 ps, hold +10.3 ps | setup +74.9 ps, hold +9.7 ps | setup +20.7 ps, hold +7.7 ps | the changed slice's | setup +78.1 ps, hold +12.2 ps | setup +69.9 ps, hold +8.9 ps | setup +69.8 ps, hold +9.0 ps |
+| core clock, cluster | 1.0 GHz; the grade 1.1 GHz | setup +79.7 ps, hold +9.1 ps | setup +61.8 ps, hold +9.1 ps | setup +32.1 ps, hold +10.9 ps | setup +75.9 ps, hold +15.8 ps | setup +38.6 ps, hold +1.0 ps | setup +2.7 ps, hold +13.8 ps | setup +2.7 ps, hold +11.2 ps |
+| flat timing, both levels | met | setup +65.8 ps, hold +9.7 ps | setup +62.4 ps, hold +10.0 ps | setup +32.5 ps, hold +12.1 ps | setup +41.2 ps, hold +8.3 ps | setup +41.2 ps, hold +4.9 ps | setup +11.2 ps, hold +12.9 ps | setup +8.0 ps, hold +11.9 ps |
+| insertion delay | at most 600 ps | 513.0 ps | 544.0 ps | 522.9 ps | 468.0 ps | 525.4 ps | 515.0 ps | 515.0 ps |
+| skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps | 86.7 ps | 61.1 ps | 53.8 ps | 53.8 ps |
+| hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 (1.000 merged with the control set) |
+| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's | 26,889 (29,753 routed) | 26,972 and 405 spares (30,165 and 405 routed) | the spare slice's, 10 spares' pins rewired |
+| cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) | spine 10,153 (259,086 routed) | spine 11,922 (255,783 routed) | spine 11,735 and 225 spares (258,622 and 3,465 routed) | the spare cluster's |
+| SRAM macros | 64 | 64 | 64 | 64 | 64 | 64 | 64 | 64 |
+| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | the changed slice's | 51.8% | 52.5% | 52.5% |
+| die area | 16,250 um2 slice, 168,450 um2 cluster, 165,000 um2 square | 16,248 um2, 168,422 um2 | unchanged | unchanged | 157,576 um2 | unchanged | unchanged | unchanged |
+| power, `func` at TT, workload | 38.0 mW slice and 317 mW cluster for the low-power version | 40.97 mW, 341.24 mW | 41.24 mW, 343.36 mW | 45.48 mW, 376.99 mW | the changed slice's, 340.63 mW | 25.41 mW, 216.95 mW | 25.60 mW, 217.91 mW | 25.60 mW, 217.95 mW |
+| instances in place after the ECO | at least 97% |  | 99.14% |  |  |  |  | 100%: no cell added, removed, moved or resized; 22 nets rerouted |
+| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too | unchanged | unchanged | unchanged |
+| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% | 1.8% | 1.7% | 1.7% |
+| static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS | 0.29%; 1.08% VDD, 1.04% VSS | 0.21%; 0.62% VDD, 0.77% VSS | 0.25% VDD, 0.34% VSS; 0.63% VDD, 0.78% VSS | 0.25% VDD, 0.34% VSS; 0.63% VDD, 0.78% VSS |
+| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 | unchanged | unchanged | unchanged |
 
 Cell counts leave out fill, taps and decap, and count cells as placed: the
 placement stage's layout, before the clock tree, repair and hold buffers,
@@ -326,7 +416,13 @@ has 10,153 cells as placed and 17,006 routed, beside eight changed slices of
 30,260 routed cells each; sign-off counts 8,011 cells in its spine and
 217,994 in all. The low-power slice has 26,889 cells as placed and 29,753
 routed, and its spine 11,922 and 17,759; sign-off counts 26,003 cells per
-slice and 8,034 in the spine, 216,058 in all.
+slice and 8,034 in the spine, 216,058 in all. The spare version's cells are
+counted apart from its spares: the slice has 26,972 cells and 405 spares as
+placed, 30,165 and 405 routed, and its spine 11,735 and 225 as placed,
+17,302 and 225 routed; sign-off, which counts the synthesized netlists
+without the spares, counts 26,003 cells per slice and 8,008 in the spine,
+216,032 in all. The metal slice has the spare slice's cells; sign-off counts
+26,027 cells in the patched slice's own synthesis.
 
 ## Use
 
@@ -350,14 +446,21 @@ design checks of the square cluster and its flow through global placement
 levels of the low-power version, its benches with the checkers of its new
 clock gates (`make lp-sim`), and its slice through placement with the same
 checks as the grade's and the proof against the changed RTL (`make
-tc_slice_lp-ci`). The steps run side by side within `CI_JOBS` threads (15
+tc_slice_lp-ci`). For the spare and metal versions it runs the lock,
+design and bench checks of their four configurations, the metal benches with
+the checkers of the low-power gates (`make metal-sim`), and the spare slice
+through placement with its floorplan check, the check's three bad inputs,
+equivalence, early checks and its drop-in check (`make tc_slice_spare-ci`).
+The steps run side by side within `CI_JOBS` threads (15
 by default), each at a fixed thread count and the layout stages at eight,
 as in the releases (`tests/ci.sh`, with the scheduler in `tests/steps.sh`).
 It ends with a line `ci: N passed, M failed`. `.ci/run` on a fresh clone of
-commit fb02946, with an empty HOME, passed all 20 steps in 15 minutes 18
-seconds (918 s, the longest step the cluster's function checks at 716 s);
-one sign-off run of release 1.3's `make signoff` at four threads was still
-running beside it.
+commit b65b7c6, with an empty HOME and `CI_JOBS=10`, passed all 26 steps in
+25 minutes 23 seconds (1,523 s, the longest step the cluster's function
+checks at 707 s), with two whole sign-off runs of clusters at seven threads
+each beside it. At release 1.3, alone but for one sign-off run at four
+threads, 20 steps took 15 minutes 18 seconds at 15 threads; CI's time
+without load at 26 steps is not measured.
 
 Other targets: `make sim` (both benches), `make model` (the Murphi models,
 outside CI), `make place` (both levels through placement),
@@ -379,10 +482,10 @@ of every version in `build/handoff`), `make checks`, `make flat`,
 project's own checks), `make flat-budgets-eco` and `make
 flat-budgets-square` (the cluster's share of each slice port group),
 `make checks-bad`, `make flat-bad`, `make square-bad`, `make
-square-slice-views-bad`, `make lp-bad` and `make lp-sim-bad` (the same
-checks on bad inputs), and `make signoff`, which rebuilds every level and
-version from a clean checkout, runs the sign-off command on all nine
-configurations and the project's checks, side by side within 15 threads
+square-slice-views-bad`, `make lp-bad`, `make lp-sim-bad`, `make spare-bad`
+and `make metal-bad` (the same checks on bad inputs), and `make signoff`,
+which rebuilds every level and version from a clean checkout, runs the
+sign-off command on all thirteen configurations and the project's checks, side by side within 15 threads
 (outside CI; `tests/make_signoff.sh`).
 
 ## What it needs
