@@ -566,6 +566,8 @@ through it (rows M1 to M7).
      - minor
      - Every spare is placed FIXED, the gates and ties are dont_touch and the
        flops are left free; the floorplan check holds every spare's master,
-       place and orientation on the final layout.
+       place and orientation on the final layout, and traces each spare
+       flop's clock pin to ``clk`` through tree buffers and no clock gate.
      - the floorplan checks of the spare and metal slices, and ``make
-       spare-bad`` (a spare moved, one resized and one taken off its tie)
+       spare-bad`` (a spare moved, one resized, one taken off its tie and
+       a spare flop's clock moved behind a clock gate)

@@ -150,4 +150,79 @@ tc_slice_metal-compare-bad: $(TC_SLICE_METAL_BUILD)/final.def
 	  then echo "the comparison fails on the clock wire taken out, as it must"; \
 	  else tail -n 5 $(TC_SLICE_METAL_BAD)/compare.log; echo "the comparison missed the clock wire taken out"; exit 1; fi
 
-tc_slice_metal-bad: tc_slice_metal-eco-bad tc_slice_metal-compare-bad
+# The routing session, the splice and the final stage on bad inputs, each of
+# which must stop on its own check, in a folder of its own under
+# $(TC_SLICE_METAL_BAD):
+# - route-touched: a held net named as touched, which has wires
+# - route-short: an M1 wire of another net laid along a spare pin that the
+#   change uses (tests/cases/metal_short.py), so the router leaves a short
+# - splice-wired: the splice given the routed metal slice as its patched
+#   DEF, in which the touched nets have wires already
+# - splice-unrouted: the routed DEF with a touched net's wiring taken out
+# - finish-short: the spliced layout with that M1 wire in it
+# - finish-timing: the final layout timed at a clock 100 ps shorter, with
+#   the interface constraints that the clock's file reads beside it
+METAL_SHORT_PIN := spare_config_nand0 B
+METAL_HELD_NET := _00001_
+metal_bad_dir = $(TC_SLICE_METAL_BAD)/$(1)
+# $(call metal_bad_expect,CASE,PATTERN): the case's exit status in $$status
+# and log must show its check's stop
+metal_bad_expect = if [ $$status -ne 0 ] && grep -q $(2) $(call metal_bad_dir,$(1))/run.log; \
+  then echo "$(1): stops on its check, as it must"; \
+  else tail -n 5 $(call metal_bad_dir,$(1))/run.log; echo "$(1): did not stop on its check"; exit 1; fi
+# $(call metal_bad_stage,CASE,SCRIPT,ENV): a stage of the change in the case's folder
+metal_bad_stage = status=0; $(tc_slice_metal_env) BUILD_DIR=$(call metal_bad_dir,$(1)) $(3) \
+  $(call LAYOUT_STAGE,$(2),) > $(call metal_bad_dir,$(1))/run.log 2>&1 || status=$$?
+
+.PHONY: tc_slice_metal-route-bad tc_slice_metal-splice-bad tc_slice_metal-finish-bad
+tc_slice_metal-route-bad: $(TC_SLICE_METAL_BUILD)/patched.def $(TC_SLICE_METAL_BUILD)/final.def
+	@rm -rf $(call metal_bad_dir,route-touched) $(call metal_bad_dir,route-short)
+	@mkdir -p $(call metal_bad_dir,route-touched) $(call metal_bad_dir,route-short)
+	@cp $(TC_SLICE_METAL_BUILD)/patched.def $(call metal_bad_dir,route-touched)/
+	@{ cat $(TC_SLICE_METAL_BUILD)/touched_nets.txt; echo $(METAL_HELD_NET); } > $(call metal_bad_dir,route-touched)/touched_nets.txt
+	@$(call metal_bad_stage,route-touched,flow/tc_slice_metal/route.tcl); \
+	  $(call metal_bad_expect,route-touched,'metal: touched net $(METAL_HELD_NET) is not in the patched layout without wires')
+	@python3 tests/cases/metal_short.py $(TC_SLICE_METAL_BUILD)/patched.def $(call metal_bad_dir,route-short)/patched.def \
+	  $(TC_SLICE_METAL_BUILD)/final.def $(METAL_SHORT_PIN)
+	@cp $(TC_SLICE_METAL_BUILD)/touched_nets.txt $(call metal_bad_dir,route-short)/
+	@$(call metal_bad_stage,route-short,flow/tc_slice_metal/route.tcl); \
+	  $(call metal_bad_expect,route-short,'metal: the router left violations')
+
+tc_slice_metal-splice-bad: $(TC_SLICE_METAL_BUILD)/routed.def $(TC_SLICE_METAL_BUILD)/final.def
+	@rm -rf $(call metal_bad_dir,splice-wired) $(call metal_bad_dir,splice-unrouted)
+	@mkdir -p $(call metal_bad_dir,splice-wired) $(call metal_bad_dir,splice-unrouted)
+	@net=$$(head -n 1 $(TC_SLICE_METAL_BUILD)/touched_nets.txt); \
+	  status=0; python3 flow/def_splice.py splice --patched $(TC_SLICE_METAL_BUILD)/final.def \
+	  --routed $(TC_SLICE_METAL_BUILD)/routed.def --nets $(TC_SLICE_METAL_BUILD)/touched_nets.txt \
+	  --output $(call metal_bad_dir,splice-wired)/final.def > $(call metal_bad_dir,splice-wired)/run.log 2>&1 || status=$$?; \
+	  $(call metal_bad_expect,splice-wired,"net $$net has wiring in the patched DEF")
+	@net=$$(head -n 1 $(TC_SLICE_METAL_BUILD)/touched_nets.txt); \
+	  awk -v net="$$net" '$$1 == "-" && $$2 == net { inside = 1 } \
+	    inside && /^ *(\+ ROUTED|NEW) / { if (/;$$/) print "      ;"; next } \
+	    inside && /;$$/ { inside = 0 } { print }' $(TC_SLICE_METAL_BUILD)/routed.def > $(call metal_bad_dir,splice-unrouted)/routed.def; \
+	  if cmp -s $(TC_SLICE_METAL_BUILD)/routed.def $(call metal_bad_dir,splice-unrouted)/routed.def; then \
+	    echo "splice-unrouted: no wiring of $$net taken out"; exit 1; fi; \
+	  status=0; python3 flow/def_splice.py splice --patched $(TC_SLICE_METAL_BUILD)/patched.def \
+	  --routed $(call metal_bad_dir,splice-unrouted)/routed.def --nets $(TC_SLICE_METAL_BUILD)/touched_nets.txt \
+	  --output $(call metal_bad_dir,splice-unrouted)/final.def > $(call metal_bad_dir,splice-unrouted)/run.log 2>&1 || status=$$?; \
+	  $(call metal_bad_expect,splice-unrouted,"net $$net has no wiring in the routed DEF")
+
+tc_slice_metal-finish-bad: $(TC_SLICE_METAL_BUILD)/final.def
+	@rm -rf $(call metal_bad_dir,finish-short) $(call metal_bad_dir,finish-timing)
+	@mkdir -p $(call metal_bad_dir,finish-short) $(call metal_bad_dir,finish-timing)
+	@python3 tests/cases/metal_short.py $(TC_SLICE_METAL_BUILD)/final.def $(call metal_bad_dir,finish-short)/final.def \
+	  $(TC_SLICE_METAL_BUILD)/final.def $(METAL_SHORT_PIN)
+	@cp $(TC_SLICE_METAL_BUILD)/dont_touch.txt $(call metal_bad_dir,finish-short)/
+	@$(call metal_bad_stage,finish-short,flow/tc_slice_metal/finish.tcl); \
+	  $(call metal_bad_expect,finish-short,'metal: the spliced layout has violations')
+	@cp $(TC_SLICE_METAL_BUILD)/final.def $(TC_SLICE_METAL_BUILD)/dont_touch.txt $(LP_CONSTRAINTS)/tc_slice_interface.sdc \
+	  $(call metal_bad_dir,finish-timing)/
+	@sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 900 /' $(LP_CONSTRAINTS)/tc_slice_func.sdc \
+	  > $(call metal_bad_dir,finish-timing)/tc_slice_func.sdc
+	@if cmp -s $(LP_CONSTRAINTS)/tc_slice_func.sdc $(call metal_bad_dir,finish-timing)/tc_slice_func.sdc; then \
+	  echo "finish-timing: the clock's period line was not found"; exit 1; fi
+	@$(call metal_bad_stage,finish-timing,flow/tc_slice_metal/finish.tcl,SDC_FILES=$(call metal_bad_dir,finish-timing)/tc_slice_func.sdc); \
+	  $(call metal_bad_expect,finish-timing,'metal: setup -[0-9.]* ps and hold')
+
+tc_slice_metal-bad: tc_slice_metal-eco-bad tc_slice_metal-compare-bad tc_slice_metal-route-bad tc_slice_metal-splice-bad \
+  tc_slice_metal-finish-bad

@@ -42,14 +42,16 @@ spare_check_bad = $(if $(filter slice cluster,$(SPARE_CHECK_LEVEL)),,\
   then echo "spare check fails on $(1), as it must"; \
   else echo "spare check missed $(1), or found more, see $$log"; exit 1; fi
 
-# A spare moved one site, a spare NAND2 resized and a spare gate input taken
-# off its tie, each of which must be the one fault found
+# A spare moved one site, a spare NAND2 resized, a spare gate input taken
+# off its tie and a spare flop's clock moved behind a clock gate, each of
+# which must be the one fault found
 SPARE_FAULT_MOVED := '^FAIL: spare_[A-Za-z0-9_]* at (-*[0-9]*, -*[0-9]*), planned at '
 SPARE_FAULT_RESIZED := '^FAIL: spare_[A-Za-z0-9_]* is NAND2x[12]_[A-Za-z0-9_]*, planned as NAND2x[12]_'
 SPARE_FAULT_UNTIED := '^FAIL: spare_[A-Za-z0-9_]*/A is on no net, not on one tie of island '
+SPARE_FAULT_GATED := '^FAIL: spare_[A-Za-z0-9_]*/CLK is behind clock gate '
 
-.PHONY: spare-check-bad spare-check-bad-moved spare-check-bad-resized spare-check-bad-untied
-spare-check-bad: spare-check-bad-moved spare-check-bad-resized spare-check-bad-untied
+.PHONY: spare-check-bad spare-check-bad-moved spare-check-bad-resized spare-check-bad-untied spare-check-bad-gated
+spare-check-bad: spare-check-bad-moved spare-check-bad-resized spare-check-bad-untied spare-check-bad-gated
 
 spare-check-bad-moved:
 	@$(call spare_check_bad,spare_moved,python3 tests/cases/spare_moved.py $(SPARE_CHECK_DEF) $$out,$(SPARE_FAULT_MOVED))
@@ -59,3 +61,6 @@ spare-check-bad-resized:
 
 spare-check-bad-untied:
 	@$(call spare_check_bad,spare_untied,sed -f tests/cases/spare_untied.sed $(SPARE_CHECK_DEF) > $$out,$(SPARE_FAULT_UNTIED))
+
+spare-check-bad-gated:
+	@$(call spare_check_bad,spare_gated,python3 tests/cases/spare_gated.py $(SPARE_CHECK_DEF) $$out,$(SPARE_FAULT_GATED))

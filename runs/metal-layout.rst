@@ -149,12 +149,26 @@ equal to the patched RTL (eqcheck, exit 0, 28 s). With the spare slice's
 synthesis stages as hints the same proof ended without an answer at its
 budget, so the stage proves without them.
 
-Not seen to fail
-----------------
+Bad inputs
+----------
 
-The splice's own checks, the routing session's violation check and the
-final stage's timing guards have no bad input of their own. ``make
-tc_slice_metal-bad`` shows the stage stopping on the metal slice itself,
-where bank 7's term already runs through a spare, and the comparison failing
-on a DEF with one wire of an untouched clock net taken out. The cut bank is
-a setting: if the base changes, the stage stops rather than choose another.
+``make tc_slice_metal-bad`` shows the stage stopping on the metal slice
+itself, where bank 7's term already runs through a spare, and the
+comparison failing on a DEF with one wire of an untouched clock net taken
+out. Later commits add a bad input for each of the stage's other checks,
+each stopping on its own message (run on this build, about 20 s in all):
+
+- the routing session, given a held net (``_00001_``) as touched, stops
+  on its list of touched nets;
+- the routing session, on a patched DEF with an M1 wire of ``_00001_``
+  laid along the used pin ``spare_config_nand0/B``
+  (``tests/cases/metal_short.py``), stops on the router's six violations;
+- the splice, given the routed metal slice as its patched DEF, stops on a
+  touched net that has wires there, and given a routed DEF without the
+  first touched net's wiring, on that net;
+- the final stage, on the spliced layout with the same M1 wire, stops on
+  the router's check of the whole layout, and timed at a 900 ps clock, on
+  its setup guard (-41.9 ps).
+
+The cut bank is a setting: if the base changes, the stage stops rather than
+choose another.

@@ -581,6 +581,62 @@ proc spare_tie_faults {planned placed used} {
   return $messages
 }
 
+# Each spare flop's clock pin traced up its net's drivers to the clock port:
+# buffers and inverters of the tree may stand between, a clock gate or any
+# other cell may not, so that a spare flop stays clocked whatever enables the
+# design's gates hold. Returns the faults and the most buffers passed.
+proc spare_clock_faults {planned placed port} {
+  set messages {}
+  set deepest 0
+  dict for {name inst} $placed {
+    if {[dict get $planned $name kind] ne "flop"} continue
+    set clock [lsearch -inline -all -not -exact [lmap iterm [$inst getITerms] {
+      expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" ? $iterm : ""}
+    }] ""]
+    if {[llength $clock] != 1} {
+      lappend messages "$name has [llength $clock] clock pins, not one"
+      continue
+    }
+    set net [[lindex $clock 0] getNet]
+    set passed 0
+    set fault ""
+    while {$fault eq ""} {
+      if {$net eq "NULL"} {
+        set fault "$name/CLK is on no clock net after $passed buffers"
+        break
+      }
+      set ports [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]} }]
+      set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+      if {[llength $ports] + [llength $drivers] != 1} {
+        set fault "$name/CLK reaches [$net getName] with [expr {[llength $ports] + [llength $drivers]}] drivers"
+      } elseif {[llength $ports]} {
+        if {[lindex $ports 0] ne $port} {
+          set fault "$name/CLK is driven from port [lindex $ports 0], not $port"
+        }
+        break
+      } else {
+        set driver [[lindex $drivers 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+          set fault "$name/CLK is behind clock gate [$driver getName] ($master) on [$net getName]"
+        } elseif {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set fault "$name/CLK is behind [$driver getName] ($master), no buffer of the clock tree"
+        } elseif {[incr passed] > 64} {
+          set fault "$name/CLK passes more than 64 buffers"
+        } else {
+          set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+          set net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+        }
+      }
+    }
+    if {$fault ne ""} {
+      lappend messages $fault
+    }
+    set deepest [expr {max($deepest, $passed)}]
+  }
+  return [list $messages $deepest]
+}
+
 # The spare islands against the insertion stage's plan in path. The
 # environment gives the island count (CHECK_SPARE_ISLANDS), the farthest a
 # row site may lie from an island in um (CHECK_SPARE_DISTANCE) and, where
@@ -761,5 +817,15 @@ proc check_spares {path} {
   fault_each $messages "spare pins off their ties or loaded"
   if {![llength $messages]} {
     passed "spare inputs on their island's ties and outputs open, less [dict size $used] pins listed as used"
+  }
+
+  # spare flops on ungated branches of the tree
+  set flops [llength [lmap {name plan} $planned { expr {[dict get $plan kind] eq "flop" ? $name : [continue]} }]]
+  lassign [spare_clock_faults $planned $placed clk] messages deepest
+  fault_each $messages "spare flops off an ungated branch of clk"
+  if {!$flops} {
+    fault "the spare plan holds no flop"
+  } elseif {![llength $messages]} {
+    passed "$flops spare flops clocked from port clk through at most $deepest buffers and no clock gate"
   }
 }

@@ -51,9 +51,10 @@ their own ties), placed FIXED after the first global placement, the flops
 in the scan chains and on the ungated clock. No row site of the slice lies
 farther than 17.4 um from an island (bound 20 um), none of the spine strip
 farther than 34.1 um (bound 40 um). The floorplan check holds every spare's
-master, place and orientation, the islands and the distance on the final
-layouts, and fails on a spare moved, resized or taken off its tie (`make
-spare-bad`). The derivation, and the spares as an exception to the rule
+master, place and orientation, the islands, the distance and each spare
+flop's clock, traced to `clk` through tree buffers alone, on the final
+layouts, and fails on a spare moved, resized, taken off its tie or clocked
+behind a clock gate (`make spare-bad`). The derivation, and the spares as an exception to the rule
 that every cell serves the function, are in the specification's section on
 the version; `runs/spare-layout.rst` has the way there.
 
@@ -300,13 +301,11 @@ Open:
   cluster's top is held to the spare cluster's by `make
   tc_cluster_metal-same`
 - the spare flops are in neither the RTL nor the synthesized netlist, so
-  sign-off's equivalence checks leave them out; nothing checks that a spare
-  flop's clock pin sits on an ungated leaf, beyond the scan check's shift
-  through it. The port band above the slices has no island, and the
-  distance bound counts the spine strip's rows alone
-- the metal stage's splice checks, its routing session's violation check
-  and its final timing guards have no bad input of their own, and its cut
-  bank is a setting that it does not choose again if the base changes
+  sign-off's equivalence checks leave them out. The port band above the
+  slices has no island, and the distance bound counts the spine strip's
+  rows alone
+- the metal stage's cut bank is a setting that it does not choose again if
+  the base changes: the stage stops instead
 - the low-power version's saving rests on the SRAM's model, which charges
   its clock energy on every edge whether or not the macro is enabled; with
   a compiled SRAM that spends little clock energy while disabled, the gates
