@@ -482,6 +482,18 @@ review or a failing test, and a record here.
      - 52.5%
      - 16,248, 168,422
      - 7feed32, b65b7c6
+   * - `make-signoff-release14`_
+     - all levels, all seven versions
+     - sign-off, all thirteen PASS, and the spare and metal versions' ``--release``
+     - +2.7 spare and metal clusters
+     - 0
+     - +1.0
+     -
+     - 0
+     - 17,302 and 225 spares, spare spine
+     - 52.5%
+     - 168,422
+     - 0aa913b
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -510,3 +522,4 @@ review or a failing test, and a record here.
 .. _spare-layout: spare-layout.rst
 .. _metal-layout: metal-layout.rst
 .. _spare-signoff: spare-signoff.rst
+.. _make-signoff-release14: make-signoff-release14.rst

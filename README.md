@@ -32,17 +32,22 @@ the east column under the L2 pins (run 6 of `runs/square-layout.rst`).
 
 ## Status
 
-The spare and metal versions pass whole sign-off runs at all four levels
-(`signoff/tc_slice_spare.toml`, `tc_cluster_spare.toml`, `tc_slice_metal.toml`,
-`tc_cluster_metal.toml`), on the layouts of commit 7feed32, the metal
-cluster with the bench fix of commit 70415d4 and the configuration of
-commit b65b7c6: SIGNOFF PASS with 25.60 mW for the
-spare slice and 217.91 mW for the spare cluster, 25.60 mW for the metal
-slice and 217.95 mW for the metal cluster (`runs/spare-signoff.rst`).
-Release 1.4, one `make signoff` of all thirteen configurations on a fresh
-clone and `signoff run --release` on the four new ones, has not been run
-yet, so the two versions are not released and `make signoff`'s time for
-thirteen configurations is not measured.
+Release 1.4 is signed off: the spare and metal versions, commit 0aa913b,
+beside releases 1.0 to 1.3. One `make signoff` on a fresh clone of 0aa913b,
+with an empty build folder, an empty HOME and the locked files beside it,
+rebuilt every level of all seven versions and gave SIGNOFF PASS for all
+thirteen configurations with every project check passing, in 195 minutes
+with its steps side by side; `signoff run --release` gave SIGNOFF PASS for
+`tc_slice_spare`, `tc_cluster_spare`, `tc_slice_metal` and
+`tc_cluster_metal` in the same clone, with nothing pending
+(`runs/make-signoff-release14.rst`). The rebuilt layouts of all thirteen
+levels equal the project's build, on which the whole runs of the spare and
+metal versions ran: SIGNOFF PASS with 25.60 mW for the spare slice and
+217.91 mW for the spare cluster, 25.60 mW for the metal slice and
+217.95 mW for the metal cluster (`runs/spare-signoff.rst`). Commit d148f8e,
+after the release, adds the spare flops' clock trace to the floorplan check
+and bad inputs to the metal stage's checks, run on the project's build;
+later commits change records and documents.
 
 The spare version is the low-power design with 27 islands of fifteen spare
 cells in the slice and 15 along the spine strip (two scan flops, NAND2,
@@ -54,7 +59,8 @@ farther than 34.1 um (bound 40 um). The floorplan check holds every spare's
 master, place and orientation, the islands, the distance and each spare
 flop's clock, traced to `clk` through tree buffers alone, on the final
 layouts, and fails on a spare moved, resized, taken off its tie or clocked
-behind a clock gate (`make spare-bad`). The derivation, and the spares as an exception to the rule
+behind a clock gate (`make spare-bad`; the clock trace came after release
+1.4). The derivation, and the spares as an exception to the rule
 that every cell serves the function, are in the specification's section on
 the version; `runs/spare-layout.rst` has the way there.
 
@@ -280,13 +286,12 @@ Closed:
   flat-metal`, `make tc_slice_metal-check`, `make tc_cluster_metal-same`),
   each seen to fail on a bad input (`make metal-bad`)
 - review rows M1 to M7 with their tests and runs (`doc/design_review.rst`)
+- release 1.4: `make signoff` on a fresh clone, SIGNOFF PASS for all
+  thirteen configurations with every project check passing, in 195 minutes,
+  and `signoff run --release` on the spare and metal versions' four, SIGNOFF
+  PASS (`runs/make-signoff-release14.rst`)
 
 Open:
-- release 1.4: `make signoff` of all thirteen configurations on a fresh
-  clone and `signoff run --release` on the spare and metal versions' four
-  have not been run, so `make signoff`'s time for thirteen configurations
-  (about four hours allowed) is not measured and the two versions are not
-  released
 - the spare cluster's thinnest margin is setup at SS, +2.7 ps at sign-off
   (+11.2 ps flat, +8.0 ps flat with the metal slice), on `l2_fill_data[63]`
   into the fill broadcast's input register behind three hold cells; no
@@ -371,9 +376,11 @@ low-power version are those of release 1.3, commit 4bd83f1: `make signoff`
 on a fresh clone and `signoff run --release` there
 (`runs/make-signoff-release13.rst`), whose layouts equal those of its whole
 runs on the scripts of commit 91377a5 (`runs/lp-signoff.rst`). Figures of
-the spare and metal versions are those of their whole runs on the layouts
-of commit 7feed32 (`runs/spare-signoff.rst`, `runs/spare-layout.rst`,
-`runs/metal-layout.rst`), which no release has rebuilt yet. Power is sign-off's figure
+the spare and metal versions are those of release 1.4, commit 0aa913b:
+`make signoff` on a fresh clone and `signoff run --release` there (`runs/make-signoff-release14.rst`), whose
+layouts equal those of their whole runs on the layouts of commit 7feed32
+(`runs/spare-signoff.rst`, `runs/spare-layout.rst`,
+`runs/metal-layout.rst`). Power is sign-off's figure
 at TT on the workload run of the benches, with 1.2 mW for each SRAM. Timing
 is at sign-off's slow (SS, 0.63 V, 100 C) and fast corners with 5% derates,
 on extracted parasitics; flat timing, insertion delay and skew come from
@@ -389,13 +396,13 @@ flat-lp`, `make flat-spare` and `make flat-metal`.
 | skew across the hierarchy | at most 100 ps | 58.9 ps | 83.8 ps | 73.8 ps | 86.7 ps | 61.1 ps | 53.8 ps | 53.8 ps |
 | hit latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | merged, conflict throughput | 2 and at least 1 footprints per cycle | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 (1.000 merged with the control set) |
-| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's | 26,889 (29,753 routed) | 26,972 and 405 spares (30,165 and 405 routed) | the spare slice's, 10 spares' pins rewired |
+| slice cells, as placed | about 24,000 (see below) | 26,702 (29,443 routed) | 30,260 routed | 27,690 (30,356 routed) | the changed slice's | 26,889 (29,753 routed) | 26,972 and 405 spares (30,165 and 405 routed) | the spare slice's, 33 pins of 11 spares rewired |
 | cluster cells, as placed | about 204,000 | 225,478 (253,411 routed) | 259,947 routed | 232,825 (260,428 routed) | spine 10,153 (259,086 routed) | spine 11,922 (255,783 routed) | spine 11,735 and 225 spares (258,622 and 3,465 routed) | the spare cluster's |
 | SRAM macros | 64 | 64 | 64 | 64 | 64 | 64 | 64 | 64 |
 | partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | the changed slice's | 51.8% | 52.5% | 52.5% |
 | die area | 16,250 um2 slice, 168,450 um2 cluster, 165,000 um2 square | 16,248 um2, 168,422 um2 | unchanged | unchanged | 157,576 um2 | unchanged | unchanged | unchanged |
 | power, `func` at TT, workload | 38.0 mW slice and 317 mW cluster for the low-power version | 40.97 mW, 341.24 mW | 41.24 mW, 343.36 mW | 45.48 mW, 376.99 mW | the changed slice's, 340.63 mW | 25.41 mW, 216.95 mW | 25.60 mW, 217.91 mW | 25.60 mW, 217.95 mW |
-| instances in place after the ECO | at least 97% |  | 99.14% |  |  |  |  | 100%: no cell added, removed, moved or resized; 22 nets rerouted |
+| instances in place after the ECO | at least 97% |  | 99.14% |  |  |  |  | 100%: no cell added, removed, moved or resized; 22 nets rerouted; masks V1 to V4 and M2 to M5 changed, M1 and the base layers not |
 | channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too | unchanged | unchanged | unchanged |
 | SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% | 1.8% | 1.7% | 1.7% |
 | static IR drop, of 0.7 V | 0.5% slice, 1.5% cluster | 0.29%; 1.00% VDD, 1.25% VSS | 0.29%; 1.01% VDD, 1.25% VSS | 0.37%; 1.11% VDD, 1.38% VSS | 0.29%; 1.08% VDD, 1.04% VSS | 0.21%; 0.62% VDD, 0.77% VSS | 0.25% VDD, 0.34% VSS; 0.63% VDD, 0.78% VSS | 0.25% VDD, 0.34% VSS; 0.63% VDD, 0.78% VSS |
@@ -448,16 +455,18 @@ checks as the grade's and the proof against the changed RTL (`make
 tc_slice_lp-ci`). For the spare and metal versions it runs the lock,
 design and bench checks of their four configurations, the metal benches with
 the checkers of the low-power gates (`make metal-sim`), and the spare slice
-through placement with its floorplan check, the check's three bad inputs,
+through placement with its floorplan check, the check's four bad inputs,
 equivalence, early checks and its drop-in check (`make tc_slice_spare-ci`).
 The steps run side by side within `CI_JOBS` threads (15
 by default), each at a fixed thread count and the layout stages at eight,
 as in the releases (`tests/ci.sh`, with the scheduler in `tests/steps.sh`).
 It ends with a line `ci: N passed, M failed`. `.ci/run` on a fresh clone of
-commit b65b7c6, with an empty HOME and `CI_JOBS=10`, passed all 26 steps in
-25 minutes 23 seconds (1,523 s, the longest step the cluster's function
-checks at 707 s), with two whole sign-off runs of clusters at seven threads
-each beside it. At release 1.3, alone but for one sign-off run at four
+commit d148f8e, with an empty HOME and `CI_JOBS=10`, passed all 26 steps in
+26 minutes 19 seconds (the longest step the cluster's function checks at
+696 s), with a cluster's sign-off run at three threads beside it
+(`runs/make-signoff-release14.rst`); that is over the 20 minutes aimed at.
+On commit b65b7c6, with two cluster sign-off runs at seven threads each
+beside it, the 26 steps took 25 minutes 23 seconds. At release 1.3, alone but for one sign-off run at four
 threads, 20 steps took 15 minutes 18 seconds at 15 threads; CI's time
 without load at 26 steps is not measured.
 
@@ -484,8 +493,9 @@ flat-budgets-square` (the cluster's share of each slice port group),
 square-slice-views-bad`, `make lp-bad`, `make lp-sim-bad`, `make spare-bad`
 and `make metal-bad` (the same checks on bad inputs), and `make signoff`,
 which rebuilds every level and version from a clean checkout, runs the
-sign-off command on all thirteen configurations and the project's checks, side by side within 15 threads
-(outside CI; `tests/make_signoff.sh`).
+sign-off command on all thirteen configurations and the project's checks,
+side by side within 15 threads, in 195 minutes at release 1.4 (outside CI;
+`tests/make_signoff.sh`).
 
 ## What it needs
 
