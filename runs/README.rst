@@ -72,6 +72,18 @@ review or a failing test, and a record here.
      - 47.7%
      - 16,744
      - 5ae5233
+   * - `signoff-tc_slice-first`_
+     - tc_slice
+     - sign-off, PASS
+     - +44.4
+     - 0
+     - +10.8
+     -
+     - 0
+     - 29,095
+     - 47.7%
+     - 16,744
+     - 5ae5233
    * - `cluster-place-first`_
      - tc_cluster
      - placement
@@ -96,6 +108,18 @@ review or a failing test, and a record here.
      - spine strip
      - 172,751
      - 97f2fcf
+   * - `signoff-tc_cluster-first`_
+     - tc_cluster
+     - sign-off, ir FAIL (second run; the first also failed structure)
+     - +61.2
+     - 0
+     - +10.0
+     -
+     - 0
+     - 17,452 own
+     - spine strip
+     - 172,751
+     - b6e7e29
    * - `slice-route-shrink`_
      - tc_slice
      - routed, GDS
@@ -498,8 +522,10 @@ review or a failing test, and a record here.
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
 .. _slice-route-first: slice-route-first.rst
+.. _signoff-tc_slice-first: signoff-tc_slice-first.rst
 .. _cluster-place-first: cluster-place-first.rst
 .. _cluster-route-first: cluster-route-first.rst
+.. _signoff-tc_cluster-first: signoff-tc_cluster-first.rst
 .. _slice-route-shrink: slice-route-shrink.rst
 .. _signoff-tc_slice-shrink: signoff-tc_slice-shrink.rst
 .. _cluster-route-shrink: cluster-route-shrink.rst

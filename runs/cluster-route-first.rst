@@ -5,8 +5,9 @@ tc_cluster, first routed run
 The cluster from placement to a routed layout and GDS, with the new stages
 ``clock``, ``repair``, ``groute``, ``route`` and ``final``
 (``make tc_cluster-final``), on commit 97f2fcf, with
-the slice's views and GDS from the routed slice of commit 5ae5233. The picture is
-doc/images/tc_cluster_route.png (``make tc_cluster-route-picture``). Each stage
+the slice's views and GDS from the routed slice of commit 5ae5233. The picture
+``make tc_cluster-route-picture`` drew of this run has since been drawn again
+from ``cluster-route-shrink``. Each stage
 ran on six threads. Timing is at SS and FF with 5% derates and propagated
 clocks, on estimated wires up to the global routes and on extracted ones after
 detailed routing. The slices are timed by their views throughout.

@@ -93,3 +93,9 @@ Second run (commit d982fa6)
 
 The sign-off figures of the second run are in
 ``signoff-tc_cluster-shrink.rst``.
+
+.. image:: ../doc/images/tc_cluster_route.png
+   :width: 400
+
+The second run's routed cluster (``make tc_cluster-route-picture``): eight
+slices under the north edge, the spine strip along the south edge.

@@ -41,7 +41,10 @@ of the frozen cluster, of the changed slice and of the changed cluster
 compared equal with cmp. The GDS files differ only in the dates of their
 cell headers (712 bytes of the frozen slice's); KLayout's ``strmcmp`` found
 no difference in the layout of any of the four, and does report the frozen
-and the changed slice as different.
+and the changed slice as different. They are the layouts of the runs that
+first made them: commit d982fa6 for the frozen design
+(``slice-route-shrink.rst``, ``cluster-route-shrink.rst``) and commit 7a956b9
+for the late change (``slice-eco-first.rst``).
 
 signoff run --release
 =====================
@@ -181,3 +184,50 @@ k-induction, and one clocks the address stage while it is idle. Both draws
 pass their bars. After this run, the specification stated the last one's
 rule and a bound checker was added for it (commit after b1acf37; outside
 the sign-off's inputs), so that ``make sim`` now catches four of the five.
+
+Cell counts
+===========
+
+Cells are counted without fill, taps and decap. As placed means the
+placement stage's layout, before the clock tree, repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - frozen, as placed
+     - frozen, routed
+     - with the late change, routed
+   * - slice
+     - 26,702
+     - 29,443
+     - 30,260
+   * - spine
+     -
+     - 17,867
+     - 17,867
+   * - cluster
+     - 225,478
+     - 253,411
+     - 259,947
+
+Sign-off counts the synthesized netlists without buffers and ties: 25,657
+cells per frozen slice and 7,956 in the spine, 213,212 in all. The plan's
+24,000 cells per slice were corrected to the placed slice at the smallest
+accepted FIFO depth (8), because the FIFO moves the size most and nothing
+was cut or padded (``slice-place-depth8.rst``).
+
+After the release
+=================
+
+Later commits change records and documents, add the bound checker above to
+``make sim`` with its bad input, and add the 1.1 GHz grade. Two of them
+change inputs of release 1.0's flows. Commit d3a9a4c moved a hunk of the
+bench part of ``eco/clamp_to_border.patch``. Its RTL part is unchanged, and
+so are the patched RTL and constraints. The grade's commits add hooks to the
+levels' make includes and layout scripts (``flow/flow.mk``,
+``flow/cluster.mk``, ``flow/tc_slice/setup.tcl``, ``flow/tc_slice/clock.tcl``,
+``flow/tc_cluster/setup.tcl``, ``flow/tc_cluster/repair.tcl``,
+``flow/lib/groute.tcl``) that leave release 1.0's stages running the same
+commands. The fresh clone of release 1.1 rebuilt release 1.0's layouts byte
+for byte (``make-signoff-release11.rst``).

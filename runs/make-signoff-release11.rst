@@ -62,9 +62,11 @@ applicable there; every later configuration compared them and passed.
 
 The rebuilt layouts equal the project's own build of the same commit: the
 final DEF and netlist of all six levels and the SPEF of the grade's two
-compared equal with cmp. Release 1.0's four configurations gave the
-figures of release 1.0 (``runs/make-signoff-release.rst``), so the hooks
-that the grade added to the levels' scripts changed none of its layouts.
+compared equal with cmp. The grade's layouts are those of commit c8bd0c6
+(run 7 of ``runs/fast-layout.rst``, and ``runs/fast-signoff.rst``). Release
+1.0's four configurations gave the figures of release 1.0
+(``runs/make-signoff-release.rst``), so the hooks that the grade added to the
+levels' scripts changed none of its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +99,28 @@ that the grade added to the levels' scripts changed none of its layouts.
      - +32.1 ps
      - +10.9 ps
      - 377.0 mW
+
+Cells of the grade, counted as in ``runs/make-signoff-release.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - as placed
+     - routed
+     - sign-off's count, without buffers and ties
+   * - slice
+     - 27,690
+     - 30,356
+     - 26,652
+   * - spine
+     - 11,305
+     - 17,580
+     - 8,152
+   * - cluster
+     - 232,825
+     - 260,428
+     - 221,368
 
 signoff run --release
 =====================

@@ -55,6 +55,17 @@ fresh clone (``cmp``), and the square's final DEF, netlist and SPEF equal
 run 6 of ``runs/square-layout.rst``. Release 1.0's and 1.1's configurations
 gave their figures again.
 
+Release 1.2 changes layout scripts that the earlier levels use too
+(``flow/cluster.mk``, ``flow/tc_cluster/``, ``flow/lib/scan.tcl``,
+``flow/lib/views.tcl``) in ways that leave their stages doing what they did. It adds
+``SYMMETRY X`` to the changed slice's abstract, which is the one change to
+release 1.0's views.
+
+The square's spine has 10,153 cells as placed and 17,006 routed, beside
+eight changed slices of 30,260 routed cells each (259,086 in all). Sign-off
+counts 8,011 cells in its spine and 217,994 in all, and the cells are 2.0%
+SLVT. The die is 421 x 374 um (157,576 um2, 1.13 to 1).
+
 .. list-table::
    :header-rows: 1
 

@@ -130,7 +130,32 @@ files differ from earlier builds only in their dates.
      - +1.0 ps
      - 216.95 mW
 
-Every earlier configuration gave its release's figures again.
+The low-power version adds repair settings to the scripts of every level,
+each off by default, and moves the SRAM clock leaf script beside the slice's
+stages. Every earlier configuration gave its release's figures again.
+
+The low-power version's own checks, as ``lp-checks`` and ``flat-lp`` gave
+them, and its cells (counted as in ``runs/make-signoff-release.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - flat timing, SS setup and FF hold
+     - +41.2 ps, +4.9 ps
+   * - insertion delay, skew at SS
+     - 525.4 ps, 61.1 ps
+   * - SLVT share
+     - 1.8%
+   * - slice cells, as placed and routed
+     - 26,889 and 29,753
+   * - spine cells, as placed and routed
+     - 11,922 and 17,759
+   * - cluster cells, routed
+     - 255,783
+   * - sign-off's count (slice, spine, all)
+     - 26,003, 8,034, 216,058
 
 The release runs
 ================
@@ -165,3 +190,9 @@ The DRC deck ran on its drawn share of each die's windows, as in every
 release, and no further draw was made for the low-power version. The SRAM
 is a black box in DRC and LVS, and its timing, power and drop rest on its
 typical-only view.
+
+CI
+==
+
+At this release, with CI alone but for one sign-off run at four threads,
+its 20 steps took 15 minutes 18 seconds within 15 threads.

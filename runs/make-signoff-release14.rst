@@ -164,6 +164,35 @@ release 1.3's ``make signoff`` found equal to its own rebuild.
 Every earlier configuration gave its release's figures again, and the four
 new ones the figures of their whole runs in ``runs/spare-signoff.rst``.
 
+The spare version's cells are counted apart from its spares, and otherwise
+as in ``runs/make-signoff-release.rst``. Sign-off counts the synthesized
+netlists, which have no spares. The metal slice has the spare slice's cells,
+with 33 pins of 11 spares rewired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - as placed
+     - routed
+     - sign-off's count
+   * - spare slice
+     - 26,972 and 405 spares
+     - 30,165 and 405 spares
+     - 26,003
+   * - spare spine
+     - 11,735 and 225 spares
+     - 17,302 and 225 spares
+     - 8,008
+   * - spare cluster
+     -
+     - 258,622 and 3,465 spares
+     - 216,032
+   * - metal slice
+     - the spare slice's
+     - the spare slice's
+     - 26,027 (the patched slice's own synthesis)
+
 The release runs
 ================
 
@@ -192,8 +221,8 @@ rerouted); 217.91 mW, +2.7 ps and +13.8 ps for the spare cluster;
 217.95 mW, +2.7 ps and +11.2 ps for the metal cluster, whose ``frozen``
 check passed its four items. Both slices' mutant draws
 caught 27 of 30 and 18 of 20, as in their whole runs, the survivors being
-those that the README lists for every slice; both clusters' caught 30 of 30
-and 20 of 20.
+those of every slice (``runs/signoff-tc_slice-shrink.rst``); both clusters'
+caught 30 of 30 and 20 of 20.
 
 After the release
 =================
@@ -237,4 +266,6 @@ CI
 ``CI_JOBS=10``, passed all 26 steps in 26 minutes 19 seconds (the longest
 step the cluster's function checks at 696 s), with the metal cluster's
 release run at three threads beside it; that is over CI's 20-minute aim,
-and CI's time without load was not measured in this session.
+and CI's time without load was not measured in this session. On commit
+b65b7c6, before the release, with two cluster sign-off runs at seven threads
+each beside it, the 26 steps took 25 minutes 23 seconds.

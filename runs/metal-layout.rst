@@ -103,8 +103,8 @@ nearest the island. It takes 33 spare pins off their ties
 No cell is added, removed, moved or resized, and no hold fix was needed.
 The change touches 22 nets: data bits 0 to 3 and 8, the packet net, bank 7's
 term, the reset net, the share flop's QN net, the two islands' TIELO nets,
-the sched island's TIEHI net, and ten new nets (``share_*``). Their wire
-length went from 284 to 396 um.
+the sched island's TIEHI net, and ten new nets (``share_*``), where the plan
+expected 12 to 15. Their wire length went from 284 to 396 um.
 
 Routing and masks
 -----------------
@@ -145,9 +145,9 @@ Timing and proof
 The flow's extracted timing of the metal slice reads +58.1 ps of setup at SS
 (spare slice +57.5) and +8.8 ps of hold at FF (+9.0, on ``fill_data[17]``,
 near the new wires). ``make tc_slice_metal-equiv`` proves the routed netlist
-equal to the patched RTL (eqcheck, exit 0, 28 s). With the spare slice's
-synthesis stages as hints the same proof ended without an answer at its
-budget, so the stage proves without them.
+equal to the patched RTL (the equivalence checker, exit 0, 28 s). With the
+spare slice's synthesis stages as hints the same proof ended without an
+answer at its budget, so the stage proves without them.
 
 Bad inputs
 ----------

@@ -131,8 +131,12 @@ Not done
 
 The thin setup margin of the cluster was not improved: the fill broadcast's
 input register of bit 63 takes three hold cells (about 300 ps at SS) behind
-its port, and sign-off's port budget counts from a reference register that
-is clocked 54 ps after that register. No lever was tried on it.
+its port. No lever was tried on it in this version. An earlier reading here
+compared the reference register's late arrival with the input register's
+early one (54 ps apart at SS), which is the setup view. Read on the final
+layout with one corner loaded at a time, the hold check pairs the
+reference's early arrival with the register's late one, 61 ps apart at FF,
+and the cause of the hold cells is in the README's open items.
 
 Picture
 -------

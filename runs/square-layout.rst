@@ -295,3 +295,13 @@ balanced to the slices' own registers, so they launch well after the slices'
 clock pins, whose views ask about 70 ps of hold at FF. The bus between
 columns 1 and 2 missed by 24.0 ps at the first tree, where the two columns'
 local trees part at the trunk's middle, and hold repair closed it.
+
+Picture
+-------
+
+.. image:: ../doc/images/tc_cluster_square_route.png
+   :width: 400
+
+The routed square cluster of run 6 (``make tc_cluster_square-route-picture``):
+slices 0, 2, 4 and 6 in the north row, their mirrored neighbours in the south
+row, the spine in the middle channel and the east column under the L2 pins.
