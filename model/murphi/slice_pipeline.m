@@ -1,8 +1,12 @@
 -- Slice lookup, allocation, FIFO and fill pipeline, one rule firing per clock
 
 const
+  -- the half-capacity derivative: three bricks for two slots, so that one
+  -- request can need more bricks than the directory holds
+  HALF_CAPACITY: false;
+
   -- sizes
-  KEYS: 2;
+  KEYS: HALF_CAPACITY ? 3 : 2;
   SLOTS: 2;
   BEATS: 2;
   FIFO_DEPTH: 2;
@@ -14,6 +18,7 @@ const
   BEAT_GAPS: false;
   BANK_REGISTER: false;
   MERGED_PAIRS: false;
+  OVERLAPPING_BOXES: true;
 
   -- protocol rules; each is switched off once to see its check fail
   FORWARD_ALLOCATION: true;
@@ -23,6 +28,12 @@ const
   HOLD_SECOND_MISS: true;
   RELEASE_AT_CROSSBAR: true;
   VALID_AFTER_WRITE: true;
+  SPLIT_PAIRS: true;
+  RECOMPARE_SECOND: true;
+
+  -- with RECOMPARE_SECOND off, whether the kept hits of sample 1 take their
+  -- references at the split or only when its own pass is pushed
+  KEPT_HITS_REFERENCED: true;
 
 type
   Key: 0..KEYS-1;
@@ -54,8 +65,11 @@ type
   KeySlots: array [Key] of Slot;
   KeyEpochs: array [Key] of Epoch;
 
-  -- a request needs one or both bricks; its two samples issue together when
-  -- merged and one after the other when split
+  -- which samples a FIFO entry carries; a split pair leaves as two entries
+  Present: enum { Both, OnlyFirst, OnlySecond };
+
+  -- a request needs one or more bricks; its two samples issue together when
+  -- merged and one after the other when they conflict
   Request: record
     valid: boolean;
     need: KeyFlags;
@@ -64,6 +78,16 @@ type
     merged: boolean;
     first_done: boolean;
     parity: boolean;
+    present: Present;
+    referenced: KeyFlags;
+  end;
+
+  -- sample 1 of a split pair, held in the address register
+  Held: record
+    valid: boolean;
+    need: KeyFlags;
+    parity: boolean;
+    slot: KeySlots;
   end;
 
   -- one issued footprint beat between the scheduler and the crossbar
@@ -74,6 +98,7 @@ type
     oldest: KeyEpochs;
     uniform: KeyFlags;
     last: boolean;
+    ends: boolean;
     second: boolean;
     parity: boolean;
   end;
@@ -122,6 +147,7 @@ type
     entry: array [Slot] of Entry;
     word: array [Slot] of array [Beat] of Data;
     compare: Request;
+    held: Held;
     fifo: array [FifoIndex] of Request;
     count: 0..FIFO_DEPTH;
     head: Request;
@@ -148,7 +174,7 @@ type
   end;
 
   -- environment choices of one cycle
-  RequestChoice: 0..4;
+  RequestChoice: 0..(HALF_CAPACITY ? 7 : 4);
   FillChoice: enum { NoBeat, NextBeat, StartData, StartUniform, SendInvalidate };
   Choice: record
     request: RequestChoice;
@@ -203,6 +229,8 @@ begin
   for i: Slot do clear_entry(s.entry[i]); end;
   undefine s.word;
   clear_request(s.compare);
+  undefine s.held;
+  s.held.valid := false;
   for q: FifoIndex do clear_request(s.fifo[q]); end;
   s.count := 0;
   clear_request(s.head);
@@ -253,6 +281,75 @@ begin
   end;
 end;
 
+-- request kinds
+
+-- The bricks lie in a row, and a sample's box is the brick of its first
+-- texel and, across a brick boundary, the next one. Two bricks are a full
+-- box, as 8 bricks are in the slice.
+procedure box_range(kind: RequestChoice; sample: 0..1; var low: 0..2; var high: 0..2);
+begin
+  switch kind
+  case 1:
+    low := 0;
+    high := 0;
+  case 2:
+    low := 1;
+    high := 1;
+  case 5:
+    low := sample = 0 ? 0 : 2;
+    high := sample = 0 ? 1 : 2;
+  case 6:
+    low := sample = 0 ? 0 : 1;
+    high := sample = 0 ? 1 : 2;
+  case 7:
+    low := sample = 0 ? 2 : 0;
+    high := sample = 0 ? 2 : 1;
+  else
+    low := 0;
+    high := 1;
+  endswitch;
+end;
+
+function box(kind: RequestChoice; sample: 0..1): KeyFlags;
+var b: KeyFlags;
+    low: 0..2;
+    high: 0..2;
+begin
+  box_range(kind, sample, low, high);
+  for k: Key do
+    b[k] := low <= k & k <= high;
+  end;
+  return b;
+end;
+
+-- split when one box is full and the other is not inside it
+function splits(kind: RequestChoice): boolean;
+var low: array [0..1] of 0..2;
+    high: array [0..1] of 0..2;
+begin
+  for sample: 0..1 do
+    box_range(kind, sample, low[sample], high[sample]);
+  end;
+  return SPLIT_PAIRS
+       & ((high[0] - low[0] + 1 = SLOTS & (low[1] < low[0] | high[1] > high[0]))
+          | (high[1] - low[1] + 1 = SLOTS & (low[0] < low[1] | high[0] > high[1])));
+end;
+
+function offered(kind: RequestChoice): boolean;
+begin
+  if HALF_CAPACITY then
+    return kind = 3 | kind = 5 | kind = 7 | (kind = 6 & OVERLAPPING_BOXES);
+  end;
+  return kind != 4 | MERGED_PAIRS;
+end;
+
+-- a kept match of sample 1 that took its reference at the split
+function early_reference(k: Key): boolean;
+begin
+  return !RECOMPARE_SECOND & KEPT_HITS_REFERENCED
+       & st.compare.present = OnlySecond & st.compare.referenced[k];
+end;
+
 -- result stage: registered slots that still hold their brick
 function requalified(): KeySlots;
 var r: KeySlots;
@@ -260,7 +357,7 @@ begin
   r := st.compare.slot;
   for k: Key do
     if st.compare.need[k] & !isundefined(r[k]) then
-      if REQUALIFY_MATCHES & !live(r[k], k) then
+      if REQUALIFY_MATCHES & !live(r[k], k) & !early_reference(k) then
         undefine r[k];
       end;
     end;
@@ -348,6 +445,22 @@ begin
       if st.head.need[k] then if st.head.slot[k] = i then n := n + 1; end; end;
     end;
   end;
+  if !RECOMPARE_SECOND & KEPT_HITS_REFERENCED then
+    if st.held.valid then
+      for k: Key do
+        if st.held.need[k] & !isundefined(st.held.slot[k]) then
+          if st.held.slot[k] = i then n := n + 1; end;
+        end;
+      end;
+    end;
+    if st.compare.valid then
+      for k: Key do
+        if st.compare.need[k] & early_reference(k) then
+          if st.compare.slot[k] = i then n := n + 1; end;
+        end;
+      end;
+    end;
+  end;
   if RELEASE_AT_CROSSBAR then
     if st.issue.valid then if st.issue.last then
       for k: Key do
@@ -399,14 +512,41 @@ begin
   st.allocating := allocates();
 end;
 
+-- compare of one box, with the result stage's allocation of the same cycle
+-- forwarded
+procedure look_up(var slot: KeySlots; need: KeyFlags; forwarding: boolean;
+                  forward_slot: Slot; forward_key: Key);
+var hits: 0..SLOTS;
+begin
+  for k: Key do
+    if need[k] then
+      hits := 0;
+      for i: Slot do
+        if live(i, k) & !(forwarding & forward_slot = i) then
+          hits := hits + 1;
+          slot[k] := i;
+        end;
+      end;
+      if forwarding & forward_key = k then
+        hits := hits + 1;
+        slot[k] := forward_slot;
+      end;
+      if hits > 1 then
+        error "lookup matches two entries";
+      end;
+    end;
+  end;
+end;
+
 -- one clock edge; every stage reads the registers as they were before it
 
 procedure clock(c: Choice);
 var n: State;
     r: KeySlots;
     m: 0..KEYS;
-    hits: 0..SLOTS;
     found: 0..SLOTS;
+    first_box: KeyFlags;
+    second_box: KeyFlags;
     forward_slot: Slot;
     forward_key: Key;
     forwarding: boolean;
@@ -414,6 +554,11 @@ var n: State;
     arriving: Flight;
 begin
   n := st;
+
+  -- The compare takes these as arguments even when nothing is forwarded, and
+  -- an undefined argument stops the checker.
+  forward_slot := 0;
+  forward_key := 0;
 
   -- crossbar register: release after the last footprint
   if st.crossbar.valid & st.crossbar.last & RELEASE_AT_CROSSBAR then
@@ -442,7 +587,7 @@ begin
     if arriving.parity != st.return_parity | arriving.second != st.return_second then
       error "return out of request order";
     end;
-    if arriving.last then
+    if arriving.ends then
       n.return_parity := !st.return_parity;
       n.return_second := false;
     else
@@ -526,8 +671,9 @@ begin
       end;
     end;
     n.issue.parity := st.head.parity;
-    n.issue.second := st.head.first_done;
-    n.issue.last := st.head.merged | st.head.first_done;
+    n.issue.second := st.head.first_done | st.head.present = OnlySecond;
+    n.issue.last := st.head.merged | st.head.first_done | st.head.present != Both;
+    n.issue.ends := n.issue.last & st.head.present != OnlyFirst;
     if n.issue.last then
       taken := true;
       if !RELEASE_AT_CROSSBAR then
@@ -576,10 +722,13 @@ begin
     if st.accepts then
       n.fifo[n.count] := st.compare;
       n.fifo[n.count].slot := r;
+      undefine n.fifo[n.count].referenced;
       for k: Key do
         if st.compare.need[k] then
           n.fifo[n.count].oldest[k] := st.seen[k];
-          n.entry[r[k]].refs := n.entry[r[k]].refs + 1;
+          if !early_reference(k) then
+            n.entry[r[k]].refs := n.entry[r[k]].refs + 1;
+          end;
         end;
       end;
       n.count := n.count + 1;
@@ -591,30 +740,53 @@ begin
 
   -- request and address stages, then the compare with the result stage's
   -- allocation forwarded
-  if st.accepts & c.request > 0 then
+  if st.accepts & (st.held.valid | c.request > 0) then
     clear_request(n.compare);
     n.compare.valid := true;
-    n.compare.need[0] := c.request != 2;
-    n.compare.need[1] := c.request != 1;
-    n.compare.merged := c.request != 3;
     n.compare.first_done := false;
-    n.compare.parity := st.accept_parity;
-    n.accept_parity := !st.accept_parity;
-    for k: Key do
-      if n.compare.need[k] then
-        hits := 0;
-        for i: Slot do
-          if live(i, k) & !(forwarding & forward_slot = i) then
-            hits := hits + 1;
-            n.compare.slot[k] := i;
+    if st.held.valid then
+      n.compare.need := st.held.need;
+      n.compare.merged := false;
+      n.compare.parity := st.held.parity;
+      n.compare.present := OnlySecond;
+      undefine n.held;
+      n.held.valid := false;
+    else
+      n.compare.merged := c.request = 1 | c.request = 2 | c.request = 4;
+      n.compare.parity := st.accept_parity;
+      n.accept_parity := !st.accept_parity;
+      if splits(c.request) then
+        n.compare.need := box(c.request, 0);
+        n.compare.present := OnlyFirst;
+        n.held.valid := true;
+        n.held.need := box(c.request, 1);
+        n.held.parity := st.accept_parity;
+      else
+        first_box := box(c.request, 0);
+        second_box := box(c.request, 1);
+        for k: Key do
+          n.compare.need[k] := first_box[k] | second_box[k];
+        end;
+        n.compare.present := Both;
+      end;
+    end;
+    if RECOMPARE_SECOND | !st.held.valid then
+      look_up(n.compare.slot, n.compare.need, forwarding, forward_slot, forward_key);
+    end;
+
+    -- RECOMPARE_SECOND off: sample 1 keeps the matches of the split cycle
+    if !RECOMPARE_SECOND then
+      if st.held.valid then
+        n.compare.slot := st.held.slot;
+        for k: Key do
+          n.compare.referenced[k] := st.held.need[k] & !isundefined(st.held.slot[k]);
+        end;
+      elsif n.held.valid then
+        look_up(n.held.slot, n.held.need, forwarding, forward_slot, forward_key);
+        for k: Key do
+          if KEPT_HITS_REFERENCED & n.held.need[k] & !isundefined(n.held.slot[k]) then
+            n.entry[n.held.slot[k]].refs := n.entry[n.held.slot[k]].refs + 1;
           end;
-        end;
-        if forwarding & forward_key = k then
-          hits := hits + 1;
-          n.compare.slot[k] := forward_slot;
-        end;
-        if hits > 1 then
-          error "lookup matches two entries";
         end;
       end;
     end;
@@ -784,7 +956,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return !st.compare.valid & st.count = 0 & !st.head.valid
+  return !st.compare.valid & !st.held.valid & st.count = 0 & !st.head.valid
        & !st.issue.valid & !st.macro.valid & !st.bank.valid & !st.crossbar.valid
        & !st.write.valid & !st.fill_write.valid & !st.fill_in.valid & !st.done.valid
        & !st.miss.valid & !st.outside.active
@@ -814,7 +986,7 @@ ruleset request: RequestChoice; fill: FillChoice; key: Key; epoch: Epoch;
   rule "clock"
     (st.allocating | victim = 0)
     & (credit | (CREDIT_STALLS & st.issues & !st.draining))
-    & (request = 0 | (st.accepts & !st.draining & (request != 4 | MERGED_PAIRS)))
+    & (request = 0 | (st.accepts & !st.held.valid & !st.draining & offered(request)))
     & !st.in_reset
     & fill_ok(fill, key, epoch)
     & (st.allocating -> allocatable(victim))
