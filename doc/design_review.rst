@@ -571,3 +571,63 @@ through it (rows M1 to M7).
      - the floorplan checks of the spare and metal slices, and ``make
        spare-bad`` (a spare moved, one resized, one taken off its tie and
        a spare flop's clock moved behind a clock gate)
+
+
+Half-capacity derivative
+========================
+
+The plan's section on the half-capacity derivative was reviewed once, against
+the kit's views of both SRAMs, by recomputing the sizes, pin counts and
+outlines and by working the split on the directory's eight slots (rows H1 to
+H3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A split test on brick coordinates alone misses the volume: samples at
+       (8.0, 8.0, 8.0) in volumes 0 and 1 each touch 8 bricks with the same
+       coordinates, so the pair would not split, would fill all 8 slots
+       with its own references and wait at the result stage for ever, with
+       ``req_ready`` low until reset.
+     - serious
+     - Split when one sample's box is full and the other sample is in a
+       different volume or looks up a brick outside that box, each box from
+       the bricks actually looked up after the range flags.
+     - the slice bench's split cases (in ``+test=directory``, and alone as
+       ``+test=split`` for the patch's mutants), among them that pair in two
+       volumes, the cluster bench's ``+test=split``, the mutants of the
+       split test's volume term and bits in ``make half-mutants``, and the
+       specification's rule with this example
+   * - H2
+     - Sample 1's compare results go stale in pass 1. With slots 0 to 3
+       holding four of sample 1's bricks, a pair at (8.0, 8.0, 8.0) and
+       (24.0, 24.0, 24.0) in volume 0 splits after one compare of both
+       samples. If pass 2's hits take references at once, pass 1 waits for
+       ever for the slots that pass 2 holds; if not, pass 1 evicts sample
+       1's bricks and pass 2 returns the wrong texels.
+     - serious
+     - On a split, sample 0 goes on alone, the absent sample's matches are
+       dropped, and sample 1 stays in the address register and is compared
+       again as the next lookup, taking its references only in its own pass.
+     - the pipeline model's half-capacity part with the rule switched off
+       (a deadlock, and a brick allocated twice) in ``make model``, the
+       slice bench's split case in which the first pass evicts the second
+       sample's bricks, and the re-compare mutant in ``make half-mutants``
+   * - H3
+     - A split pair needs at least 9 bricks against 8 slots, so it always
+       misses and conflicts, and repeating it refills bricks for every pass:
+       a 12-cycle or one-footprint-per-cycle claim for it covers nothing.
+     - minor
+     - Latency and throughput are stated for working sets of at most 8
+       bricks, where no split occurs, with the split's cost of at least one
+       fill, and the split runs check data, order and completion only.
+     - the specification's section on the derivative, and the bench's split
+       runs, which print no figure while the throughput runs keep their
+       working sets within 8 bricks

@@ -352,6 +352,20 @@ as one beat with ``ret_valid`` = 2'b11. Otherwise it leaves as two beats,
 2'b01 and then 2'b10, in later cycles that need not follow each other. Out of
 range positions and uniform bricks read no bank, so they never split a request.
 
+In the half-capacity derivative (``tc_slice_half``, ``tc_cluster_half``) a
+slice holds 8 bricks. A request whose two samples need more than 8 distinct
+bricks together is split in the slice into two passes, and it leaves as a
+conflicting pair does: two beats, 2'b01 with sample 0 and then 2'b10 with
+sample 1, in request order, with two return credits. This happens exactly
+when one sample touches 8 bricks (it crosses a brick boundary on all three
+axes with both texels of every axis in range) and the other sample is in
+another volume or touches a brick outside that 2x2x2 box. Such a request
+always misses at least one brick, since it needs at least 9. Every request
+still completes once the requests ahead of it have drained, whatever bricks
+it needs, and the ports carry nothing new. The 12-cycle figure and the
+throughput figures above hold for working sets of at most 8 bricks, in which
+no request is split.
+
 Every beat takes one credit when it is issued, four cycles before it is on the
 port. The counter holds ``RET_CREDITS`` after reset, and every cycle with
 ``ret_credit`` high returns one credit. With ``ret_credit`` high in the cycle
@@ -408,6 +422,12 @@ free order means that a testbench must accept every outcome listed.
      - nothing
    * - two samples of one request on different words of one bank
      - split: sample 0, then sample 1, two beats and two credits
+     - the gap between the beats
+   * - two samples of one request that need more than 8 bricks together
+       (half-capacity derivative)
+     - split at the directory: sample 0, then sample 1, two beats and two
+       credits; sample 1 is looked up again after sample 0 has its slots, and
+       waits for them to drain if sample 0 holds every slot
      - the gap between the beats
    * - samples of different requests on one word
      - each request issues on its own, in order

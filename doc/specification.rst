@@ -2730,3 +2730,199 @@ netlists and layouts are not part of this table.
      - the cluster's credits run fails at cycle 2,139 (slice 2), as it must
    * - ``make lp-sim`` (locked benches on the low-power copy)
      - 11 of 11 slice runs and 9 of 9 cluster runs pass
+
+Half-capacity derivative
+========================
+
+A lower-cost GPU of the same family carries the cluster with half the texture
+cache. The derivative, levels ``tc_slice_half`` and ``tc_cluster_half``, has
+the function of the metal version (the frozen RTL with the clamp-to-border,
+low-power and read-sharing patches) with eight ``fakeram7_128x64`` SRAMs in
+each slice in place of eight ``fakeram_256x64``, so a slice holds 8 resident
+bricks instead of 16. It keeps the ports, the clock ``clk``, the modes
+``func`` (1.0 ns) and ``shift`` (10 ns), the cluster's port budgets and every
+timing, drop, SLVT, insertion, skew, channel and latency target of this
+specification. It is a new tape-out, so it carries spare islands as the spare
+version does, and its floorplans are new at both levels. The earlier versions
+stay as they are beside it.
+
+Memories and slots
+------------------
+
+``fakeram7_128x64`` is 16.72 x 21.6 um, half the height of
+``fakeram_256x64``, with 7 address bits. Its Liberty view has the same timing
+and power tables as the larger macro, so the read path, the setup and hold at
+its pins and the clock pin energy are those of the full slice, and each SRAM
+is taken at 1.2 mW. Its 138 signal pins lie on M4 along one 21.6 um edge at a
+pitch of 0.144 um, twice the pin density of the larger macro. The kit ships
+an empty model of it, and the project's own model
+(``tb/models/fakeram7_128x64.sv``, plain writes and unknown read data after
+an idle cycle, as for the larger macro) stands for it in the benches and at
+sign-off.
+
+A bank holds 16 words of each of 8 slots. Slot numbers are 3 bits wide
+through the directory, the FIFO, the scheduler, the fill write and the
+crossbar. Texel (x, y, z) of the brick in slot s is in bank
+{z[0], y[0], x[0]} at word {s[2:0], z[2:1], y[2:1]}, and fill beat b of that
+brick writes word {s[2:0], b[4:3], b[1:0]}. The SRAM wrapper takes the depth
+as a parameter and chooses the macro by it.
+
+The split
+---------
+
+The directory has eight entries, one per slot. The full slice relies on every
+request fitting in the directory: a request needs at most 16 distinct bricks,
+so it finishes once older requests drain. With 8 slots that no longer holds.
+A sample whose looked-up texels cross a brick boundary on all three axes
+touches 8 bricks, a 2x2x2 box, and a pair of such samples in different boxes
+needs up to 16. Without a further rule such a request fills all 8 slots with
+its own references and waits at the result stage for ever, with ``req_ready``
+low until reset.
+
+Each sample's box is the set of bricks that it actually looks up, after the
+range flags: on each axis, the brick of each in-range texel of the pair. A box
+is full (8 bricks) when, on every axis, both texels are in range and lie in
+different bricks. Boxes hold 1, 2, 4 or 8 bricks, so two boxes of at most 4
+bricks need at most 8 slots. The union of the two samples' bricks therefore
+exceeds 8 exactly when one sample's box is full and the other sample is in a
+different volume or looks up a brick outside that box. The volume counts: two
+samples at (8.0, 8.0, 8.0) in volumes 0 and 1 have the same brick
+coordinates, and need 16 slots (finding H1 of the design review). With the
+range rules every sample looks up at least one texel on each axis, and a
+sample with no brick would count as inside any box.
+
+Such a request is split at the compare stage into two passes. Sample 0 goes on
+to the result stage alone, with sample 1 absent, and the address register
+holds the request for one more cycle at least. Sample 1 then enters the
+compare stage again as the next lookup, alone, and is compared again against
+the directory as it then stands, with pass 1's allocations and evictions, and
+takes its references only in its own pass. Each pass is its own FIFO entry
+with the other sample absent, and the pair issues as two beats with two
+credits, sample 0 first, and returns in order, as a conflicting pair does. A
+pass needs at most 8 bricks, and the first pass never waits on the second, so
+every request finishes once older ones drain. Merged pairs read the same words
+in one volume and so have the same box, and are never split.
+
+Keeping sample 1's first compare results instead is wrong (finding H2). Take
+slots 0 to 3 holding four of sample 1's bricks, slots 4 to 7 invalid, and a
+pair at (8.0, 8.0, 8.0) and (24.0, 24.0, 24.0) in volume 0. If pass 2's hits
+take their references at once, pass 1 allocates slots 4 to 7 and waits for
+ever for the slots that pass 2 holds. If they don't, pass 1 evicts sample 1's
+bricks, and pass 2 writes its FIFO entry from stale hits and returns the wrong
+texels, because re-qualification drops a match only on an entry that has
+turned stale or invalid, and a reallocated entry is live again. The protocol
+model, whose result stage also drops a match on an entry allocated for
+another key, shows the same fault as a deadlock, or as a brick allocated
+twice when pass 2 keeps a miss that pass 1 has since allocated
+(``model/murphi/README.rst``). So the absent sample's compare results are
+dropped at the split, and
+the slots that the waiting request may not evict are those that its present,
+in-range positions have matched.
+
+Latency and throughput
+----------------------
+
+A split needs at least 9 distinct bricks against 8 slots, so a split pair
+always misses at least one brick and always conflicts in some bank (finding
+H3). The 12-cycle limit on the hit latency, with a hit at edge 9, and the
+throughput of 2.0 footprints per cycle merged and 1.0 with conflicts are
+therefore stated for working sets of at most 8 bricks, in which no split can
+occur. The split's cost is at least one fill of 32 beats, one extra cycle in
+the compare stage, and a second FIFO entry; a stream of such pairs refills
+bricks for every pass and is fill-bound. The runs that exercise the split
+check data, order and completion only, and print no throughput or latency
+figure.
+
+The patch
+---------
+
+The change is ``eco/half.patch``, RTL and bench together, which make applies
+after the read-sharing patch to a copy in ``build/half/src``
+(``make half-src``), without offset or fuzz as the other patches must. The
+frozen RTL and the locked benches stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - change
+   * - ``rtl/tc_pkg.sv``
+     - 8 slots, 3-bit slot numbers and 7-bit word addresses; the FIFO entry
+       carries which samples it holds (``present``), and a beat whether it
+       takes its entry off the FIFO (``last``)
+   * - ``rtl/tc_sram.sv``
+     - the depth as a parameter, ``fakeram7_128x64`` for 128 words
+   * - ``rtl/tc_directory.sv``
+     - the per-axis brick compares move from the result stage to the compare
+       stage and are registered with the samples; the split test on them,
+       the hold of the address register for the second pass, the absent
+       sample's positions disabled and its matches dropped, owned slots from
+       enabled positions only
+   * - ``rtl/tc_scheduler.sv``
+     - an entry with one sample issues that sample alone as its own beat
+   * - ``rtl/tc_crossbar.sv``
+     - references released with the entry's last beat
+   * - ``rtl/tc_bank.sv``, ``rtl/tc_fill_write.sv``, ``rtl/tc_slice.sv``
+     - word and slot widths
+   * - ``constraints/tc_slice_func.sdc``, ``constraints/tc_slice_shift.sdc``
+     - the SRAM's derates name ``fakeram7_128x64``
+   * - ``tb/models/fakeram7_128x64.sv``
+     - the project's model of the macro
+   * - ``tb/``
+     - the bench part: 8 slots in the bench's directory checks and the
+       split runs
+
+The split's compares share the per-axis brick compares that the result stage
+already made, now one stage earlier: the result stage reads them from
+registers, and the split adds its own test logic and one flag register.
+
+Slice floorplan of the derivative
+---------------------------------
+
+The half-capacity slice is 78.354 x 147.150 um (11,530 um2), with a core of
+76.194 x 144.990 um (537 rows of 1,411 sites), 1.08 um in from every edge.
+Its eight ``fakeram7_128x64`` SRAMs stand in two columns of four, flush with
+the west (MY) and east (R0) core edges so that every SRAM's pins face the
+centre, 0.288 um apart as in the full slice. A column is 87.264 um tall,
+well short of the core, so the stack stands in the middle of the core's
+height, from y = 30.240 um (a multiple of 4.32 um, where M4 tracks and rows
+meet) to 117.504 um. Full-width bands of rows lie under the stack (29.2 um)
+and over it (28.6 um), and the column between the SRAMs is 42.75 um wide,
+38.75 um inside the 2 um halos.
+
+The outline follows the full slice's rule, sized from the derivative's own
+first routed cell area at 53%. The provisional outline took the synthesized
+3,372.1 um2 grown by the spare slice's factor from synthesis to routing
+(1.261). Its routed slice (``runs/half-layout.rst``, run
+``half-route-first``) used 4,323.2 um2, and nothing is added for a late
+change:
+
+- Core outside the SRAMs at 53%: 4,323.2 / 0.53 = 8,157.0 um2.
+- SRAM area: 8 x 16.72 x 21.6 = 2,889.2 um2, so the core is 11,046.2 um2.
+- Shape: eight slices in a row with channels on the 0.432 um grid make a
+  4:1 strip when the slice core is about 1.9 times as tall as it is wide.
+  Height sqrt(11,046.2 x 1.9) = 144.87 um, 537 rows, 144.990 um.
+- Width: 11,046.2 / 144.990 = 76.186 um, rounded up to 1,411 sites,
+  76.194 um.
+- Die: 78.354 x 147.150 um, 11,530 um2, within the goal of 13,500 um2.
+
+The routed slice on this outline uses 4,313.4 um2, 52.9% of the 8,158.2 um2
+of core outside the SRAMs, inside the window of 50% to 53%.
+
+Pins are on M5, as in the full slice: the 467 request and return pins on the
+north edge at every second track (16.8 to 61.5 um), and the 342 south pins
+at every second track (22.8 to 55.5 um) with ``clk`` at 39.132 um, the
+middle of the die.
+
+The grid is the full slice's: M1 and M2 rails and 0.12 um M5 straps on a
+5.4 um pitch over the whole core and the SRAMs. The first drop run read
+0.29%, and the routed slice 0.32% of the 0.5% share, both at row ends
+beside the west SRAM column. A wider pitch lengthens the rails at exactly
+those row ends, and M5 is not where routing is short of tracks, so the
+pitch stays.
+
+The spares form grids of 3 by 2 islands in each band and 2 by 4 in the
+column between the SRAMs, 20 islands, and two more beside the scheduler's
+issue registers and the configuration decoder, 22 in all (330 cells,
+43.0 um2). The farthest row site lies 17.0 um from an island.

@@ -71,3 +71,18 @@ $(METAL_SRC).stamp: $(LP_SRC)/applied FORCE
 
 $(METAL_SRC)/applied: $(METAL_SRC).stamp
 	@$(call patched_copy,$(LP_SRC),$(METAL_PATCH),$(METAL_SRC))
+
+# The half-capacity derivative: eight-slot directory, fakeram7_128x64 banks and
+# the split of a pair that needs more bricks than slots, on a copy of the
+# metal version's sources
+HALF_PATCH := eco/half.patch
+HALF_SRC := build/half/src
+
+.PHONY: half-src
+half-src: $(HALF_SRC)/applied
+
+$(HALF_SRC).stamp: $(METAL_SRC)/applied FORCE
+	@flow/stamp.sh $@ $(HALF_PATCH) $(METAL_SRC)/applied $(ECO_SOURCES)
+
+$(HALF_SRC)/applied: $(HALF_SRC).stamp
+	@$(call patched_copy,$(METAL_SRC),$(HALF_PATCH),$(HALF_SRC))

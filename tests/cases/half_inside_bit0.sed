@@ -1,0 +1,3 @@
+# Mutant of the split (make half-mutants): the inside test forgets the other sample's
+# brick coordinate of bank bit 0
+s/ | lookup_same\[a\]\[2 \* k + c\]\[2 \* J\] | / | /

@@ -1,0 +1,3 @@
+# Mutant of the split (make half-mutants): the term for a full box in sample 0 is
+# lost, so a pair whose sample 1 lies outside it is not split
+s/assign split = lookup_valid & ~second_pass & ((box_full\[0\] & ~contained\[1\]) | (box_full\[1\] & ~contained\[0\]));/assign split = lookup_valid \& ~second_pass \& (box_full[1] \& ~contained[0]);/
