@@ -22,6 +22,9 @@ include tests/checks.mk
 include flow/metal.mk
 include flow/metal_layout.mk
 include flow/metal_cluster.mk
+include flow/half.mk
+include flow/half_cluster.mk
+include flow/half_sim.mk
 include flow/handoff.mk
 
 .PHONY: help ci place model signoff

@@ -125,8 +125,16 @@ if {[info exists ::env(CHECK_RESERVE_UM2)]} {
 set free_area [expr {$core_area - $macro_area}]
 set utilization_reserved [expr {($cell_area + $reserve) / $free_area}]
 set room [expr {$utilization_limit * $free_area - $cell_area}]
+# A version with a window of its own names its lower bound in
+# CHECK_UTILIZATION_MIN, a fraction
+set utilization_floor 0.0
+if {[info exists ::env(CHECK_UTILIZATION_MIN)]} {
+  set utilization_floor $::env(CHECK_UTILIZATION_MIN)
+}
 if {$utilization > $utilization_limit} {
   fault [format "utilization %.1f%%, above %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+} elseif {$utilization < $utilization_floor} {
+  fault [format "utilization %.1f%%, below %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_floor}]]
 } else {
   passed [format "utilization %.1f%% (%.1f um2 of cells over %.1f um2), %d cells without taps" \
     [expr {100 * $utilization}] $cell_area $free_area $counted]

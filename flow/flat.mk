@@ -28,6 +28,9 @@ FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_BUILD)/final.spef
 FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_BUILD)/final.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_BUILD)/final.spef
 
+# the slice's SRAM, whose one view serves every corner
+FLAT_MACRO ?= fakeram_256x64
+
 FLAT_MODES := func shift
 FLAT_SDC_func := constraints/tc_cluster_func.sdc
 FLAT_SDC_shift := constraints/tc_cluster_shift.sdc
@@ -42,7 +45,7 @@ flat_timer = $(if $(FLAT_TIMER),$(FLAT_TIMER) $(1),$(call LAYOUT_SCRIPT,$(1)))
 # $(call flat_session,SCRIPT,MODE,CORNER,NAME,RESULT): one session, logged in
 # FLAT_DIR/NAME.log, whose result file FLAT_DIR/RESULT is shown with the verdict
 flat_session = start=$$(date +%s); rm -f $(FLAT_DIR)/$(5); \
-  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_MACRO=$(FLAT_MACRO) \
   FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF_$(3)) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(3)) \
   FLAT_REPORT=$(FLAT_DIR)/$(4) $(call flat_timer,$(1)) > $(FLAT_DIR)/$(4).log 2>&1 || status=1; \

@@ -5,7 +5,8 @@
 set flat_corner $::env(FLAT_CORNER)
 set flat_slice_count 8
 set flat_physical_cells {TAPCELL* FILLER* DECAP*}
-set flat_macro fakeram_256x64
+# the slice's SRAM, FLAT_MACRO where a version's slice takes another
+set flat_macro [expr {[info exists ::env(FLAT_MACRO)] ? $::env(FLAT_MACRO) : "fakeram_256x64"}]
 
 proc flat_fail {message} {
   puts "FAIL: $message"

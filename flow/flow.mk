@@ -176,11 +176,13 @@ $(TC_SLICE_VIEWS) $(TC_SLICE_PORT_SDCS) &: $(TC_SLICE_BUILD)/views.stamp
 	$(foreach corner,$(TC_SLICE_CORNERS),$(call view_session,$(TC_SLICE_BUILD),tc_slice,$(corner),$(call tc_slice_insertion,$(corner)),$(TC_SLICE_VIEW_STAGE),$(TC_SLICE_VIEW_SPEF),\
 	  $(tc_slice_clocked_env));)
 
-# floorplan and scan targets on the placed design; a version with spare
-# islands names their plan and bounds in TC_SLICE_SPARE_CHECK
+# floorplan and scan targets on the placed design, or on the stage that a
+# version names in TC_SLICE_CHECK_STAGE; a version with spare islands names
+# their plan and bounds in TC_SLICE_SPARE_CHECK
 TC_SLICE_SPARE_CHECK ?=
-tc_slice-check: $(TC_SLICE_BUILD)/place.odb
-	$(tc_slice_env) $(TC_SLICE_SPARE_CHECK) CHECK_DEF=$(TC_SLICE_BUILD)/place.def $(call LAYOUT_SCRIPT,flow/check_floorplan.tcl)
+TC_SLICE_CHECK_STAGE ?= place
+tc_slice-check: $(TC_SLICE_BUILD)/$(TC_SLICE_CHECK_STAGE).odb
+	$(tc_slice_env) $(TC_SLICE_SPARE_CHECK) CHECK_DEF=$(TC_SLICE_BUILD)/$(TC_SLICE_CHECK_STAGE).def $(call LAYOUT_SCRIPT,flow/check_floorplan.tcl)
 
 # equivalence with the RTL: the synthesized netlist, and the placed one with scan held off
 tc_slice-equiv: $(TC_SLICE_BUILD)/synth.v

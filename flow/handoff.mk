@@ -8,13 +8,14 @@
 # build/handoff/fast/LEVEL, from those of the low-power version in
 # build/handoff/lp/LEVEL, from those of the spare and metal versions in
 # build/handoff/spare/LEVEL and build/handoff/metal/LEVEL, and from those of
-# the square in build/handoff/square/tc_cluster.
+# the square in build/handoff/square/tc_cluster, and from those of the
+# half-capacity derivative in build/handoff/half/LEVEL.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := tc_slice tc_cluster
 HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefix fast/,$(HANDOFF_LEVELS)) \
   $(addprefix lp/,$(HANDOFF_LEVELS)) $(addprefix spare/,$(HANDOFF_LEVELS)) $(addprefix metal/,$(HANDOFF_LEVELS)) \
-  square/tc_cluster
+  square/tc_cluster $(addprefix half/,$(HANDOFF_LEVELS))
 
 # Each set's constraints, level, build and corners. The slice's mode
 # constraints read its port budgets from a file beside them. The change leaves
@@ -36,6 +37,11 @@ HANDOFF_SDC_spare/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_metal/tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_metal/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_square/tc_cluster := $(TC_CLUSTER_SDC_ALL)
+HANDOFF_SDC_half/tc_slice := $(TC_SLICE_SDC_ALL)
+HANDOFF_SDC_half/tc_cluster := $(TC_CLUSTER_SDC_ALL)
+# The derivative's slice constraints name its own SRAM, so they come from its
+# patched copy
+handoff_sdc_dir = $(if $(filter half/%,$(1)),$(HALF_SRC)/constraints,constraints)
 HANDOFF_CORNERS_tc_slice := $(TC_SLICE_CORNERS)
 HANDOFF_CORNERS_tc_cluster := $(TC_CLUSTER_CORNERS)
 HANDOFF_BUILD_tc_slice := $(TC_SLICE_BUILD)
@@ -51,6 +57,8 @@ HANDOFF_BUILD_spare/tc_cluster := $(TC_CLUSTER_SPARE_BUILD)
 HANDOFF_BUILD_metal/tc_slice := $(TC_SLICE_METAL_BUILD)
 HANDOFF_BUILD_metal/tc_cluster := $(TC_CLUSTER_METAL_BUILD)
 HANDOFF_BUILD_square/tc_cluster := $(TC_CLUSTER_SQUARE_BUILD)
+HANDOFF_BUILD_half/tc_slice := build/half/tc_slice
+HANDOFF_BUILD_half/tc_cluster := build/half/tc_cluster
 HANDOFF_TITLE_tc_slice := tc_slice
 HANDOFF_TITLE_tc_cluster := tc_cluster
 HANDOFF_TITLE_eco/tc_slice := tc_slice after the clamp-to-border change
@@ -64,6 +72,8 @@ HANDOFF_TITLE_spare/tc_cluster := tc_cluster_spare, the cluster's spare version
 HANDOFF_TITLE_metal/tc_slice := tc_slice_metal, the spare slice with the read-sharing control in metal
 HANDOFF_TITLE_metal/tc_cluster := tc_cluster_metal, the spare cluster with the metal slice
 HANDOFF_TITLE_square/tc_cluster := tc_cluster_square, the cluster after the change on the square floorplan
+HANDOFF_TITLE_half/tc_slice := tc_slice_half, the half-capacity slice
+HANDOFF_TITLE_half/tc_cluster := tc_cluster_half, the cluster of half-capacity slices
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@
 
@@ -99,7 +109,7 @@ $(HANDOFF_DIR)/$(1)/$(2).lef: $(HANDOFF_BUILD_$(1))/$(2).lef
 	$$(handoff_copy)
 $(HANDOFF_DIR)/$(1)/$(2)_%.lib: $(HANDOFF_BUILD_$(1))/$(2)_%.lib
 	$$(handoff_copy)
-$(HANDOFF_DIR)/$(1)/$(2)_%.sdc: constraints/$(2)_%.sdc
+$(HANDOFF_DIR)/$(1)/$(2)_%.sdc: $(call handoff_sdc_dir,$(1))/$(2)_%.sdc
 	$$(handoff_copy)
 $(HANDOFF_DIR)/$(1)/$(2)_budgets_%.sdc: $(HANDOFF_BUILD_$(1))/$(2)_ports_%.sdc flow/handoff.mk
 	$$(call handoff_budgets,$(2),$$*)

@@ -159,6 +159,23 @@ tc_slice_fast,setup_slack_ns,0.020659
 tc_slice_fast,synth_cells,26659
 tc_slice_fast,timed_endpoints,33318
 tc_slice_fast,wire_length_um,292783
+tc_slice_half,bench_conflict_footprints_per_cycle,1
+tc_slice_half,bench_cycles,15006
+tc_slice_half,bench_hit_latency_cycles,9
+tc_slice_half,bench_merged_footprints_per_cycle,2
+tc_slice_half,bench_share_off_footprints_per_cycle,1
+tc_slice_half,cell_area_um2,4268.08
+tc_slice_half,core_area_um2,11047.4
+tc_slice_half,die_area_um2,11529.8
+tc_slice_half,excepted_endpoints,0
+tc_slice_half,exceptions,2
+tc_slice_half,hold_slack_ns,0.009929
+tc_slice_half,period_ns,1
+tc_slice_half,power_mw,25.5043
+tc_slice_half,setup_slack_ns,0.048476
+tc_slice_half,synth_cells,20476
+tc_slice_half,timed_endpoints,29918
+tc_slice_half,wire_length_um,215208
 tc_slice_lp,bench_conflict_footprints_per_cycle,1
 tc_slice_lp,bench_cycles,14532
 tc_slice_lp,bench_hit_latency_cycles,9

@@ -27,7 +27,7 @@ function_check() {
 # layout steps do not fit in 15 threads together, so they run one at a time,
 # the longest first, beside the function checks.
 step tools 1 "" $make tools-check
-step sources 1 "" $make eco-src lp-src metal-src
+step sources 1 "" $make eco-src lp-src metal-src half-src
 step slice-place $layout "" $make tc_slice-place NUM_THREADS=$layout
 step slice-views $layout slice-place $make tc_slice-final tc_slice-views NUM_THREADS=$layout
 function_check cluster-function tc_cluster lock,design,bench,coverage,mutants $cluster_function ""
@@ -35,12 +35,14 @@ step square-flow $layout slice-views,sources $make tc_cluster_square-ci NUM_THRE
 step slice-fast-flow $layout slice-place,sources $make tc_slice_fast-ci NUM_THREADS=$layout
 step slice-lp-flow $layout slice-place,sources $make tc_slice_lp-ci NUM_THREADS=$layout
 step slice-spare-flow $layout slice-place,sources $make tc_slice_spare-ci NUM_THREADS=$layout
+step slice-half-flow $layout sources $make tc_slice_half-ci NUM_THREADS=$layout
 step slice-flow $layout slice-place $make tc_slice-ci NUM_THREADS=$layout
 step cluster-flow $layout slice-views $make tc_cluster-ci NUM_THREADS=$layout
 function_check slice-function tc_slice lock,design,bench,coverage,mutants $slice_function ""
 step benches $benches "" $make sim SIM_JOBS=$benches
 step lp-benches $benches sources $make lp-sim SIM_JOBS=$benches
 step metal-benches $benches sources $make metal-sim SIM_JOBS=$benches
+step half-benches $benches sources $make half-sim SIM_JOBS=$benches
 function_check cluster-eco-function tc_cluster_eco lock,design,bench $benches sources
 function_check cluster-fast-function tc_cluster_fast lock,design,bench $benches sources
 function_check cluster-lp-function tc_cluster_lp lock,design,bench $benches sources
@@ -52,6 +54,8 @@ function_check slice-spare-function tc_slice_spare lock,design,bench $benches so
 function_check cluster-metal-function tc_cluster_metal lock,design,bench $benches sources
 function_check slice-metal-function tc_slice_metal lock,design,bench $benches sources
 function_check square-function tc_cluster_square lock,design $benches sources
+function_check cluster-half-function tc_cluster_half lock,design,bench $benches sources
+function_check slice-half-function tc_slice_half lock,design,bench $benches sources
 
 # a step's lines: its last lines, more of them when it failed
 show() {

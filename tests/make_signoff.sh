@@ -39,7 +39,7 @@ sign_off() {
 # spare version's frozen and drop-in checks, so those steps wait for them too.
 # The metal version starts from the routed spare slice and keeps the spare
 # cluster's top layout.
-step sources 1 "" $make eco-src lp-src metal-src
+step sources 1 "" $make eco-src lp-src metal-src half-src
 
 step slice-layout $layout sources $make tc_slice-final tc_slice-views NUM_THREADS=$layout
 step eco-slice-layout $layout slice-layout \
@@ -58,10 +58,12 @@ step metal-slice-layout $layout spare-slice-layout $make tc_slice_metal-synth tc
   METAL_SPARE_GOAL= NUM_THREADS=$layout
 step metal-cluster-layout $layout spare-cluster-layout,metal-slice-layout \
   $make tc_cluster_metal-final tc_cluster_metal-views NUM_THREADS=$layout
+step half-slice-layout $layout sources $make tc_slice_half-final tc_slice_half-views NUM_THREADS=$layout
+step half-cluster-layout $layout half-slice-layout $make tc_cluster_half-final tc_cluster_half-views NUM_THREADS=$layout
 
 layouts=slice-layout,cluster-layout,eco-slice-layout,eco-cluster-layout,fast-slice-layout,fast-cluster-layout
 layouts+=,lp-slice-layout,lp-cluster-layout,square-layout,spare-slice-layout,spare-cluster-layout
-layouts+=,metal-slice-layout,metal-cluster-layout
+layouts+=,metal-slice-layout,metal-cluster-layout,half-slice-layout,half-cluster-layout
 step handoff 1 "$layouts" $make handoff
 step square-slice-views 1 handoff,square-layout $make square-slice-views
 
@@ -73,12 +75,14 @@ sign_off fast-cluster-signoff tc_cluster_fast fast-cluster-layout,fast-slice-sig
 sign_off lp-cluster-signoff tc_cluster_lp lp-cluster-layout,lp-slice-signoff,eco-cluster-layout
 sign_off spare-cluster-signoff tc_cluster_spare spare-cluster-layout,spare-slice-signoff,eco-cluster-layout
 sign_off metal-cluster-signoff tc_cluster_metal metal-cluster-layout,metal-slice-signoff
+sign_off half-cluster-signoff tc_cluster_half half-cluster-layout,half-slice-signoff
 sign_off slice-signoff tc_slice slice-layout
 sign_off eco-slice-signoff tc_slice_eco eco-slice-layout
 sign_off fast-slice-signoff tc_slice_fast fast-slice-layout,eco-slice-layout
 sign_off lp-slice-signoff tc_slice_lp lp-slice-layout,eco-slice-layout
 sign_off spare-slice-signoff tc_slice_spare spare-slice-layout,eco-slice-layout
 sign_off metal-slice-signoff tc_slice_metal metal-slice-layout
+sign_off half-slice-signoff tc_slice_half half-slice-layout
 
 # project checks on the routed layouts
 step checks $check_threads slice-layout,cluster-layout $make checks CHECKS_THREADS=$check_threads \
@@ -103,6 +107,7 @@ step flat-lp $check_threads lp-slice-layout,lp-cluster-layout $make flat-lp FLAT
 step flat-spare $check_threads spare-slice-layout,spare-cluster-layout $make flat-spare FLAT_THREADS=$check_threads
 step flat-metal $check_threads metal-slice-layout,metal-cluster-layout $make flat-metal FLAT_THREADS=$check_threads
 step flat-square $check_threads square-layout,eco-slice-layout $make flat-square FLAT_THREADS=$check_threads
+step flat-half $check_threads half-slice-layout,half-cluster-layout $make flat-half FLAT_THREADS=$check_threads
 
 # A sign-off run passes on SIGNOFF PASS alone. OPEN and PARTIAL exit 0 too,
 # so a cluster still runs on a slice's open run, but neither is a pass.

@@ -127,7 +127,40 @@ proc load_stage {stage {corners SS}} {
   read_db $build_dir/$stage.odb
   add_cell_flavours $vt_flavours
   read_timing_views $corners
+  if {[reference_on_delays]} {
+    estimate_tree_delays
+  }
   read_constraints
+}
+
+# The constraints choose the register nearest the mean clock arrival, from
+# which the port budgets count, when they are read. A level that sets
+# reference_on_delays has its wires estimated first once the tree is built:
+# on a tree without wire delay the spare cluster's choice fell on a register
+# 7 ps (FF) to 11 ps (SS) before the real mean, and hold repair gave the L2
+# fill inputs more delay than sign-off asks.
+proc reference_on_delays {} {
+  expr {[info exists ::reference_on_delays] && $::reference_on_delays
+        && [info exists ::clock_tree_built] && $::clock_tree_built}
+}
+
+proc estimate_tree_delays {} {
+  global platform_dir clock_wire_layer
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+
+# The constraints read again on extracted wires, and the wires read again
+# after them, because a load that the constraints set later is timed wrongly
+# until the parasitics are read again
+proc constraints_on_parasitics {spef} {
+  global clock_flavour_cells
+  if {![reference_on_delays]} return
+  read_constraints
+  set_dont_use $clock_flavour_cells
+  set_propagated_clock [all_clocks]
+  read_spef $spef
 }
 
 # A stage behind the clock tree, at every repair corner and with the tree's

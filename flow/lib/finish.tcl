@@ -14,3 +14,4 @@ save_stage final
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+constraints_on_parasitics $build_dir/final.spef

@@ -10,10 +10,11 @@ read_db $build_dir/$stage.odb
 
 # The views are timed without the port drivers of the level's own runs, because
 # the model would count the driving cell into every arc from clk. The level
-# above drives these pins with its own cells.
+# above drives these pins with its own cells. The copies come from the
+# folder of the level's own constraints, which a version may patch.
 set view_sdc_dir $build_dir/views_sdc
 file mkdir $view_sdc_dir
-foreach sdc [glob constraints/${design}_*.sdc] {
+foreach sdc [glob [file dirname [lindex $sdc_files 0]]/${design}_*.sdc] {
   set file [open $sdc]
   set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell\s}]
   close $file

@@ -9,7 +9,7 @@ source flow/tc_cluster/grid.tcl
 # its middle was 2.9%; at the strip's 5.4 um pitch it was still 1.4%.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tc_slice \
   -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.5
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch $slice_strap_pitch -offset 1.5
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 

@@ -46,6 +46,8 @@ set rail_pitch 0.54
 set tap_distance 25
 set tap_halo 2.0
 set slice_halo 1.0
+# pitch of the M6 straps over the slices
+set slice_strap_pitch 2.7
 
 # scan: the spine's own chains take the cluster's scan ports from
 # spine_first_chain on, and run in columns of scan_column um

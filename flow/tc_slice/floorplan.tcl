@@ -41,12 +41,23 @@ set free_area [expr {$final_area / $utilization_final}]
 
 # The core is as tall as the SRAM stack with its margins, in whole rows, and the
 # SRAM stack starts on a multiple of 4.32 um, where M4 tracks and rows meet.
+# A version whose stack is shorter than its core sets core_aspect instead:
+# the core's height over its width, in whole rows, with the stack's middle
+# at sram_stack_middle of the core's height, again on the 4.32 um grid.
 set core_lx $die_margin
 set core_ly $die_margin
-set stack_y [expr {ceil(($core_ly + $sram_stack_margin) / 4.32) * 4.32}]
-set stack_top [expr {$stack_y + 4 * $sram_height}]
-set rows [expr {int(ceil(($stack_top + $sram_stack_margin - $core_ly) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
+if {$core_aspect eq ""} {
+  set stack_y [expr {ceil(($core_ly + $sram_stack_margin) / 4.32) * 4.32}]
+  set stack_top [expr {$stack_y + 4 * $sram_height}]
+  set rows [expr {int(ceil(($stack_top + $sram_stack_margin - $core_ly) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+} else {
+  set rows [expr {int(round(sqrt(($free_area + $sram_area) * $core_aspect) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  set stack_span [expr {4 * $sram_height + 3 * $sram_gap}]
+  set stack_y [expr {round(($core_ly + $sram_stack_middle * $core_height - $stack_span / 2) / 4.32) * 4.32}]
+  set stack_top [expr {$stack_y + 4 * $sram_height}]
+}
 set sites [expr {int(ceil(($free_area + $sram_area) / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_ux [expr {$core_lx + $core_width}]

@@ -15,7 +15,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The straps run on over the SRAMs and meet their M4 supply pins by via
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -19,9 +19,29 @@ proc restitch_scan_chains {chains stripe} {
     lassign [centre_of $inst] x y
     lappend flops [list $inst $x $y]
   }
+  # Repair after the first stitch may take a scan-out driver's output for
+  # logic of its own, because the driver inverts or repeats the last flop of
+  # its chain (run half-route-outline), and the new chain ends on another
+  # flop. Such loads move to a copy of the old driver.
   for {set chain 0} {$chain < $chains} {incr chain} {
     set driver [$block findInst scan_out_driver_$chain]
     if {$driver ne "NULL"} {
+      set loads [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+      }]
+      if {[llength $loads]} {
+        set copy [odb::dbInst_create $block [$driver getMaster] scan_out_copy_$chain]
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        set net [odb::dbNet_create $block scan_out_copy_net_$chain]
+        [$copy findITerm Y] connect $net
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        puts "scan: [llength $loads] loads of scan_out_driver_$chain moved to its copy"
+      }
       odb::dbInst_destroy $driver
     }
   }

@@ -23,6 +23,9 @@ set sram_halo_x 2.0
 set sram_halo_y 1.0
 set sram_stack_margin 3.0
 set sram_gap 0.288
+# empty: the core is as tall as the SRAM stack
+set core_aspect {}
+set sram_stack_middle 0.5
 set die_margin 1.08
 set pin_layer M5
 set pin_length 0.288

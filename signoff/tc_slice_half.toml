@@ -1,0 +1,63 @@
+# Sign-off of the tc_slice partition's half-capacity derivative: the metal
+# version's function on eight fakeram7_128x64 SRAMs, with spare islands, on a
+# new outline. Its layout comes from the folder "slice".
+include = "signoff/tc_slice_half.limits.toml"
+design = "designs/tc_slice_half.json"
+
+[vars]
+slice = "build/half/tc_slice"
+
+[files]
+synth = "$slice/synth.v"
+def = "$slice/final.def"
+gds = "$slice/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/half/src/tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["build/half/src/constraints/tc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/half/src/constraints/tc_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Port budgets of the changed slice, which the derivative keeps, derived from the cluster's in doc/specification.rst.
+# South edge: fill bus, miss port and reset from the spine.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# North edge: request and return, under the cluster's pins
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
