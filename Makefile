@@ -50,7 +50,8 @@ ci:
 # Sign-off of every level and every version, outside CI: the layouts of the
 # frozen design, of the late change's ECO, of the 1.1 GHz grade, of the
 # low-power version, of its spare version and the metal-only change on it,
-# and of the square cluster, rebuilt with their views, the
+# of the square cluster and of the half-capacity derivative, rebuilt with
+# their views, the
 # hand-off of all of them, the check that the square's slices are the changed
 # slice's hand-off views, the sign-off command on each configuration, and the
 # project's own checks and flat timing on the routed layouts of every version.

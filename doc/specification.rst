@@ -2926,3 +2926,32 @@ The spares form grids of 3 by 2 islands in each band and 2 by 4 in the
 column between the SRAMs, 20 islands, and two more beside the scheduler's
 issue registers and the configuration decoder, 22 in all (330 cells,
 43.0 um2). The farthest row site lies 17.0 um from an island.
+
+Cluster floorplan of the derivative
+-----------------------------------
+
+The cluster is the strip's floorplan on the half slice, derived by the
+strip's own script from the slice's size. The slice pitch is the largest
+multiple of the 0.432 um slice grid up to the slice and 10 um, 204 steps or
+88.128 um, which leaves channels of 9.774 um. The die is 4.752 um at each
+end, eight slices of 78.354 um and seven channels, 704.754 um wide, and
+25.056 um up to the slices (core margin, the spine strip's 81 rows and 2 um
+of clearance), the slice's 147.150 um and a 4.970 um port band above them,
+177.176 um tall: 124,866 um2 against the goal of 145,000 um2, at 3.98 to 1.
+The SM array is to the north, L2 to the south, the L2 ports at the east end
+of the spine strip and the clock at the southwest corner, as in the strip of
+the full cluster.
+
+The clock trunk and the balanced tree are the strip's, with each leaf's spine
+registers balanced against its slice within 10 ps instead of 30, which put
+the fill input registers at the mean arrival (``runs/half-cluster-layout.rst``).
+Once the tree is built, each stage estimates the clock wires before it reads
+the constraints, so that the reference register of the port budgets is the
+one nearest the mean arrival on the stage's own delays. The grid is the
+strip's, with M6 straps over the slices at 2.7 um: the slice draws about the
+spare slice's power in 70% of its area, and at 5.4 um the drop read 1.58%
+against the cluster's 1.5%. The spine strip carries 13 spare islands 54 um
+apart, so that no row site of the strip is farther than 34.1 um from one.
+Each of the spine's scan inputs takes a delay cell of its own before the
+global routes, because hold repair on estimated wires left the first spine
+flop of chain 48 at +3.8 ps at sign-off.

@@ -97,3 +97,20 @@ half-sram-pins:
 .PHONY: tc_slice_half-ci
 tc_slice_half-ci: tc_slice_half-place tc_slice_half-equiv tc_slice_half-equiv-place tc_slice_half-early
 	@$(MAKE) --no-print-directory tc_slice_half-check TC_SLICE_HALF_CHECK_STAGE=place
+
+# Scan through every chain with the spare flops in it and four-state runs on
+# the derivative's final layouts, with its own SRAM model, in
+# build/checks-half; half-bad runs both on their bad inputs
+HALF_CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv $(HALF_SRC)/tb/models/fakeram7_128x64.sv
+half_check_vars = CHECKS_DIR=build/checks-half CHECK_MODELS="$(HALF_CHECK_MODELS)" \
+  SCAN_SLICE_NETLIST=$(TC_SLICE_HALF_BUILD)/final.v SCAN_CLUSTER_NETLIST=build/half/tc_cluster/final.v \
+  FOURSTATE_SLICE_RTL="$(call design_files,designs/tc_slice_half.json)" \
+  FOURSTATE_CLUSTER_RTL="$(call design_files,designs/tc_cluster_half.json)" \
+  FOURSTATE_SLICE_NETLIST=$(TC_SLICE_HALF_BUILD)/synth.v
+
+.PHONY: half-checks half-bad
+half-checks: half-src
+	$(MAKE) --no-print-directory checks $(half_check_vars)
+
+half-bad: half-src
+	$(MAKE) --no-print-directory scan-bad fourstate-bad $(half_check_vars) FOURSTATE_BAD_SOURCE=$(HALF_SRC)/rtl

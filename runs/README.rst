@@ -518,6 +518,42 @@ review or a failing test, and a record here.
      - 52.5%
      - 168,422
      - 0aa913b
+   * - `half-layout`_
+     - tc_slice_half
+     - routed, GDS (``half-route-restitch``)
+     - +38.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,015 and 330 spares
+     - 52.9%
+     - 11,530
+     - 46bed34
+   * - `half-layout`_
+     - tc_slice_half
+     - sign-off, PASS (25.50 mW)
+     - +48.5
+     - 0
+     - +9.9
+     -
+     - 0
+     - 20,476 synthesized
+     - 52.9%
+     - 11,530
+     - 46bed34
+   * - `half-cluster-layout`_
+     - tc_cluster_half
+     - routed, GDS (run 4), sign-off group runs (218.3 mW)
+     - +60.4
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - spine 11,099 placed
+     - the slice's
+     - 124,866
+     - 46bed34
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -548,4 +584,6 @@ review or a failing test, and a record here.
 .. _spare-layout: spare-layout.rst
 .. _metal-layout: metal-layout.rst
 .. _spare-signoff: spare-signoff.rst
+.. _half-layout: half-layout.rst
+.. _half-cluster-layout: half-cluster-layout.rst
 .. _make-signoff-release14: make-signoff-release14.rst

@@ -367,8 +367,20 @@ slack in both modes at every corner, clocks (latency 187.8 ps at SS, skew
 Not done
 --------
 
-The slice is not signed off until a whole run with ``--record`` passes. No
-flat timing or cluster was run here. The 8.6 um2 left under 53% is small: an RTL
+The whole run was then repeated with ``--record`` on the same layout
+(``signoff run signoff/tc_slice_half.toml --record -j 4 --out
+build/signoff-half/tc_slice_half``, 20 min 45 s, beside the cluster's group
+runs). It passed, and wrote the slice's figures to ``runs/signoff.csv``::
+
+  SIGNOFF PASS tc_slice_half: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +48.5 ps, hold +9.9 ps, 25.504 mW, 20,476 synthesized cells and
+the bench's 15,006 workload cycles. Its mutant check passed, and listed
+four survivors: the address unit's load term stuck at 1, an entry's gated
+clock inverted at another gate, a reset term stuck in a return lane's gate
+enable, and the crossbar's bank gate enable stuck at 1. They were not
+compared with the survivors of the other versions' slices, and no bound
+checker was run on them. No flat timing or cluster was run here. The 8.6 um2 left under 53% is small: an RTL
 fix that adds more than that area needs the outline derived again.
 
 Picture

@@ -29,7 +29,7 @@ $(CHECK_CELL_MODELS): $(CHECK_CELL_LIBS)
 SCAN_SLICE_NETLIST ?= build/tc_slice/place.v
 SCAN_CLUSTER_NETLIST ?= build/tc_cluster/place.v
 SCAN_CHAIN_LIMIT := 2000
-SCAN_CHECK = SCAN_THREADS=$(CHECKS_THREADS) SCAN_PERIOD_NS=10 tests/scan_check.sh
+SCAN_CHECK = SCAN_THREADS=$(CHECKS_THREADS) SCAN_PERIOD_NS=10 SCAN_MODELS="$(CHECK_MODELS)" tests/scan_check.sh
 
 .PHONY: checks scan scan-slice scan-cluster fourstate fourstate-slice fourstate-cluster \
   fourstate-slice-netlist checks-bad scan-bad fourstate-bad

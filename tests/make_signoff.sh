@@ -98,6 +98,7 @@ step metal-checks $check_threads metal-slice-layout,metal-cluster-layout,eco-sli
   NUM_THREADS=$check_threads
 step eco-checks $check_threads eco-slice-layout,eco-cluster-layout $make eco-checks CHECKS_THREADS=$check_threads
 step square-checks $check_threads square-layout,eco-slice-layout $make square-checks CHECKS_THREADS=$check_threads
+step half-checks $check_threads half-slice-layout,half-cluster-layout $make half-checks half-mutants CHECKS_THREADS=$check_threads
 
 # flat timing across both levels
 step flat $check_threads slice-layout,cluster-layout $make flat FLAT_THREADS=$check_threads

@@ -20,7 +20,8 @@ verilator=${VERILATOR:-verilator}
 threads=${SCAN_THREADS:-4}
 period_ns=${SCAN_PERIOD_NS:-10}
 seed=${SCAN_SEED:-1}
-models=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv)
+# the clock gate and SRAM models, SCAN_MODELS where a version has another SRAM
+read -r -a models <<< "${SCAN_MODELS:-tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv}"
 
 for file in "$cells" "${netlists[@]}" "${models[@]}"; do
   [ -f "$file" ] || { echo "FAIL $file is missing"; exit 1; }

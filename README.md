@@ -37,11 +37,13 @@ commits in this table, and each open item names the run of its figures.
 | low-power version | `tc_slice_lp`, `tc_cluster_lp` | 1.3 | 4bd83f1 | [release 1.3](runs/make-signoff-release13.rst) | [baseline](runs/lp-baseline.rst), [layout](runs/lp-layout.rst), [sign-off](runs/lp-signoff.rst) |
 | spare version | `tc_slice_spare`, `tc_cluster_spare` | 1.4 | 0aa913b | [release 1.4](runs/make-signoff-release14.rst) | [layout](runs/spare-layout.rst), [sign-off](runs/spare-signoff.rst) |
 | metal-only change | `tc_slice_metal`, `tc_cluster_metal` | 1.4 | 0aa913b | [release 1.4](runs/make-signoff-release14.rst) | [layout](runs/metal-layout.rst), [sign-off](runs/spare-signoff.rst) |
-| half-capacity derivative | `tc_slice_half`, `tc_cluster_half` | in progress, release 1.5 not yet made | | | |
+| half-capacity derivative, eight fakeram7_128x64 a slice | `tc_slice_half`, `tc_cluster_half` | 1.5 not yet made | | | [slice layout and sign-off](runs/half-layout.rst), [cluster layout](runs/half-cluster-layout.rst) |
 
 Commit d148f8e, after release 1.4, adds the spare flops' clock trace to the
 floorplan check and bad inputs to the metal stage's checks, which ran on the
-project's build. Later commits change records and documents. Each version is
+project's build. The half-capacity derivative's figures come from its layouts of
+commit 46bed34 and their sign-off runs, which later commits record; it is
+not released. Each version is
 described in its section of the specification (`doc/specification.rst`),
 and every run is in the table of [runs/README.rst](runs/README.rst).
 
@@ -58,6 +60,9 @@ Closed:
 - the low-power gates' checkers in every bench run (`make lp-sim`) and the proof of the low-power slice against the changed RTL
 - the spare islands at both levels, placed FIXED after the first global placement (`flow/lib/spares.tcl`) and held by the floorplan check with each spare's master, place, distance and clock
 - the read-sharing control's phased run and 11 of 11 hand mutants caught (`make metal-mutants`), the metal-only ECO stage on the routed spare slice (`make tc_slice_metal-eco`), and its routed netlist proved equal to the patched RTL
+
+- the half-capacity derivative's function as `eco/half.patch` (`make half-src`): eight `fakeram7_128x64` banks, an eight-slot directory and the split of pairs that need more than eight bricks, with the protocol model's half-capacity part (`make model`), both benches with the split runs (`make half-sim`), 31 of 31 hand mutants caught (`make half-mutants`) and review rows H1 to H3
+- the derivative's slice laid out on an outline derived from its first routed area at 53% and signed off in a whole run (SIGNOFF PASS), its cluster laid out as a 3.98:1 strip with every sign-off check passing in group runs, flat timing met (`make flat-half`), scan through every chain with the spare flops and four-state runs (`make half-checks`), each seen to fail on a bad input (`make half-bad`, `make tc_slice_half-check-bad`, `make half-cluster-spare-bad`)
 
 Open:
 - The spare and metal clusters' thinnest margin is setup at SS, +2.7 ps (+11.2 ps flat, +8.0 ps with the metal slice), on `l2_fill_data[63]` behind three hold cells; their release stays as signed off ([spare-signoff](runs/spare-signoff.rst)). The cause, read on the spare cluster's stages and final layout one corner at a time: the fill inputs' 0 ns minimum input delay counts from the reference register's early clock arrival while their registers capture on the late one, so the 5% derates over about 350 ps of insertion at FF, with no common-path credit on a port path, and the registers' place 14 ps after the mean arrival behind the fill broadcast's clock gate leave 75 ps of hold to find at FF at sign-off. The flow asked for 86 ps because it read the constraints, and so chose its reference register, before the clock wires were estimated (a register 6.7 ps early at FF), and repair added its 20 ps margin; two of the three cells would have passed sign-off with +20.5 ps of hold and +91.4 ps of setup.
@@ -79,7 +84,13 @@ Open:
 - The SRAM is a black box without layout in DRC and LVS, and its timing and power rest on a typical-only view, so those figures are estimates.
 - Sign-off's `drc` runs on a drawn share of windows (36 of 180 a slice, 345 of 1,722 a cluster) and does not judge markers of rules that stock blocks break too, and after four more draws of release 1.0, two of the square and none of the other versions, windows remain unchecked ([release 1.0](runs/make-signoff-release.rst), [release 1.2](runs/make-signoff-release12.rst)).
 - CI took 26 minutes 19 seconds beside a sign-off run, over its 20-minute aim, and its time without load is not measured ([release 1.4](runs/make-signoff-release14.rst)).
-- The half-capacity derivative (`tc_slice_half`, `tc_cluster_half`, release 1.5) is in progress and not signed off.
+- Release 1.5 is not made: `make signoff` has not run with the derivative's fifteen configurations, nor `signoff run --release` on `tc_slice_half` and `tc_cluster_half`, so its time against the four-hour aim is not known.
+- `tc_cluster_half` has no whole sign-off run with a verdict yet: every check passed in group runs on its final layout (`runs/half-cluster-layout.rst`), and its figures were recorded by a group run; `tc_slice_half` passed its whole run.
+- CI took 36 minutes 56 seconds on a fresh clone with `CI_JOBS=10` beside a cluster's sign-off run, and its time without load, against the 20-minute aim, is not measured; the derivative's benches took 863 s of it at two threads.
+- In the derivative's split test the range terms, and in its result stage the owned slots' mask by enabled positions, repeat what the address unit's in-range neighbour bricks and the dropped matches of the absent sample already give, so no mutant of them can be caught (`make half-mutants` drew none there).
+- The derivative's slice is at 52.9% of its core outside the SRAMs, 8.6 um2 under 53%, so a later change of more than a few cells needs the outline derived again ([half-layout](runs/half-layout.rst)).
+- The derivative slice's whole run listed four surviving mutants of sign-off's own draw (clock-gate enables, an inverted gated clock, the address unit's load term), not yet compared with the other versions' five or run against the bound checkers ([half-layout](runs/half-layout.rst)).
+- 62 of the derivative cluster's L2 fill inputs keep a third, small hold cell that the repair stage's placement estimate asked for and the routed layout does not need ([half-cluster-layout](runs/half-cluster-layout.rst)).
 
 ## Targets and results
 
@@ -92,26 +103,26 @@ is sign-off's at TT on the benches' workload run, with 1.2 mW for each SRAM.
 The square reuses the changed slice as signed off, so its slice rows read as
 in that column.
 
-| target | specification | [frozen](runs/make-signoff-release.rst) | [with the late change](runs/make-signoff-release.rst) | [1.1 GHz grade](runs/make-signoff-release11.rst) | [square](runs/make-signoff-release12.rst) | [low-power](runs/make-signoff-release13.rst) | [spare](runs/make-signoff-release14.rst) | [metal](runs/make-signoff-release14.rst) |
-|---|---|---|---|---|---|---|---|---|
-| slice setup, hold (ps) | met at 1.0 GHz, the grade 1.1 GHz | +74.9, +10.3 | +74.9, +9.7 | +20.7, +7.7 | changed slice | +78.1, +12.2 | +69.9, +8.9 | +69.8, +9.0 |
-| cluster setup, hold (ps) | met | +79.7, +9.1 | +61.8, +9.1 | +32.1, +10.9 | +75.9, +15.8 | +38.6, +1.0 | +2.7, +13.8 | +2.7, +11.2 |
-| flat setup, hold (ps) | met | +65.8, +9.7 | +62.4, +10.0 | +32.5, +12.1 | +41.2, +8.3 | +41.2, +4.9 | +11.2, +12.9 | +8.0, +11.9 |
-| insertion delay, skew (ps) | at most 600, 100 | 513.0, 58.9 | 544.0, 83.8 | 522.9, 73.8 | 468.0, 86.7 | 525.4, 61.1 | 515.0, 53.8 | 515.0, 53.8 |
-| hit latency (cycles) | at most 12 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
-| footprints per cycle, merged and conflict | 2, at least 1 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 (1.000 merged with the control set) |
-| slice cells, placed (routed) | about 24,000 | 26,702 (29,443) | 30,260 routed | 27,690 (30,356) | changed slice | 26,889 (29,753) | 26,972 and 405 spares (30,165 and 405) | spare slice, 33 pins of 11 spares rewired |
-| cluster cells, placed (routed) | about 204,000 | 225,478 (253,411) | 259,947 routed | 232,825 (260,428) | spine 10,153 (259,086) | spine 11,922 (255,783) | spine 11,735 and 225 spares (258,622 and 3,465) | spare cluster |
-| SRAM macros | 64 | 64 | 64 | 64 | 64 | 64 | 64 | 64 |
-| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | changed slice | 51.8% | 52.5% | 52.5% |
-| die area (um2) | 16,250 slice, 168,450 cluster, 165,000 square | 16,248, 168,422 | unchanged | unchanged | 157,576 | unchanged | unchanged | unchanged |
-| instances in place after the ECO | at least 97% | | 99.14% | | | | | 100%, 22 nets rerouted |
-| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too | unchanged | unchanged | unchanged |
-| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% | 1.8% | 1.7% | 1.7% |
-| static IR drop of 0.7 V, slice | 0.5% | 0.29% | 0.29% | 0.37% | changed slice | 0.21% | 0.25% VDD, 0.34% VSS | 0.25% VDD, 0.34% VSS |
-| static IR drop, cluster VDD, VSS | 1.5% | 1.00%, 1.25% | 1.01%, 1.25% | 1.11%, 1.38% | 1.08%, 1.04% | 0.62%, 0.77% | 0.63%, 0.78% | 0.63%, 0.78% |
-| power, slice and cluster (mW) | 38.0 and 317 for the low-power version | 40.97, 341.24 | 41.24, 343.36 | 45.48, 376.99 | changed slice, 340.63 | 25.41, 216.95 | 25.60, 217.91 | 25.60, 217.95 |
-| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 | unchanged | unchanged | unchanged |
+| target | specification | [frozen](runs/make-signoff-release.rst) | [with the late change](runs/make-signoff-release.rst) | [1.1 GHz grade](runs/make-signoff-release11.rst) | [square](runs/make-signoff-release12.rst) | [low-power](runs/make-signoff-release13.rst) | [spare](runs/make-signoff-release14.rst) | [metal](runs/make-signoff-release14.rst) | [half-capacity](runs/half-layout.rst), not released |
+|---|---|---|---|---|---|---|---|---|---|
+| slice setup, hold (ps) | met at 1.0 GHz, the grade 1.1 GHz | +74.9, +10.3 | +74.9, +9.7 | +20.7, +7.7 | changed slice | +78.1, +12.2 | +69.9, +8.9 | +69.8, +9.0 | +48.5, +9.9 |
+| cluster setup, hold (ps) | met | +79.7, +9.1 | +61.8, +9.1 | +32.1, +10.9 | +75.9, +15.8 | +38.6, +1.0 | +2.7, +13.8 | +2.7, +11.2 | +60.4, +18.6 in group runs |
+| flat setup, hold (ps) | met | +65.8, +9.7 | +62.4, +10.0 | +32.5, +12.1 | +41.2, +8.3 | +41.2, +4.9 | +11.2, +12.9 | +8.0, +11.9 | +38.0, +9.6 |
+| insertion delay, skew (ps) | at most 600, 100 | 513.0, 58.9 | 544.0, 83.8 | 522.9, 73.8 | 468.0, 86.7 | 525.4, 61.1 | 515.0, 53.8 | 515.0, 53.8 | 480.2, 35.0 |
+| hit latency (cycles) | at most 12 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 |
+| footprints per cycle, merged and conflict | 2, at least 1 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 | 2.000, 1.000 (1.000 merged with the control set) | 2.000, 1.000 |
+| slice cells, placed (routed) | about 24,000 | 26,702 (29,443) | 30,260 routed | 27,690 (30,356) | changed slice | 26,889 (29,753) | 26,972 and 405 spares (30,165 and 405) | spare slice, 33 pins of 11 spares rewired | 21,015 and 330 spares (24,062 in all) |
+| cluster cells, placed (routed) | about 204,000 | 225,478 (253,411) | 259,947 routed | 232,825 (260,428) | spine 10,153 (259,086) | spine 11,922 (255,783) | spine 11,735 and 225 spares (258,622 and 3,465) | spare cluster | spine 11,099 placed |
+| SRAM macros | 64 | 64 | 64 | 64 | 64 | 64 | 64 | 64 | 64 of half the depth |
+| partition utilization | 53% with the late change | 50.1% | 51.9% | 51.8% | changed slice | 51.8% | 52.5% | 52.5% | 52.9% |
+| die area (um2) | 16,250 slice, 168,450 cluster, 165,000 square | 16,248, 168,422 | unchanged | unchanged | 157,576 | unchanged | unchanged | unchanged | 11,530, 124,866 (goals 13,500, 145,000) |
+| instances in place after the ECO | at least 97% | | 99.14% | | | | | 100%, 22 nets rerouted | |
+| channels between slices | at most 10 um | 9.936 um | unchanged | unchanged | 9.936 um, the middle channel too | unchanged | unchanged | unchanged | 9.774 um |
+| SLVT share | at most 32% | 2.0% | 2.0% | 2.2% | 2.0% | 1.8% | 1.7% | 1.7% | 1.9% |
+| static IR drop of 0.7 V, slice | 0.5% | 0.29% | 0.29% | 0.37% | changed slice | 0.21% | 0.25% VDD, 0.34% VSS | 0.25% VDD, 0.34% VSS | 0.32% |
+| static IR drop, cluster VDD, VSS | 1.5% | 1.00%, 1.25% | 1.01%, 1.25% | 1.11%, 1.38% | 1.08%, 1.04% | 0.62%, 0.77% | 0.63%, 0.78% | 0.63%, 0.78% | 1.13%, 1.05% |
+| power, slice and cluster (mW) | 38.0 and 317 for the low-power version | 40.97, 341.24 | 41.24, 343.36 | 45.48, 376.99 | changed slice, 340.63 | 25.41, 216.95 | 25.60, 217.91 | 25.60, 217.95 | 25.50, 218.3 |
+| cluster aspect | about 4:1, the square about 1:1 | 815 x 207 um, 3.95:1 | unchanged | unchanged | 421 x 374 um, 1.13:1 | unchanged | unchanged | unchanged | 705 x 177 um, 3.98:1 |
 
 Cell counts leave out fill, taps and decap. As placed is the placement
 stage's layout, before the clock tree, repair and hold buffers. The planned
@@ -147,6 +158,10 @@ design and bench checks of their four configurations, the metal benches with
 the checkers of the low-power gates (`make metal-sim`), and the spare slice
 through placement with its floorplan check, the check's four bad inputs,
 equivalence, early checks and its drop-in check (`make tc_slice_spare-ci`).
+For the half-capacity derivative it runs the lock, design and bench checks of
+both configurations, both of its benches with the low-power gates' checkers
+(`make half-sim`), and its slice through placement with the floorplan check,
+equivalence and early checks (`make tc_slice_half-ci`).
 The steps run side by side within `CI_JOBS` threads (15 by default), each at
 a fixed thread count and the layout stages at eight (`tests/ci.sh`, with the
 scheduler in `tests/steps.sh`). It ends with a line `ci: N passed, M failed`.
@@ -162,14 +177,15 @@ Other targets:
 | `make sim`, `make model`, `make place` | both benches, the Murphi models (outside CI), both levels through placement |
 | `make LEVEL-final`, `make LEVEL-STAGE` | one level to GDS, or one stage of it, for `tc_slice`, `tc_cluster` and the grade's, square's, low-power and spare levels (the ECO's levels to GDS only) |
 | `make tc_slice_metal-eco`, `make tc_cluster_metal-final` | the metal-only change on the spare slice, and the metal cluster |
-| `make eco-src`, `make lp-src`, `make metal-src`, `make eco-sim`, `make lp-sim`, `make metal-sim` | the patched source copies and their benches |
+| `make tc_slice_half-final`, `make tc_cluster_half-final` | the half-capacity derivative's levels to GDS |
+| `make eco-src`, `make lp-src`, `make metal-src`, `make half-src`, `make eco-sim`, `make lp-sim`, `make metal-sim`, `make half-sim` | the patched source copies and their benches |
 | `make handoff` | the views of every version in `build/handoff` |
-| `make checks`, `make eco-checks`, `make fast-checks`, `make square-checks`, `make lp-checks`, `make spare-checks`, `make metal-checks` | scan shift through every chain and the four-state runs of each version (`make checks` is `make scan fourstate`), with the drop-in check where the version has one |
-| `make flat`, `make flat-eco`, `make flat-fast`, `make flat-square`, `make flat-lp`, `make flat-spare`, `make flat-metal` | flat timing, insertion delay, skew, SLVT share and the floorplan checks of both levels of each version |
-| `make dropin`, `make square-slice-views`, `make tc_cluster_square-hold-classes`, `make tc_slice_lp-equiv-changed`, `make tc_slice_metal-check`, `make tc_slice_metal-equiv`, `make tc_cluster_metal-same`, `make metal-mutants` | the checks of a single version |
+| `make checks`, `make eco-checks`, `make fast-checks`, `make square-checks`, `make lp-checks`, `make spare-checks`, `make metal-checks`, `make half-checks` | scan shift through every chain and the four-state runs of each version (`make checks` is `make scan fourstate`), with the drop-in check where the version has one |
+| `make flat`, `make flat-eco`, `make flat-fast`, `make flat-square`, `make flat-lp`, `make flat-spare`, `make flat-metal`, `make flat-half` | flat timing, insertion delay, skew, SLVT share and the floorplan checks of both levels of each version |
+| `make dropin`, `make square-slice-views`, `make tc_cluster_square-hold-classes`, `make tc_slice_lp-equiv-changed`, `make tc_slice_metal-check`, `make tc_slice_metal-equiv`, `make tc_cluster_metal-same`, `make metal-mutants`, `make half-mutants`, `make tc_cluster_half-hold-classes` | the checks of a single version |
 | `make flat-budgets-eco`, `make flat-budgets-square` | the cluster's share of each slice port group |
-| `make checks-bad`, `make flat-bad`, `make square-bad`, `make square-slice-views-bad`, `make lp-bad`, `make lp-sim-bad`, `make spare-bad`, `make metal-bad` | the same checks on bad inputs |
-| `make signoff` | every level and version rebuilt from a clean checkout, the sign-off command on all thirteen configurations and the project's checks, within 15 threads (outside CI, `tests/make_signoff.sh`, 195 minutes at release 1.4) |
+| `make checks-bad`, `make flat-bad`, `make square-bad`, `make square-slice-views-bad`, `make lp-bad`, `make lp-sim-bad`, `make spare-bad`, `make metal-bad`, `make half-bad`, `make tc_slice_half-check-bad`, `make half-cluster-bad` | the same checks on bad inputs |
+| `make signoff` | every level and version rebuilt from a clean checkout, the sign-off command on all fifteen configurations and the project's checks, within 15 threads (outside CI, `tests/make_signoff.sh`; 195 minutes for thirteen at release 1.4, not yet run with the derivative) |
 
 ## What it needs
 
