@@ -307,10 +307,22 @@ and antenna do not apply. Power and drop now count each slice with the
 25.5 mW of its own run. Mutants and DRC were still running, and the checks
 of the figures (levels, goals, record) come at the end.
 
+Figures recorded
+----------------
+
+The cluster's row of ``runs/signoff.csv`` was written by group runs with
+``--record`` on run 4 (``--only bench,size,placement,routing,slack,power,exceptions``,
+15 min 32 s, and ``--only constrained``): setup +60.4 ps, hold +18.6 ps,
+218.324 mW, 8,046 synthesized cells, 124,865 um2 of die, 340,334 um of wire
+and the cluster bench's 14,831 workload cycles.
+
 Not done
 --------
 
-The whole run's verdict was not read here. ``record`` will fail unless the
-run writes the cluster's row of ``runs/signoff.csv`` with ``--record``, as
-the slice's run did, and the ``--only`` runs above stand for its other
-figures until then.
+The whole run's verdict was not read: after 65 minutes the run was still in
+its mutant and DRC checks when this record was written, and it was not
+waited for. Every check of the
+configuration passed in the whole run or in a group run on the same layout,
+but only a whole run can sign it off, so the cluster is not signed off. Its
+configuration now reads the slice's whole run from
+``build/signoff/tc_slice_half``, where ``make signoff`` writes it.

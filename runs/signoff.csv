@@ -47,6 +47,22 @@ tc_cluster_fast,setup_slack_ns,0.032091
 tc_cluster_fast,synth_cells,8185
 tc_cluster_fast,timed_endpoints,25272
 tc_cluster_fast,wire_length_um,380809
+tc_cluster_half,bench_conflict_footprints_per_cycle,1
+tc_cluster_half,bench_cycles,14831
+tc_cluster_half,bench_hit_latency_cycles,9
+tc_cluster_half,bench_merged_footprints_per_cycle,2
+tc_cluster_half,cell_area_um2,2413.92
+tc_cluster_half,core_area_um2,122926
+tc_cluster_half,die_area_um2,124865
+tc_cluster_half,excepted_endpoints,0
+tc_cluster_half,exceptions,2
+tc_cluster_half,hold_slack_ns,0.018649
+tc_cluster_half,period_ns,1
+tc_cluster_half,power_mw,218.324
+tc_cluster_half,setup_slack_ns,0.060384
+tc_cluster_half,synth_cells,8046
+tc_cluster_half,timed_endpoints,25324
+tc_cluster_half,wire_length_um,340334
 tc_cluster_lp,bench_conflict_footprints_per_cycle,1
 tc_cluster_lp,bench_cycles,12239
 tc_cluster_lp,bench_hit_latency_cycles,9

@@ -7,7 +7,7 @@ design = "designs/tc_cluster_half.json"
 [vars]
 cluster = "build/half/tc_cluster"
 slice_views = "build/half/tc_slice"
-slice_report = "build/signoff-half/tc_slice_half/report.json"
+slice_report = "build/signoff/tc_slice_half/report.json"
 
 [files]
 synth = "$cluster/synth.v"

@@ -60,7 +60,6 @@ Closed:
 - the low-power gates' checkers in every bench run (`make lp-sim`) and the proof of the low-power slice against the changed RTL
 - the spare islands at both levels, placed FIXED after the first global placement (`flow/lib/spares.tcl`) and held by the floorplan check with each spare's master, place, distance and clock
 - the read-sharing control's phased run and 11 of 11 hand mutants caught (`make metal-mutants`), the metal-only ECO stage on the routed spare slice (`make tc_slice_metal-eco`), and its routed netlist proved equal to the patched RTL
-
 - the half-capacity derivative's function as `eco/half.patch` (`make half-src`): eight `fakeram7_128x64` banks, an eight-slot directory and the split of pairs that need more than eight bricks, with the protocol model's half-capacity part (`make model`), both benches with the split runs (`make half-sim`), 31 of 31 hand mutants caught (`make half-mutants`) and review rows H1 to H3
 - the derivative's slice laid out on an outline derived from its first routed area at 53% and signed off in a whole run (SIGNOFF PASS), its cluster laid out as a 3.98:1 strip with every sign-off check passing in group runs, flat timing met (`make flat-half`), scan through every chain with the spare flops and four-state runs (`make half-checks`), each seen to fail on a bad input (`make half-bad`, `make tc_slice_half-check-bad`, `make half-cluster-spare-bad`)
 
