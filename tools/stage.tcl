@@ -1,5 +1,5 @@
 # One layout stage: the run ends on the named checks, then the stage's script
-check_run -allow $::env(STAGE_ALLOW) $::env(STAGE_CHECKS)
+check_run -allow $::env(STAGE_ALLOW) -handled $::env(STAGE_HANDLED) $::env(STAGE_CHECKS)
 
 # Settings that the stage asks for are stored in the design, so they are
 # applied again after every load

@@ -41,7 +41,12 @@ LAYOUT_SETTING_quiet_blocks := set_signoff_parts -noise_cures 0
 # the platform has no metal fill, and sign-off judges density only if asked.
 LAYOUT_ALLOW := STA-1122 STA-1556 DRT-9890
 
-LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" STAGE_ALLOW="$(LAYOUT_ALLOW)" \
+# Errors that a stage catches and answers by trying again, which then do not
+# count against --no-guess. DPL-0036: the ECO stage grows its regions when the
+# detailed placer finds no piece of a row for a new flop.
+LAYOUT_HANDLED := DPL-0036
+
+LAYOUT_STAGE = env STAGE_SCRIPT=$(1) STAGE_CHECKS="$(2)" STAGE_ALLOW="$(LAYOUT_ALLOW)" STAGE_HANDLED="$(LAYOUT_HANDLED)" \
   STAGE_SETTINGS="$(foreach setting,$(3),$(LAYOUT_SETTING_$(setting));)" \
   $(LAYPNR) -threads $(NUM_THREADS) -no_splash --no-guess -exit tools/stage.tcl
 
