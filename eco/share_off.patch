@@ -113,15 +113,17 @@
      .fill_write_address (write_address),
 --- a/tb/sim.mk
 +++ b/tb/sim.mk
-@@ -14,7 +14,7 @@
+@@ -14,8 +14,8 @@
  
  # One run per entry: the test name, then any further plusargs after commas.
  # The reset runs start from random flop and memory contents.
 -SIM_SLICE_RUNS = merged conflict workload stress reset,+verilator+rand+reset+2 credits edges invalidate uniform directory border
+-SIM_CLUSTER_RUNS = merged conflict workload reset,+verilator+rand+reset+2 merge credits edges directory border
 +SIM_SLICE_RUNS = merged conflict workload stress reset,+verilator+rand+reset+2 credits edges invalidate uniform directory border share
- SIM_CLUSTER_RUNS = merged conflict workload reset,+verilator+rand+reset+2 merge credits edges directory border
++SIM_CLUSTER_RUNS = merged conflict workload reset,+verilator+rand+reset+2 merge credits edges directory border wait
  SIM_PERIOD = +period_ns=1
  
+ SIM_SLICE_BIN = $(SIM_DIR)/tc_slice_tb/Vtc_slice_tb
 --- a/tb/tc_bench_common.svh
 +++ b/tb/tc_bench_common.svh
 @@ -51,6 +51,17 @@
@@ -231,7 +233,47 @@
      expect_on = 1'b1;
 --- a/tb/tc_cluster_tb.sv
 +++ b/tb/tc_cluster_tb.sv
-@@ -181,6 +181,7 @@
+@@ -27,6 +27,17 @@
+ 
+   localparam int STALL_LIMIT = 6000;
+ 
++  // A request of the wait run returns within the fills of its bricks one after the
++  // other, counted from its acceptance or the previous return of its slice, whichever
++  // is later
++  localparam int WAIT_BOUND = 16 * L2_COMPLETION + 100;
++
++  // A directory that drops its matches on stale entries gets stuck only when an invalidate
++  // packet lands within a few cycles of the slice's allocations, so the run offers requests
++  // for many fill times. A live slice returns a request at least every two fill times.
++  localparam int WAIT_LENGTH = 50000;
++  localparam int WAIT_MIN = 20;
++
+   localparam int WILD_VOLUME_MAX = 7;
+ 
+   localparam int UNITS = SLICES;
+@@ -116,6 +127,7 @@
+   int      latency_min = 4;
+   int      latency_max = 60;
+   int      gap_pct = 0;
++  bit      l2_late = 1'b0;
+   int      requests_seen = 0;
+   int      key_requests[logic [29:0]];
+ 
+@@ -132,6 +144,13 @@
+   longint measure_footprints[SLICES];
+   longint measure_beats[SLICES];
+ 
++  // Waits of the wait run, from the later of acceptance and the previous return
++  bit     wait_on = 1'b0;
++  longint last_return[SLICES];
++  bit     wait_late[SLICES];
++  longint wait_worst = 0;
++  int     wait_count = 0;
++
+   // Slice logic is in reset, or the reset has not yet reached the slices
+   function automatic bit in_reset_window();
+     return reset_history[SLICE_QUIET_DELAY:0] != '1;
+@@ -181,6 +200,7 @@
          rx_count[s] = 0;
          credits[s] = CREDITS;
          border_clear(s, cycle + SLICE_CLEAR_DELAY);
@@ -239,7 +281,7 @@
        end
        for (int v = 0; v < 8; v++) begin
          gen_floor[v] = gen_now[v];
-@@ -210,7 +211,7 @@
+@@ -210,7 +230,7 @@
      presenting[s] = 1'b0;
      if (!accept_live())
        return;
@@ -248,7 +290,27 @@
      quiet = pending[s].size() == 0 && credits[s] == CREDITS && rx_count[s] == 0 && cycle - last_fill_edge > 24;
      r.qualify = presented[s].qualify && quiet;
      if (presented[s].qualify && !quiet)
-@@ -244,13 +245,14 @@
+@@ -218,6 +238,19 @@
+     pending[s].push_back(r);
+   endtask
+ 
++  function automatic longint wait_from(int s, request_t r);
++    return (r.accepted > last_return[s]) ? r.accepted : last_return[s];
++  endfunction
++
++  task automatic wait_note(int s, request_t r);
++    if (wait_on) begin
++      wait_count++;
++      if (cycle - wait_from(s, r) > wait_worst)
++        wait_worst = cycle - wait_from(s, r);
++    end
++    last_return[s] = cycle;
++  endtask
++
+   task automatic take_return(int s);
+     request_t r;
+     int merge;
+@@ -244,19 +277,21 @@
        return;
      end
      r = pending[s][0];
@@ -265,7 +327,22 @@
          if (!lane_matches(s, r.s0, r.gen_min0, r.size0, r.size0_old, r.either0, data[159:0]))
            report_lane(s, r, 0, data[159:0]);
          if (!lane_matches(s, r.s1, r.gen_min1, r.size1, r.size1_old, r.either1, data[319:160]))
-@@ -357,6 +359,12 @@
+           report_lane(s, r, 1, data[319:160]);
+         void'(pending[s].pop_front());
+         returned_count++;
++        wait_note(s, r);
+       end
+       2'b01: begin
+         if (r.half)
+@@ -274,6 +309,7 @@
+           report_lane(s, r, 1, data[319:160]);
+         void'(pending[s].pop_front());
+         returned_count++;
++        wait_note(s, r);
+       end
+     endcase
+     if (r.qualify && valid == 2'b11 && last_fill_edge < r.accepted) begin
+@@ -357,6 +393,12 @@
      if (l2_fill_kind == KIND_CONFIG && l2_fill_data[3:0] == OP_BORDER && reset_history[SLICE_QUIET_DELAY:0] == '1)
        for (int s = 0; s < SLICES; s++)
          border_load(s, l2_fill_data[6:4], cycle + 3 + (SLICES - 1 - s) / 2, l2_fill_data[23:8]);
@@ -278,7 +355,57 @@
    endtask
  
    // Next drive values
-@@ -963,8 +971,9 @@
+@@ -403,14 +445,35 @@
+     int pick;
+     pick = -1;
+     foreach (jobs[k]) begin
+-      if (jobs[k].ready <= cycle + 1 || jobs[k].accepted + L2_DUE <= cycle)
++      if (jobs[k].ready <= cycle + 1 || (!l2_late && jobs[k].accepted + L2_DUE <= cycle))
+         if (pick < 0 || jobs[k].accepted < jobs[pick].accepted)
+           pick = k;
+     end
++    if (l2_late && jobs.size() > 0 && fill_slack() <= BEATS + 16)
++      pick = 0;
+     return pick;
+   endfunction
+ 
++  // With l2_late set, fills wait for their ready time as long as the completion bound
++  // allows: the oldest is due once the owed fills, served oldest first from the next
++  // edge on, would leave at most a fill and 16 cycles of slack. Jobs are kept in the
++  // order of acceptance.
++  function automatic longint fill_slack();
++    longint slack;
++    longint finish;
++    slack = L2_COMPLETION;
++    finish = cycle;
++    foreach (jobs[k]) begin
++      finish += BEATS;
++      if (jobs[k].accepted + L2_COMPLETION - finish < slack)
++        slack = jobs[k].accepted + L2_COMPLETION - finish;
++    end
++    return slack;
++  endfunction
++
+   function automatic bit deadline_near();
++    if (l2_late)
++      return jobs.size() > 0 && fill_slack() <= BEATS + 64;
+     foreach (jobs[k])
+       if (jobs[k].accepted + L2_DUE - 50 <= cycle)
+         return 1;
+@@ -515,6 +578,12 @@
+                          pending[s].size()));
+           last_progress[s] = cycle;
+         end
++        if (wait_on && pending[s].size() > 0 && !wait_late[s] &&
++            cycle - wait_from(s, pending[s][0]) > WAIT_BOUND) begin
++          fail($sformatf("slice %0d: the request accepted at %0d has not returned %0d cycles after cycle %0d", s,
++                         pending[s][0].accepted, WAIT_BOUND, wait_from(s, pending[s][0])));
++          wait_late[s] = 1'b1;
++        end
+       end
+       if (verbose && cycle % 5000 == 0)
+         $display("status cycle %0d: pending %0d %0d %0d %0d %0d %0d %0d %0d, presenting %b, jobs %0d, packets %0d, holds %b, owed ids %0d",
+@@ -963,8 +1032,9 @@
            wait_cycles($urandom_range(60, 20));
            credit_mode = 1;
          end
@@ -290,7 +417,7 @@
          default: begin
            regions.pop_front();
            set_region(3'($urandom_range(6, 0)), 8 * $urandom_range(500, 0), 8 * $urandom_range(500, 0),
-@@ -1072,7 +1081,7 @@
+@@ -1072,7 +1142,7 @@
        wait_cycles(24);
        noise = noise256();
        noise[6:4] = vol;
@@ -299,7 +426,7 @@
        send_packet(noise, 0, KIND_RESERVED);
        at = cycle + 8;
        push((n + 1 + n % 7) % SLICES, s, s, 1'b0, at);
-@@ -1135,7 +1144,8 @@
+@@ -1135,7 +1205,8 @@
      l2_ready_pct = 100;
    endtask
  
@@ -309,7 +436,7 @@
    task automatic run_credits();
      regions.delete();
      set_region(3'd1, 296, 296, 296, 23, 15, 7);
-@@ -1146,10 +1156,14 @@
+@@ -1146,10 +1217,14 @@
        credit_mode = (n % 3 == 2) ? 2 : 1;
        credit_pct = $urandom_range(90, 5);
        wait_cycles($urandom_range(250, 80));
@@ -324,6 +451,80 @@
  
      regions.delete();
      set_region(3'd1, 64, 64, 64, 15, 14, 6);
+@@ -1284,6 +1359,47 @@
+     border_verdict();
+   endtask
+ 
++  // One slice with requests of sixteen bricks in volume 2, eight a sample, while the
++  // volume is invalidated every 150 cycles and L2 takes 600 to 900 cycles a fill, or
++  // less where a burst of fills must still end within L2_COMPLETION. A request that
++  // misses its bound ends the run there.
++  task automatic run_wait(int length);
++    int k;
++    int a;
++    int b;
++    longint start;
++    k = $urandom_range(SLICES - 1, 0);
++    latency_min = 600;
++    latency_max = 900;
++    l2_late = 1'b1;
++    credit_mode = 1;
++    credit_pct = 60;
++    wait_on = 1'b1;
++    start = cycle;
++    while (!finished && !wait_late[k] && (cycle < start + length || !all_idle())) begin
++      if ((cycle - start) % 150 == 0)
++        invalidate(3'd2);
++      if (cycle < start + length && !presenting[k] && directed[k].size() == 0 && chance(30)) begin
++        a = $urandom_range(3, 0);
++        b = $urandom_range(7, 4);
++        push(k, make_sample(3'd2, 8'($urandom), 8 * a + 7, 8 * a + 7, 7, $urandom_range(255, 0),
++                            $urandom_range(255, 0), $urandom_range(255, 0)),
++             make_sample(3'd2, 8'($urandom), 8 * b + 7, 7, 8 * b + 7, $urandom_range(255, 0),
++                         $urandom_range(255, 0), $urandom_range(255, 0)));
++      end
++      @(negedge clk);
++    end
++    credit_mode = 0;
++    if (pending[k].size() > 0 && cycle - wait_from(k, pending[k][0]) > wait_worst)
++      wait_worst = cycle - wait_from(k, pending[k][0]);
++    $display("FIGURE wait_worst_cycles %0d requests %0d", wait_worst, wait_count);
++    $display("note: slice %0d, %0d cycles of requests", k, length);
++    if (wait_count < WAIT_MIN)
++      fail($sformatf("slice %0d returned %0d requests, fewer than %0d", k, wait_count, WAIT_MIN));
++    if (wait_late[k])
++      end_run($sformatf("%0d requests accepted, %0d returned, %0d cycles", accepted_count, returned_count, cycle));
++  endtask
++
+   // Test selection
+   initial begin
+     if (!$value$plusargs("test=%s", test_name))
+@@ -1302,6 +1418,8 @@
+       rx_count[s] = 0;
+       credits[s] = CREDITS;
+       last_progress[s] = 0;
++      last_return[s] = 0;
++      wait_late[s] = 1'b0;
+       measure_footprints[s] = 0;
+       measure_beats[s] = 0;
+     end
+@@ -1313,6 +1431,8 @@
+       content.uniform_per256 = 8'd90;
+     if (test_name == "border")
+       content.uniform_per256 = 8'd60;
++    if (test_name == "wait")
++      content.uniform_per256 = 8'd0;
+ 
+     reset_left = RESET_CYCLES;
+     wait_cycles(RESET_CYCLES + 8);
+@@ -1327,6 +1447,7 @@
+       "edges": run_edges();
+       "directory": run_directory();
+       "border": run_border();
++      "wait": run_wait(WAIT_LENGTH);
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     wait_idle();
 --- a/tb/tc_ref_pkg.sv
 +++ b/tb/tc_ref_pkg.sv
 @@ -23,6 +23,7 @@

@@ -91,3 +91,9 @@ half-cluster-bad: half-src
 	if [ $$code -ne 0 ] && grep -q 'slice 0: no return for' $(HALF_CLUSTER_BAD)/sim/tc_cluster_tb/split.log; \
 	then echo "half_volume_term: the cluster's split run fails, as it must"; \
 	else echo "half_volume_term: the cluster's split run missed the mutant"; exit 1; fi
+
+# The cluster's wait run on the copy's directory with the bad input of make
+# wait-bad-metal (flow/metal.mk)
+.PHONY: wait-bad-half
+wait-bad-half: half-src
+	@$(call wait_bad,half,$(HALF_SRC))

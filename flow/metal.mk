@@ -78,3 +78,28 @@ metal-cluster-bad: metal-src
 	  $(METAL_CLUSTER_BAD)/sim/tc_cluster_tb/credits.log; \
 	then echo "share_off_term_stuck_on: the cluster's credits run fails, as it must"; \
 	else echo "share_off_term_stuck_on: the cluster's credits run missed the mutant"; exit 1; fi
+
+# The cluster's wait run on a directory that drops the waiting request's matches
+# on stale entries and retires a stale entry that the request holds
+# (tests/cases/wait_requalify.sed on both directory files): the run must fail
+# on its wait bound. $(call wait_bad,NAME,SOURCE) works on a copy of SOURCE;
+# the half-capacity version's target is in flow/half_sim.mk.
+WAIT_BAD := $(CURDIR)/build/wait-bad
+wait_bad = rm -rf $(WAIT_BAD)/$(1) && mkdir -p $(WAIT_BAD)/$(1) && cp -a $(2)/rtl $(2)/tb $(WAIT_BAD)/$(1)/ || exit 1; \
+  for file in tc_directory tc_directory_entry; do \
+    sed -f tests/cases/wait_requalify.sed $(2)/rtl/$$file.sv > $(WAIT_BAD)/$(1)/rtl/$$file.sv || exit 1; \
+    if cmp -s $(2)/rtl/$$file.sv $(WAIT_BAD)/$(1)/rtl/$$file.sv; then \
+      echo "wait_requalify.sed changes nothing in $$file.sv"; exit 1; fi; \
+  done; \
+  $(MAKE) --no-print-directory -C $(WAIT_BAD)/$(1) -f tb/sim.mk sim-cluster SIM_DIR=$(WAIT_BAD)/$(1)/sim \
+    SIM_CLUSTER_FILES=$(LP_SIM_FILES_cluster) SIM_CLUSTER_RUNS=wait > $(WAIT_BAD)/$(1).log 2>&1; \
+  code=$$?; grep -E "^(PASS|FAIL) " $(WAIT_BAD)/$(1).log; \
+  if [ $$code -ne 0 ] && grep -q 'has not returned [0-9]* cycles after cycle' $(WAIT_BAD)/$(1)/sim/tc_cluster_tb/wait.log; \
+  then echo "wait_requalify ($(1)): the cluster's wait run fails on its bound, as it must"; \
+  else echo "wait_requalify ($(1)): the cluster's wait run missed the bad directory"; exit 1; fi
+
+.PHONY: wait-bad wait-bad-metal
+wait-bad: wait-bad-metal wait-bad-half
+
+wait-bad-metal: metal-src
+	@$(call wait_bad,metal,$(METAL_SRC))

@@ -1,7 +1,7 @@
 // Brick directory of the slice. The compare stage matches the sixteen entries against the
 // bricks of both samples and registers one match vector per bank position. The result stage
-// holds the request until every in-range position has a slot: it re-checks its registered
-// matches against the entries every cycle, allocates one slot per cycle for a missing brick
+// holds the request until every in-range position has a slot: it keeps its registered
+// matches, holding those slots, allocates one slot per cycle for a missing brick
 // and hands the new slot to every position with that brick in the next cycle, then pushes
 // the request into the FIFO and takes a reference on every slot it uses. The directory also
 // sends the misses one at a time, matches fill beats by key and tracks each fill to completion.
@@ -77,7 +77,7 @@ module tc_directory
 
   // Entry signals
   logic [SLOTS-1:0][1:0][7:0]    entry_match;
-  logic [SLOTS-1:0]              entry_live;
+  logic [SLOTS-1:0]              entry_hold;
   logic [SLOTS-1:0]              entry_free;
   logic [SLOTS-1:0]              entry_evictable;
   logic [SLOTS-1:0]              entry_miss_needed;
@@ -150,7 +150,7 @@ module tc_directory
       .scan_en           (scan_en),
       .lookup_sample     (lookup_sample),
       .lookup_match      (entry_match[i]),
-      .live              (entry_live[i]),
+      .hold              (entry_hold[i]),
       .allocate          (entry_allocate[i]),
       .allocate_key      (allocate_key),
       .take_reference    (entry_reference[i]),
@@ -247,11 +247,11 @@ module tc_directory
     assign position_key[p] = {result_sample[S].volume, result_sample[S].brick_z[BZ],
                               result_sample[S].brick_y[BY], result_sample[S].brick_x[BX]};
 
-    // Re-qualify the registered match: an entry that turned stale or invalid since the compare
-    // no longer counts. A matched entry cannot have been re-allocated meanwhile, because the
-    // request in this stage never evicts its own matches and a new request only enters in a
-    // cycle in which nothing was allocated.
-    assign position_match[p] = (result_match[p] & entry_live) | ((last_valid & last_forward[p]) ? last_onehot : '0);
+    // The registered match stands while the request waits, also on an entry that turned
+    // stale since the compare: a held entry does not retire, the request in this stage never
+    // evicts its own matches and a new request only enters in a cycle in which nothing was
+    // allocated, so a matched slot still holds its brick.
+    assign position_match[p] = result_match[p] | ((last_valid & last_forward[p]) ? last_onehot : '0);
     assign missing[p] = position_enable[p] & (position_match[p] == '0);
 
     assign fifo_entry.sample[S].bank[p % 8].enable = position_enable[p];
@@ -320,6 +320,10 @@ module tc_directory
       allocate_key |= first_missing[p] ? position_key[p] : '0;
     end
   end
+
+  // The waiting request holds every slot that it uses, so that a stale one keeps its slot
+  // and its fill for it until the push has taken the references
+  assign entry_hold = result_valid ? slot_mask : '0;
 
   assign eviction = entry_evictable & ~owned;
   assign victim = (entry_free != '0) ? lowest_one(entry_free) : round_robin(eviction, victim_pointer);

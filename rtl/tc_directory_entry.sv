@@ -1,7 +1,8 @@
 // One directory entry: key, state, fill progress, uniform value and reference count of a slot.
 // The state is invalid, pending (allocated, data not yet complete), valid, or stale. A stale
-// entry no longer matches lookups but keeps serving its references, still sends its miss and
-// takes its fill, and falls back to invalid once nothing refers to it and no fill is owed.
+// entry no longer matches lookups but keeps serving its references and the request that holds
+// it, still sends its miss and takes its fill, and falls back to invalid once nothing refers
+// to it or holds it and no fill is owed.
 module tc_directory_entry
   import tc_pkg::*;
 (
@@ -12,7 +13,9 @@ module tc_directory_entry
   // Lookup
   input  sample_addr_t [1:0]  lookup_sample,
   output logic [1:0][7:0]     lookup_match,
-  output logic                live,
+
+  // Held by the request waiting in the directory's result stage
+  input  logic                hold,
 
   // Allocation and references
   input  logic                allocate,
@@ -47,7 +50,7 @@ module tc_directory_entry
   output logic [15:0]         value
 );
 
-  // Bit 1 alone tells a live entry, because it feeds the re-qualification in the result stage
+  // Bit 1 alone tells a live entry, one that lookups match
   typedef enum logic [1:0] {
     INVALID = 2'b00,
     STALE   = 2'b01,
@@ -61,6 +64,7 @@ module tc_directory_entry
   logic            filled;
   logic [5:0]      references;
   logic [1:0][7:0] key_equal;
+  logic            live;
   logic            awaiting_fill;
   logic            uniform_fill;
   logic            complete;
@@ -95,7 +99,7 @@ module tc_directory_entry
 
   // State changes
   assign kill = invalidate_valid & live & (key[29:27] == invalidate_volume);
-  assign retire = (state == STALE) & (references == 6'd0) & (filled | (~miss_sent & ~miss_candidate));
+  assign retire = (state == STALE) & (references == 6'd0) & ~hold & (filled | (~miss_sent & ~miss_candidate));
 
   always_comb begin
     state_next = state;

@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MODEL_BUILD:-$here/../../build/model}
-budget=8
+budget=${MODEL_THREADS:-8}
 limit=300
 what=${1:-all}
 
@@ -38,7 +38,7 @@ add_task() {
   model[$1]=$2
   settings[$1]=$3
   expected[$1]=$4
-  threads[$1]=$5
+  threads[$1]=$(( $5 < budget ? $5 : budget ))
   phase[$1]=waiting
 }
 
@@ -60,6 +60,9 @@ add_mutant() {
   local base=$1 rules=$2 text=$3 narrowing=${4:-}
   local name=${base}_no_$(echo "$rules" | tr 'A-Z ' 'a-z_')
   local extra="" rule
+  if [ -n "${model[$name]+set}" ]; then
+    name=${name}_narrowed
+  fi
   case $base in
     slice_pipeline) extra=FIFO_DEPTH=1 ;;
     slice_pipeline_half) extra="HALF_CAPACITY=true FIFO_DEPTH=1" ;;
@@ -157,7 +160,8 @@ fi
 
 if [ "$what" != models ]; then
   add_mutant slice_pipeline VALID_AFTER_WRITE "slot that no longer holds its brick"
-  add_mutant slice_pipeline REQUALIFY_MATCHES "reads data fetched before it"
+  add_mutant slice_pipeline HOLD_MATCHES "lost a slot and allocates its brick again"
+  add_mutant slice_pipeline HOLD_STALE "a held slot keeps the brick of its requests"
   add_mutant slice_pipeline STALE_STATE "reads data fetched before it"
   add_mutant slice_pipeline SPARE_OWN_MATCHES "a held slot keeps the brick of its requests"
   add_mutant slice_pipeline RELEASE_AT_CROSSBAR "uniform brick lost its value"
@@ -165,6 +169,8 @@ if [ "$what" != models ]; then
   add_mutant slice_pipeline HOLD_SECOND_MISS "one entry per brick awaits a fill"
 
   add_mutant slice_pipeline_half "RECOMPARE_SECOND KEPT_HITS_REFERENCED" "one live entry per brick"
+  add_mutant slice_pipeline_half "RECOMPARE_SECOND KEPT_HITS_REFERENCED" \
+    "a held slot keeps the brick of its requests" "OVERLAPPING_BOXES=false INVALIDATIONS=0"
   add_mutant slice_pipeline_half SPLIT_PAIRS "deadlock"
   add_mutant slice_pipeline_half RECOMPARE_SECOND "deadlock" \
     "OVERLAPPING_BOXES=false INVALIDATIONS=0"

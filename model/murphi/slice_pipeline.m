@@ -23,13 +23,17 @@ const
   -- protocol rules; each is switched off once to see its check fail
   FORWARD_ALLOCATION: true;
   SPARE_OWN_MATCHES: true;
-  REQUALIFY_MATCHES: true;
+  HOLD_MATCHES: true;
   STALE_STATE: true;
   HOLD_SECOND_MISS: true;
   RELEASE_AT_CROSSBAR: true;
   VALID_AFTER_WRITE: true;
   SPLIT_PAIRS: true;
   RECOMPARE_SECOND: true;
+
+  -- with HOLD_MATCHES on, whether a stale entry that the waiting request
+  -- holds stays until the push or is freed as an unheld one would be
+  HOLD_STALE: true;
 
   -- with RECOMPARE_SECOND off, whether the kept hits of sample 1 take their
   -- references at the split or only when its own pass is pushed
@@ -88,6 +92,7 @@ type
     need: KeyFlags;
     parity: boolean;
     slot: KeySlots;
+    oldest: KeyEpochs;
   end;
 
   -- one issued footprint beat between the scheduler and the crossbar
@@ -271,10 +276,20 @@ begin
   return st.entry[i].state = Valid | (st.entry[i].state = Stale & st.entry[i].filled);
 end;
 
--- a stale entry is freed once no request holds it and no fill is owed to it
+-- a stale entry is freed once no request references or holds it and no fill
+-- is owed to it
 procedure settle(var s: State; i: Slot);
+var hold: boolean;
 begin
-  if s.entry[i].state = Stale & s.entry[i].refs = 0
+  hold := false;
+  if HOLD_MATCHES & HOLD_STALE & s.compare.valid then
+    for k: Key do
+      if s.compare.need[k] & !isundefined(s.compare.slot[k]) then
+        if s.compare.slot[k] = i then hold := true; end;
+      end;
+    end;
+  end;
+  if s.entry[i].state = Stale & s.entry[i].refs = 0 & !hold
      & (s.entry[i].filled | s.entry[i].miss = ToSend) then
     clear_entry(s.entry[i]);
     undefine s.word[i];
@@ -350,15 +365,19 @@ begin
        & st.compare.present = OnlySecond & st.compare.referenced[k];
 end;
 
--- result stage: registered slots that still hold their brick
-function requalified(): KeySlots;
+-- result stage: the registered slots stand while the request waits. With
+-- HOLD_MATCHES off, a match on an entry that is no longer live is dropped
+-- every cycle and its brick handled as a miss again.
+function kept_slots(): KeySlots;
 var r: KeySlots;
 begin
   r := st.compare.slot;
-  for k: Key do
-    if st.compare.need[k] & !isundefined(r[k]) then
-      if REQUALIFY_MATCHES & !live(r[k], k) & !early_reference(k) then
-        undefine r[k];
+  if !HOLD_MATCHES then
+    for k: Key do
+      if st.compare.need[k] & !isundefined(r[k]) then
+        if !live(r[k], k) & !early_reference(k) then
+          undefine r[k];
+        end;
       end;
     end;
   end;
@@ -503,7 +522,7 @@ end;
 procedure derive();
 begin
   if st.compare.valid then
-    st.kept := requalified();
+    st.kept := kept_slots();
   else
     undefine st.kept;
   end;
@@ -513,9 +532,9 @@ begin
 end;
 
 -- compare of one box, with the result stage's allocation of the same cycle
--- forwarded
-procedure look_up(var slot: KeySlots; need: KeyFlags; forwarding: boolean;
-                  forward_slot: Slot; forward_key: Key);
+-- forwarded; a hit records the invalidation count that its lookup saw
+procedure look_up(var slot: KeySlots; var oldest: KeyEpochs; need: KeyFlags;
+                  forwarding: boolean; forward_slot: Slot; forward_key: Key);
 var hits: 0..SLOTS;
 begin
   for k: Key do
@@ -534,6 +553,9 @@ begin
       if hits > 1 then
         error "lookup matches two entries";
       end;
+      if hits = 1 then
+        oldest[k] := st.seen[k];
+      end;
     end;
   end;
 end;
@@ -543,6 +565,7 @@ end;
 procedure clock(c: Choice);
 var n: State;
     r: KeySlots;
+    o: KeyEpochs;
     m: 0..KEYS;
     found: 0..SLOTS;
     first_box: KeyFlags;
@@ -550,6 +573,7 @@ var n: State;
     forward_slot: Slot;
     forward_key: Key;
     forwarding: boolean;
+    allocated: boolean;
     taken: boolean;
     arriving: Flight;
 begin
@@ -702,12 +726,21 @@ begin
     end;
   end;
 
-  -- result stage: allocate one slot, and push once every brick has one
+  -- result stage: allocate one slot, and push once every brick has one. A
+  -- brick's data may be as old as the invalidation count seen when it got
+  -- its slot.
   forwarding := false;
+  allocated := false;
   if st.compare.valid then
     r := st.kept;
+    o := st.compare.oldest;
     m := missing_key();
     if m < KEYS & allocatable(c.victim) then
+      -- A brick that loses its slot here can lose it again at every packet
+      -- that comes before its fill, so the request could wait for ever.
+      if !isundefined(o[m]) then
+        error "waiting request lost a slot and allocates its brick again";
+      end;
       clear_entry(n.entry[c.victim]);
       undefine n.word[c.victim];
       n.entry[c.victim].state := Pending;
@@ -715,6 +748,8 @@ begin
       n.entry[c.victim].miss := ToSend;
       n.entry[c.victim].next := 0;
       r[m] := c.victim;
+      o[m] := st.seen[m];
+      allocated := true;
       forwarding := FORWARD_ALLOCATION;
       forward_slot := c.victim;
       forward_key := m;
@@ -722,10 +757,10 @@ begin
     if st.accepts then
       n.fifo[n.count] := st.compare;
       n.fifo[n.count].slot := r;
+      n.fifo[n.count].oldest := o;
       undefine n.fifo[n.count].referenced;
       for k: Key do
         if st.compare.need[k] then
-          n.fifo[n.count].oldest[k] := st.seen[k];
           if !early_reference(k) then
             n.entry[r[k]].refs := n.entry[r[k]].refs + 1;
           end;
@@ -735,6 +770,7 @@ begin
       clear_request(n.compare);
     else
       n.compare.slot := r;
+      n.compare.oldest := o;
     end;
   end;
 
@@ -771,18 +807,21 @@ begin
       end;
     end;
     if RECOMPARE_SECOND | !st.held.valid then
-      look_up(n.compare.slot, n.compare.need, forwarding, forward_slot, forward_key);
+      look_up(n.compare.slot, n.compare.oldest, n.compare.need,
+              forwarding, forward_slot, forward_key);
     end;
 
     -- RECOMPARE_SECOND off: sample 1 keeps the matches of the split cycle
     if !RECOMPARE_SECOND then
       if st.held.valid then
         n.compare.slot := st.held.slot;
+        n.compare.oldest := st.held.oldest;
         for k: Key do
           n.compare.referenced[k] := st.held.need[k] & !isundefined(st.held.slot[k]);
         end;
       elsif n.held.valid then
-        look_up(n.held.slot, n.held.need, forwarding, forward_slot, forward_key);
+        look_up(n.held.slot, n.held.oldest, n.held.need,
+                forwarding, forward_slot, forward_key);
         for k: Key do
           if KEPT_HITS_REFERENCED & n.held.need[k] & !isundefined(n.held.slot[k]) then
             n.entry[n.held.slot[k]].refs := n.entry[n.held.slot[k]].refs + 1;
@@ -798,8 +837,9 @@ begin
   if st.fill_in.valid then
     switch st.fill_in.kind
     case Invalidate:
+      -- an allocation in the same cycle wins over the packet
       for i: Slot do
-        if live(i, st.fill_in.key) then
+        if live(i, st.fill_in.key) & !(allocated & forward_slot = i) then
           if STALE_STATE then
             n.entry[i].state := Stale;
           elsif n.entry[i].refs = 0 & n.entry[i].state = Valid then
@@ -1046,7 +1086,12 @@ invariant "references count the requests that hold a slot"
   forall i: Slot do st.entry[i].refs = holders(i) endforall;
 
 invariant "a held slot keeps the brick of its requests"
-  forall q: FifoIndex do
+  (st.compare.valid ->
+      forall k: Key do
+        (st.compare.need[k] & !isundefined(st.kept[k])) ->
+          (st.entry[st.kept[k]].state != Invalid & st.entry[st.kept[k]].key = k)
+      endforall)
+  & forall q: FifoIndex do
     q < st.count ->
       forall k: Key do
         st.fifo[q].need[k] ->
