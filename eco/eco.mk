@@ -54,7 +54,7 @@ LP_SRC := build/lp/src
 lp-src: $(LP_SRC)/applied
 
 $(LP_SRC).stamp: $(ECO_SRC)/applied FORCE
-	@flow/stamp.sh $@ $(LP_PATCH) $(ECO_SRC)/applied $(ECO_SOURCES)
+	@flow/stamp.sh $@ $(LP_PATCH) $(ECO_PATCH) $(ECO_SRC)/applied $(ECO_SOURCES)
 
 $(LP_SRC)/applied: $(LP_SRC).stamp
 	@$(call patched_copy,$(ECO_SRC),$(LP_PATCH),$(LP_SRC))
@@ -67,7 +67,7 @@ METAL_SRC := build/metal/src
 metal-src: $(METAL_SRC)/applied
 
 $(METAL_SRC).stamp: $(LP_SRC)/applied FORCE
-	@flow/stamp.sh $@ $(METAL_PATCH) $(LP_SRC)/applied $(ECO_SOURCES)
+	@flow/stamp.sh $@ $(METAL_PATCH) $(LP_PATCH) $(ECO_PATCH) $(LP_SRC)/applied $(ECO_SOURCES)
 
 $(METAL_SRC)/applied: $(METAL_SRC).stamp
 	@$(call patched_copy,$(LP_SRC),$(METAL_PATCH),$(METAL_SRC))
@@ -82,7 +82,7 @@ HALF_SRC := build/half/src
 half-src: $(HALF_SRC)/applied
 
 $(HALF_SRC).stamp: $(METAL_SRC)/applied FORCE
-	@flow/stamp.sh $@ $(HALF_PATCH) $(METAL_SRC)/applied $(ECO_SOURCES)
+	@flow/stamp.sh $@ $(HALF_PATCH) $(METAL_PATCH) $(LP_PATCH) $(ECO_PATCH) $(METAL_SRC)/applied $(ECO_SOURCES)
 
 $(HALF_SRC)/applied: $(HALF_SRC).stamp
 	@$(call patched_copy,$(METAL_SRC),$(HALF_PATCH),$(HALF_SRC))

@@ -1,3 +1,49 @@
+diff -ruN a/constraints/tc_slice_interface.sdc b/constraints/tc_slice_interface.sdc
+--- a/constraints/tc_slice_interface.sdc
++++ b/constraints/tc_slice_interface.sdc
+@@ -2,9 +2,9 @@
+ #
+ # Each budget is the external delay counted from the mean clock arrival at the
+ # slice's port registers, and covers the cluster's share of every path through
+-# the group's pins in the clusters that this slice goes into (the frozen, the
+-# changed and the square cluster), read off their flat paths. The derivation is
+-# in doc/specification.rst under the slice budgets. Minimum delays are 0 ps on
++# the group's pins in the clusters that the low-power, spare and metal slices
++# go into, read off their flat paths. The derivation is in
++# doc/specification.rst under the slice budgets. Minimum delays are 0 ps on
+ # every port.
+ 
+ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+@@ -16,18 +16,18 @@
+ # north edge: request and return under the cluster's port cells
+ set north_in  [get_ports {req_valid req_data[*] ret_credit}]
+ set north_out [get_ports {req_ready ret_valid[*] ret_data[*]}]
+-set_input_delay  {*}$outside -max 555 $north_in
++set_input_delay  {*}$outside -max 540 $north_in
+ set_input_delay  {*}$outside -min 0   $north_in
+-set_output_delay {*}$outside -max 515 $north_out
++set_output_delay {*}$outside -max 510 $north_out
+ set_output_delay {*}$outside -min 0   $north_out
+ 
+ # south edge: the fill bus from the spine's broadcast stages, its beat
+ # control and its payload
+ set fill_control [get_ports {fill_valid fill_sel fill_kind[*]}]
+-set_input_delay  {*}$outside -max 445 $fill_control
++set_input_delay  {*}$outside -max 505 $fill_control
+ set_input_delay  {*}$outside -min 0   $fill_control
+ set fill_payload [get_ports {fill_key[*] fill_beat[*] fill_data[*]}]
+-set_input_delay  {*}$outside -max 665 $fill_payload
++set_input_delay  {*}$outside -max 695 $fill_payload
+ set_input_delay  {*}$outside -min 0   $fill_payload
+ 
+ # south edge: miss handshake and reset from the spine's registers beside the slice
+@@ -37,5 +37,5 @@
+ 
+ # south edge: the miss request ends at a spine skid's register or clock gate
+ set miss_out [get_ports {miss_valid miss_key[*]}]
+-set_output_delay {*}$outside -max 300 $miss_out
++set_output_delay {*}$outside -max 325 $miss_out
+ set_output_delay {*}$outside -min 0   $miss_out
 --- a/rtl/tc_bank.sv
 +++ b/rtl/tc_bank.sv
 @@ -16,6 +16,7 @@

@@ -19,10 +19,11 @@ HANDOFF_SETS := $(HANDOFF_LEVELS) $(addprefix eco/,$(HANDOFF_LEVELS)) $(addprefi
 
 # Each set's constraints, level, build and corners. The slice's mode
 # constraints read its port budgets from a file beside them. The change leaves
-# constraints/ as it is, so both versions at 1.0 GHz take the same
-# constraints, and so do the low-power version and the square, whose builds
-# read the patched copies'; the grade has its own, and shares the cluster's
-# shift mode.
+# constraints/ as it is, so both versions at 1.0 GHz and the square take the
+# same constraints. The low-power patch gives the low-power, spare and metal
+# slices the port budgets of their own clusters, and the derivative's patch
+# its own, so those sets come from the patched copies. The grade has its own,
+# and shares the cluster's shift mode.
 HANDOFF_SDC_tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_eco/tc_slice := $(TC_SLICE_SDC_ALL)
@@ -39,9 +40,7 @@ HANDOFF_SDC_metal/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_square/tc_cluster := $(TC_CLUSTER_SDC_ALL)
 HANDOFF_SDC_half/tc_slice := $(TC_SLICE_SDC_ALL)
 HANDOFF_SDC_half/tc_cluster := $(TC_CLUSTER_SDC_ALL)
-# The derivative's slice constraints name its own SRAM, so they come from its
-# patched copy
-handoff_sdc_dir = $(if $(filter half/%,$(1)),$(HALF_SRC)/constraints,constraints)
+handoff_sdc_dir = $(if $(filter half/%,$(1)),$(HALF_SRC)/constraints,$(if $(filter lp/% spare/% metal/%,$(1)),$(LP_SRC)/constraints,constraints))
 HANDOFF_CORNERS_tc_slice := $(TC_SLICE_CORNERS)
 HANDOFF_CORNERS_tc_cluster := $(TC_CLUSTER_CORNERS)
 HANDOFF_BUILD_tc_slice := $(TC_SLICE_BUILD)

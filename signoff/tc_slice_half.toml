@@ -30,25 +30,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# Port budgets of the changed slice, which the derivative keeps, derived from the cluster's in doc/specification.rst.
-# South edge: fill bus, miss port and reset from the spine.
+# Port budgets of the slice at 1.0 GHz, each group's cluster share in the flat
+# paths of the half-capacity cluster (doc/specification.rst, slice port
+# budgets). The first entry gives the scan ports' 400 ps and the miss
+# request's output budget; every later one raises a group's budget above it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.15]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.26]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# North edge: request and return, under the cluster's pins
+# North edge: request and return, under the cluster's port cells
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.41]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = "ret_*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.41]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.475]
+
+# South edge: miss handshake and reset from the spine's registers beside the
+# slice, the fill bus's beat control and its payload
+[[timing.port]]
+name = "miss_ready"
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = "fill_key*"
+input_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "fill_beat*"
+input_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "fill_data*"
+input_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = "scan_*"
