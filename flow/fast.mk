@@ -57,6 +57,6 @@ fast-checks: eco-src
 # constraints
 FLAT_FAST_DIR ?= build/flat-fast
 flat-fast:
-	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_FAST_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_FAST_BUILD) \
+	@$(MAKE) --no-print-directory $(FLAT_GOALS) FLAT_DIR=$(FLAT_FAST_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_fast FLAT_SIGNOFF_SLICE=tc_slice_fast FLAT_CLUSTER_BUILD=$(TC_CLUSTER_FAST_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_FAST_BUILD) FLAT_SLICE_RESERVE_UM2=0 FLAT_SDC_func=constraints/tc_cluster_fast_func.sdc \
 	  TC_SLICE_SETTINGS=flow/tc_slice_fast/setup.tcl TC_CLUSTER_SETTINGS=flow/tc_cluster_fast/setup.tcl

@@ -28,6 +28,19 @@ FLAT_CLUSTER_SPEF_FF ?= $(FLAT_CLUSTER_BUILD)/final.spef
 FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_BUILD)/final.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_BUILD)/final.spef
 
+# The clock check reads sign-off's own extraction of both levels, from the
+# folders of their whole runs. FLAT_CLOCK_PARASITICS=flow reads the flow's
+# SPEF instead, on which the timing views are written.
+FLAT_SIGNOFF_DIR ?= build/signoff
+FLAT_SIGNOFF_CLUSTER ?= tc_cluster
+FLAT_SIGNOFF_SLICE ?= tc_slice
+FLAT_CLOCK_PARASITICS ?= signoff
+flat_clock_spef = $(if $(filter flow,$(FLAT_CLOCK_PARASITICS)),$(FLAT_$(1)_SPEF_$(2)),$(FLAT_SIGNOFF_DIR)/$(FLAT_SIGNOFF_$(1))/parasitics/$(2).spef)
+FLAT_CLOCK_CLUSTER_SPEF_SS ?= $(call flat_clock_spef,CLUSTER,SS)
+FLAT_CLOCK_CLUSTER_SPEF_FF ?= $(call flat_clock_spef,CLUSTER,FF)
+FLAT_CLOCK_SLICE_SPEF_SS ?= $(call flat_clock_spef,SLICE,SS)
+FLAT_CLOCK_SLICE_SPEF_FF ?= $(call flat_clock_spef,SLICE,FF)
+
 # the slice's SRAM, whose one view serves every corner
 FLAT_MACRO ?= fakeram_256x64
 
@@ -42,12 +55,13 @@ FLAT_SDC_shift := constraints/tc_cluster_shift.sdc
 FLAT_TIMER ?=
 flat_timer = $(if $(FLAT_TIMER),$(FLAT_TIMER) $(1),$(call LAYOUT_SCRIPT,$(1)))
 
-# $(call flat_session,SCRIPT,MODE,CORNER,NAME,RESULT): one session, logged in
-# FLAT_DIR/NAME.log, whose result file FLAT_DIR/RESULT is shown with the verdict
+# $(call flat_session,SCRIPT,MODE,CORNER,NAME,RESULT[,CLOCK_]): one session,
+# logged in FLAT_DIR/NAME.log, whose result file FLAT_DIR/RESULT is shown with
+# the verdict; CLOCK_ takes the clock check's parasitics
 flat_session = start=$$(date +%s); rm -f $(FLAT_DIR)/$(5); \
   PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_MACRO=$(FLAT_MACRO) \
   FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF_$(3)) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(3)) \
+  FLAT_CLUSTER_SPEF=$(FLAT_$(6)CLUSTER_SPEF_$(3)) FLAT_SLICE_SPEF=$(FLAT_$(6)SLICE_SPEF_$(3)) \
   FLAT_REPORT=$(FLAT_DIR)/$(4) $(call flat_timer,$(1)) > $(FLAT_DIR)/$(4).log 2>&1 || status=1; \
   echo "$(4): $$(( $$(date +%s) - start )) s" >> $(FLAT_DIR)/times.txt; \
   grep -s -v '^FAIL' $(FLAT_DIR)/$(5); \
@@ -61,9 +75,12 @@ flat: flat-timing flat-clock flat-cells final-floorplan
 # The same checks after the late change, every slice instance on the changed
 # slice's netlist and parasitics, in the cluster that was timed on its views
 FLAT_ECO_DIR ?= build/flat-eco
+# the goals that each version's flat target makes (flat-budgets for its port shares)
+FLAT_GOALS ?= flat
 flat-eco:
-	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_ECO_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_ECO_BUILD) \
-	  FLAT_SLICE_BUILD=$(TC_SLICE_ECO_BUILD) FLAT_SLICE_RESERVE_UM2=0
+	@$(MAKE) --no-print-directory $(FLAT_GOALS) FLAT_DIR=$(FLAT_ECO_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_ECO_BUILD) \
+	  FLAT_SLICE_BUILD=$(TC_SLICE_ECO_BUILD) FLAT_SLICE_RESERVE_UM2=0 \
+	  FLAT_SIGNOFF_CLUSTER=tc_cluster_eco FLAT_SIGNOFF_SLICE=tc_slice_eco
 
 flat-timing flat-clock flat-budgets flat-cells final-floorplan-slice final-floorplan-cluster: NUM_THREADS = $(FLAT_THREADS)
 
@@ -73,11 +90,19 @@ flat-timing:
 	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_session,flow/flat_timing.tcl,$(mode),$(corner),timing_$(mode)_$(corner),timing_$(mode)_$(corner).summary.txt);)) exit $$status
 
-# insertion delay and skew from the clk port to every register and SRAM, functional mode
+# insertion delay and skew from the clk port to every register and SRAM,
+# functional mode, on sign-off's parasitics
 flat-clock:
 	@mkdir -p $(FLAT_DIR)
+	@echo "flat clock on $(FLAT_CLOCK_PARASITICS) parasitics: $(foreach corner,$(FLAT_CORNERS),$(FLAT_CLOCK_CLUSTER_SPEF_$(corner)) $(FLAT_CLOCK_SLICE_SPEF_$(corner)))"
 	@status=0; $(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_session,flow/flat_clock.tcl,func,$(corner),clock_$(corner),clock_$(corner).txt);) exit $$status
+	  $(call flat_session,flow/flat_clock.tcl,func,$(corner),clock_$(corner),clock_$(corner).txt,CLOCK_);) exit $$status
+
+# The same figures on the flow's parasitics, on which the timing views are
+# written, for the integration notes' comparison
+.PHONY: flat-clock-flow
+flat-clock-flow:
+	@$(MAKE) --no-print-directory flat-clock FLAT_CLOCK_PARASITICS=flow FLAT_DIR=$(FLAT_DIR)/flow-parasitics
 
 # The cluster's share of each slice port group, in functional mode at the
 # slow corner, from which the 1.1 GHz grade's slice budgets are derived (on
@@ -135,10 +160,10 @@ flat-bad-timing:
 
 flat-bad-clock:
 	@mkdir -p $(FLAT_BAD)
-	python3 tests/cases/spef_scale.py $(FLAT_CLUSTER_SPEF_SS) $(FLAT_BAD)/cluster_late_leaf.spef 40 $(FLAT_BAD_LEAF_NET)
+	python3 tests/cases/spef_scale.py $(FLAT_CLOCK_CLUSTER_SPEF_SS) $(FLAT_BAD)/cluster_late_leaf.spef 40 $(FLAT_BAD_LEAF_NET)
 	-@rm -f $(FLAT_BAD)/clock/times.txt
 	@$(MAKE) --no-print-directory flat-clock FLAT_DIR=$(FLAT_BAD)/clock \
-	  FLAT_CLUSTER_SPEF_SS=$(FLAT_BAD)/cluster_late_leaf.spef FLAT_CLUSTER_SPEF_FF=$(FLAT_BAD)/cluster_late_leaf.spef \
+	  FLAT_CLOCK_CLUSTER_SPEF_SS=$(FLAT_BAD)/cluster_late_leaf.spef FLAT_CLOCK_CLUSTER_SPEF_FF=$(FLAT_BAD)/cluster_late_leaf.spef \
 	  > $(FLAT_BAD)/clock.log 2>&1; $(call flat_expect,$(FLAT_BAD)/clock.log,'^FAIL: SS: skew',flat clock)
 
 flat-bad-cells:

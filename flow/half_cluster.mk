@@ -64,7 +64,7 @@ half-hold-classes:
 FLAT_HALF_DIR ?= build/flat-half
 .PHONY: flat-half
 flat-half: half-src
-	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_HALF_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_HALF_BUILD) \
+	@$(MAKE) --no-print-directory $(FLAT_GOALS) FLAT_DIR=$(FLAT_HALF_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_half FLAT_SIGNOFF_SLICE=tc_slice_half FLAT_CLUSTER_BUILD=$(TC_CLUSTER_HALF_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_HALF_BUILD) FLAT_SLICE_RESERVE_UM2=0 FLAT_MACRO=$(TC_SLICE_HALF_MACROS) \
 	  FLAT_SDC_func=$(HALF_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(HALF_CONSTRAINTS)/tc_cluster_shift.sdc \
 	  $(TC_SLICE_HALF_VARS) $(TC_CLUSTER_HALF_VARS)

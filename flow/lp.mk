@@ -57,7 +57,7 @@ lp-checks: lp-src
 # instance on the low-power slice's netlist and parasitics
 FLAT_LP_DIR ?= build/flat-lp
 flat-lp: lp-src
-	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_LP_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_LP_BUILD) \
+	@$(MAKE) --no-print-directory $(FLAT_GOALS) FLAT_DIR=$(FLAT_LP_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_lp FLAT_SIGNOFF_SLICE=tc_slice_lp FLAT_CLUSTER_BUILD=$(TC_CLUSTER_LP_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_LP_BUILD) FLAT_SLICE_RESERVE_UM2=0 \
 	  FLAT_SDC_func=$(LP_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(LP_CONSTRAINTS)/tc_cluster_shift.sdc \
 	  TC_SLICE_SETTINGS=$(TC_SLICE_LP_SETTINGS) TC_CLUSTER_SETTINGS=$(TC_CLUSTER_LP_SETTINGS)
@@ -93,7 +93,7 @@ lp-bad: lp-src
 	  SCAN_SLICE_NETLIST=$(TC_SLICE_LP_BUILD)/final.v \
 	  FOURSTATE_SLICE_RTL="$(call design_files,designs/tc_slice_lp.json)" FOURSTATE_BAD_SOURCE=$(LP_SRC)/rtl \
 	  DROPIN_SLICE_REF=$(TC_SLICE_LP_BUILD)/final.def DROPIN_CLUSTER_REF=$(TC_CLUSTER_LP_BUILD)/final.def
-	$(MAKE) --no-print-directory flat-bad FLAT_DIR=$(FLAT_LP_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_LP_BUILD) \
+	$(MAKE) --no-print-directory flat-bad FLAT_DIR=$(FLAT_LP_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_lp FLAT_SIGNOFF_SLICE=tc_slice_lp FLAT_CLUSTER_BUILD=$(TC_CLUSTER_LP_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_LP_BUILD) \
 	  FLAT_SDC_func=$(LP_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(LP_CONSTRAINTS)/tc_cluster_shift.sdc
 	$(MAKE) --no-print-directory tc_slice_lp-equiv-changed-bad

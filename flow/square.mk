@@ -94,11 +94,11 @@ tc_cluster-hold-classes: $(TC_CLUSTER_BUILD)/clock.odb $(TC_CLUSTER_FINAL)
 # the square's.
 FLAT_SQUARE_DIR ?= build/flat-square
 FLAT_SQUARE_VARS = $(TC_CLUSTER_SQUARE_VARS) $(TC_CLUSTER_SQUARE_FLAT_VARS) FLAT_DIR=$(FLAT_SQUARE_DIR) \
-  FLAT_SLICE_RESERVE_UM2=0
+  FLAT_SLICE_RESERVE_UM2=0 FLAT_SIGNOFF_CLUSTER=tc_cluster_square FLAT_SIGNOFF_SLICE=tc_slice_eco
 
 .PHONY: flat-square flat-budgets-square square-checks
 flat-square:
-	@$(MAKE) --no-print-directory flat $(FLAT_SQUARE_VARS)
+	@$(MAKE) --no-print-directory $(FLAT_GOALS) $(FLAT_SQUARE_VARS)
 
 # the square's share of each slice port group against the slice's budgets
 flat-budgets-square:
