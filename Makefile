@@ -20,7 +20,6 @@ include tb/sim.mk
 include eco/eco.mk
 include tests/checks.mk
 include flow/metal.mk
-include flow/metal_layout.mk
 include flow/metal_cluster.mk
 include flow/half.mk
 include flow/half_cluster.mk

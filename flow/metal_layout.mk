@@ -1,4 +1,7 @@
-# The metal-only change on the routed spare slice, which is only read
+# The metal-only change on the routed spare slice, which is only read.
+# Outside the build: the metal version is now laid out afresh
+# (flow/metal_cluster.mk), and this stage, whose traces expect the spare
+# slice's netlist of commit bd5ac37, runs at that commit.
 
 TC_SLICE_METAL_BUILD := build/metal/tc_slice
 TC_SLICE_METAL_START := $(TC_SLICE_SPARE_BUILD)

@@ -23,22 +23,28 @@ spare_slice_check = CHECK_SPARES=$(1)/spares.tsv CHECK_SPARE_ISLANDS=$(SPARE_SLI
 spare_cluster_check = CHECK_SPARES=$(1)/spares.tsv CHECK_SPARE_ISLANDS=$(SPARE_CLUSTER_ISLANDS) \
   CHECK_SPARE_DISTANCE=$(SPARE_CLUSTER_DISTANCE) CHECK_SPARE_REGION="$(SPARE_CLUSTER_REGION)"
 
-TC_SLICE_SPARE_VARS = TC_SLICE_BUILD=$(TC_SLICE_SPARE_BUILD) \
-  TC_SLICE_RTL="$(call design_files,designs/tc_slice_spare.json)" \
+# $(call spare_slice_vars,BUILD,NAME) and $(call spare_cluster_vars,BUILD,NAME):
+# a version with the spare islands, its sources by its design file NAME.json
+# and the low-power version's constraints
+spare_slice_vars = TC_SLICE_BUILD=$(1) \
+  TC_SLICE_RTL="$(call design_files,designs/$(2).json)" \
   TC_SLICE_SDC=$(LP_CONSTRAINTS)/tc_slice_func.sdc \
   TC_SLICE_SDC_ALL="$(addprefix $(LP_CONSTRAINTS)/,tc_slice_func.sdc tc_slice_shift.sdc tc_slice_interface.sdc)" \
   TC_SLICE_SETTINGS=$(TC_SLICE_SPARE_SETTINGS) TC_SLICE_SOURCED="flow/tc_slice_lp/setup.tcl flow/lib/spares.tcl" \
-  TC_SLICE_SIGNOFF=signoff/tc_slice_spare.toml TC_SLICE_PICTURE_NAME=tc_slice_spare \
-  TC_SLICE_SPARE_CHECK='$(call spare_slice_check,$(TC_SLICE_SPARE_BUILD))'
+  TC_SLICE_SIGNOFF=signoff/$(2).toml TC_SLICE_PICTURE_NAME=$(2) \
+  TC_SLICE_SPARE_CHECK='$(call spare_slice_check,$(1))'
 
-TC_CLUSTER_SPARE_VARS = TC_CLUSTER_BUILD=$(TC_CLUSTER_SPARE_BUILD) \
-  TC_CLUSTER_RTL="$(call design_files,designs/tc_cluster_spare.json)" \
+spare_cluster_vars = TC_CLUSTER_BUILD=$(1) \
+  TC_CLUSTER_RTL="$(call design_files,designs/$(2).json)" \
   TC_CLUSTER_SDC=$(LP_CONSTRAINTS)/tc_cluster_func.sdc \
   TC_CLUSTER_SDC_ALL="$(addprefix $(LP_CONSTRAINTS)/,tc_cluster_func.sdc tc_cluster_shift.sdc)" \
   TC_CLUSTER_SETTINGS=$(TC_CLUSTER_SPARE_SETTINGS) TC_CLUSTER_SOURCED="flow/tc_cluster_lp/setup.tcl flow/lib/spares.tcl" \
-  TC_CLUSTER_SIGNOFF=signoff/tc_cluster_spare.toml \
-  TC_CLUSTER_PICTURE_NAME=tc_cluster_spare TC_CLUSTER_PICTURE_WIDTH=1400 \
-  TC_CLUSTER_SPARE_CHECK='$(call spare_cluster_check,$(TC_CLUSTER_SPARE_BUILD))'
+  TC_CLUSTER_SIGNOFF=signoff/$(2).toml \
+  TC_CLUSTER_PICTURE_NAME=$(2) TC_CLUSTER_PICTURE_WIDTH=1400 \
+  TC_CLUSTER_SPARE_CHECK='$(call spare_cluster_check,$(1))'
+
+TC_SLICE_SPARE_VARS = $(call spare_slice_vars,$(TC_SLICE_SPARE_BUILD),tc_slice_spare)
+TC_CLUSTER_SPARE_VARS = $(call spare_cluster_vars,$(TC_CLUSTER_SPARE_BUILD),tc_cluster_spare)
 
 tc_slice_spare-%: lp-src
 	@$(MAKE) --no-print-directory tc_slice-$* $(TC_SLICE_SPARE_VARS)
@@ -77,7 +83,7 @@ spare-checks: lp-src
 # every slice instance on the spare slice's netlist and parasitics
 FLAT_SPARE_DIR ?= build/flat-spare
 flat-spare: lp-src
-	@$(MAKE) --no-print-directory flat FLAT_DIR=$(FLAT_SPARE_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_SPARE_BUILD) \
+	@$(MAKE) --no-print-directory $(FLAT_GOALS) FLAT_DIR=$(FLAT_SPARE_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_spare FLAT_SIGNOFF_SLICE=tc_slice_spare FLAT_CLUSTER_BUILD=$(TC_CLUSTER_SPARE_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_SPARE_BUILD) FLAT_SLICE_RESERVE_UM2=0 \
 	  FLAT_SDC_func=$(LP_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(LP_CONSTRAINTS)/tc_cluster_shift.sdc \
 	  TC_SLICE_SETTINGS=$(TC_SLICE_SPARE_SETTINGS) TC_CLUSTER_SETTINGS=$(TC_CLUSTER_SPARE_SETTINGS) \
@@ -92,7 +98,7 @@ spare-bad: lp-src
 	  SCAN_SLICE_NETLIST=$(TC_SLICE_SPARE_BUILD)/final.v \
 	  FOURSTATE_SLICE_RTL="$(call design_files,designs/tc_slice_spare.json)" FOURSTATE_BAD_SOURCE=$(LP_SRC)/rtl \
 	  DROPIN_SLICE_REF=$(TC_SLICE_SPARE_BUILD)/final.def DROPIN_CLUSTER_REF=$(TC_CLUSTER_SPARE_BUILD)/final.def
-	$(MAKE) --no-print-directory flat-bad FLAT_DIR=$(FLAT_SPARE_DIR) FLAT_CLUSTER_BUILD=$(TC_CLUSTER_SPARE_BUILD) \
+	$(MAKE) --no-print-directory flat-bad FLAT_DIR=$(FLAT_SPARE_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_spare FLAT_SIGNOFF_SLICE=tc_slice_spare FLAT_CLUSTER_BUILD=$(TC_CLUSTER_SPARE_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_SPARE_BUILD) \
 	  FLAT_SDC_func=$(LP_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(LP_CONSTRAINTS)/tc_cluster_shift.sdc
 	$(MAKE) --no-print-directory spare-check-bad $(call spare_bad_vars,slice,$(TC_SLICE_SPARE_BUILD),final)

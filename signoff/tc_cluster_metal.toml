@@ -1,7 +1,6 @@
-# Sign-off of the tc_cluster top's metal version: the spare cluster's top
-# layout as it is, with the metal slice in all eight places. Its layout comes
-# from the folder "cluster", the slices' views from "slice_views" and their
-# whole run from "slice_report".
+# Sign-off of the tc_cluster top's metal version, on the version's slices.
+# Its layout comes from the folder "cluster", the slices' views from
+# "slice_views" and their whole run from "slice_report".
 include = "signoff/tc_cluster_spare.limits.toml"
 design = "designs/tc_cluster_metal.json"
 
@@ -11,7 +10,7 @@ slice_views = "build/metal/tc_slice"
 slice_report = "build/signoff/tc_slice_metal/report.json"
 
 [files]
-synth = "build/spare/tc_cluster/synth.v"
+synth = "$cluster/synth.v"
 def = "$cluster/final.def"
 gds = "$cluster/final.gds"
 
@@ -50,12 +49,10 @@ names = ["l2_req_data[34]", "l2_req_data[35]", "l2_req_data[36]", "l2_req_data[3
          "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]", "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]"]
 reason = "the L2 request format reserves bits 63 to 34 of l2_req_data, which the specification drives to 0"
 
-# The metal version is a drop-in for release 1.0's changed cluster, as the
-# spare version is. Its top layout is the spare cluster's, byte for byte,
-# which the project's own comparison holds (make tc_cluster_metal-same):
-# sign-off's frozen check refuses a start that equals the final layout. Its
-# synthesized netlist is the spare cluster's, since the patch leaves the
-# spine's RTL as it is.
+# The metal version is a drop-in for release 1.0's changed cluster: it keeps
+# that cluster's outline, its pins and their order on the edges, and its ports.
+# The slices' places, the clock entry and the trunk are held by the project's
+# own check (make dropin-cluster).
 [frozen]
 start = "build/eco/tc_cluster/final.def"
 keep = ["pins", "pin_order", "outline", "ports"]

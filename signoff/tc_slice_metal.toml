@@ -1,7 +1,6 @@
-# Sign-off of the tc_slice partition's metal version: the read-sharing
-# control drawn in the spare slice's spares by a metal-only change. Its
-# layout comes from the folder "slice"; sign-off proves it against the
-# patched RTL's own synthesis.
+# Sign-off of the tc_slice partition's metal version: the spare version with
+# the read-sharing control, placed and routed afresh at 1.0 GHz with the spare
+# version's islands. Its layout comes from the folder "slice".
 include = "signoff/tc_slice_spare.limits.toml"
 design = "designs/tc_slice_metal.json"
 
@@ -9,7 +8,7 @@ design = "designs/tc_slice_metal.json"
 slice = "build/metal/tc_slice"
 
 [files]
-synth = "build/metal/tc_slice_synth/synth.v"
+synth = "$slice/synth.v"
 def = "$slice/final.def"
 gds = "$slice/final.gds"
 
@@ -31,25 +30,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# Port budgets of the changed slice, derived from the cluster's in doc/specification.rst.
-# South edge: fill bus, miss port and reset from the spine.
+# Port budgets of the slice at 1.0 GHz, each group's cluster share in the flat
+# paths of the low-power, spare and metal clusters (doc/specification.rst,
+# slice port budgets). The first entry gives the scan ports' 400 ps and the
+# miss request's output budget; every later one raises a group's budget above
+# it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.15]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.325]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# North edge: request and return, under the cluster's pins
+# North edge: request and return, under the cluster's port cells
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.41]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "ret_*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.41]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.51]
+
+# South edge: miss handshake and reset from the spine's registers beside the
+# slice, the fill bus's beat control and its payload
+[[timing.port]]
+name = "miss_ready"
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "fill_key*"
+input_ns = [0.0, 0.695]
+
+[[timing.port]]
+name = "fill_beat*"
+input_ns = [0.0, 0.695]
+
+[[timing.port]]
+name = "fill_data*"
+input_ns = [0.0, 0.695]
 
 [[timing.port]]
 name = "scan_*"
@@ -63,33 +91,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# The change keeps every cell of the routed spare slice, fill and taps
-# included, in its place, and its tree, outline, pins and ports. It reroutes
-# its own nets on V1 to V4 and M2 to M5, and adds via enclosures on M1, so no
-# routing layer of the slice is kept whole; the GDS shows the M1 mask
-# unchanged (runs/metal-layout.rst).
+# The metal version is a drop-in for release 1.0's changed slice: it keeps
+# that slice's outline, its pins and their order on the edges, and its ports.
+# The SRAMs' places and orientations are held by the project's own check
+# (make dropin-slice), and the spares' masters and places by the floorplan
+# check.
 [frozen]
-start = "build/spare/tc_slice/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-reason = "the read-sharing control lands in the routed spare slice's metal and via layers alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the change's nets: ten new ones and the twelve that it takes over or rewires
-[[goal]]
-figure = "nets_rerouted"
-max = 22
+start = "build/eco/tc_slice/final.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = "the metal version replaces release 1.0's changed slice in place, with its outline, pins and macros fixed"

@@ -397,6 +397,18 @@ proc area_within {x1 y1 x2 y2} {
   return $used
 }
 
+# whether a box overlaps a region's box as it stands now
+proc overlaps_box {box regions} {
+  lassign $box x1 y1 x2 y2
+  foreach other $regions {
+    lassign $::region_box($other) ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc overlaps_region {box regions} {
   lassign $box x1 y1 x2 y2
   foreach other_region $regions {
@@ -462,6 +474,8 @@ foreach {kind pattern partner_pattern with_logic} $register_kinds {
     set region [odb::dbRegion_create $block eco_$kind]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set region_box($region) [list $x1 $y1 $x2 $y2]
+    set region_kind($region) eco_$kind
     odb::dbGroup_create $region eco_$kind
     lappend regions $region
   }
@@ -498,6 +512,64 @@ proc lock_frozen {} {
 proc unlock {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+}
+
+# Legal places for the new cells, each inside its region. A region can have
+# the room by area and still no piece of a row wide enough for its last flops
+# (DPL-0036), so then every region grows by one step on each side that stays
+# clear of the others, and the placement is tried again, up to four times.
+proc grow_regions {round} {
+  set core [$::block getCoreArea]
+  set limits [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  for {set index 0} {$index < [llength $::regions]} {incr index} {
+    set region [lindex $::regions $index]
+    set others [lreplace $::regions $index $index]
+    set box $::region_box($region)
+    foreach side {0 1 2 3} {
+      set edge [lindex $box $side]
+      set edge [expr {$side < 2 ? max($edge - $::step, [lindex $limits $side]) : min($edge + $::step, [lindex $limits $side])}]
+      set wider [lreplace $box $side $side $edge]
+      if {![overlaps_box $wider $others]} {
+        set box $wider
+      }
+    }
+
+    # a region's box can't be changed, so the region is made again, under a
+    # name of its own because the old name stays taken
+    set kind $::region_kind($region)
+    set group [lindex [$region getGroups] 0]
+    set members [$group getInsts]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    unset ::region_box($region) ::region_kind($region)
+    set region [odb::dbRegion_create $::block ${kind}_$round]
+    if {$region eq "NULL"} {
+      fail "eco: region ${kind}_$round can't be made"
+    }
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region ${kind}_$round]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    set ::region_box($region) $box
+    set ::region_kind($region) $kind
+    lset ::regions $index $region
+  }
+}
+
+proc place_new_cells {} {
+  for {set round 1} {1} {incr round} {
+    set locked [lock_frozen]
+    set failed [catch {detailed_placement} message]
+    unlock $locked
+    if {!$failed} return
+    if {$round > 4} {
+      fail "eco: no legal place for every new cell after four larger regions: $message"
+    }
+    grow_regions $round
+    puts "eco: detailed placement found no room, every region grown by [expr {double($::step) / $::dbu}] um ($round)"
   }
 }
 
@@ -707,9 +779,7 @@ dict for {chain count} $gained {
 puts "eco: new flops by chain: $gained"
 global_connect
 
-set locked [lock_frozen]
-detailed_placement
-unlock $locked
+place_new_cells
 check_placement -verbose
 
 # Each new clock gate drives its flops through a clock buffer at their centre.
@@ -778,9 +848,7 @@ foreach net [dict keys $::touched] {
 puts "eco: $load_buffers buffers hold new loads off frozen nets"
 global_connect
 
-set locked [lock_frozen]
-detailed_placement
-unlock $locked
+place_new_cells
 check_placement -verbose
 
 # The regions go once the registers stand in them, so that repair may put its

@@ -1,0 +1,99 @@
+==========================================================
+Every version laid out again with the directory's hold
+==========================================================
+
+The directory's hold on the waiting request's slots (``runs/directory-wait.rst``)
+changes the RTL of every version, and the slices' port budgets at 1.0 GHz
+changed with it (``runs/budgets-1ghz.rst``), so every layout was made again
+from its sources. Two stages that start from an earlier layout met the new
+bases.
+
+The ECO on the new frozen slice
+-------------------------------
+
+The late change still lands as an ECO on the routed frozen slice. On the new
+frozen slice its detailed placement stopped on four of the twelve new
+``beat_border`` flops of the scheduler (first layout with the estimated
+budgets, in a scratch clone):
+
+::
+
+  [INFO DPL-0035]  u_scheduler.beat_border\[0\]$_DFF_P_
+  ...
+  [INFO DPL-9533] By their widths alone, 1 um^2 of cells find no place in the free pieces of rows.
+  [ERROR DPL-0036] Detailed placement failed.
+
+Their region, 8 by 8 um beside the scheduler's 178 frozen registers, had
+three times their area free, but in pieces of rows too short for a flop.
+``flow/eco/route.tcl`` now catches that failure, grows every region by one
+step (0.5 um) on each side that stays clear of the others and places again,
+up to four times; the stage checks count the caught error as handled
+(``LAYOUT_HANDLED`` in ``tools/tools.mk``). One growth was enough on both
+bases. With the derived budgets, in a scratch clone of the sources of release 1.5:
+
+::
+
+  eco: detailed placement found no room, every region grown by 0.5 um (1)
+  eco: after routing, setup wns 53.7 ps, hold worst slack 8.2 ps
+  eco: 1173 new cells after repair, 1 frozen cells moved, 2 resized
+  frozen instances 31649 (fill left out), ECO instances 32553
+  kept in place 31379, share 99.15% (at least 97%)
+
+The frozen slice has 31,649 instances now, so the ECO configuration's goals
+on removed and moved cells are 3% of that, 949.
+
+The metal version laid out afresh
+---------------------------------
+
+The metal-only stage traces the read-sharing control's cut and joins through
+the spare slice's synthesized gates and stops on any other finding. On the
+new spare slice the first trace already found another structure:
+
+::
+
+  ERROR: metal: 0 loads on _07727_ are an OAI21 at B, not one
+
+The split-pending register's inverted output no longer meets the merge
+check in one OAI21, because synthesis mapped the rebuilt slice's scheduler
+differently. A metal-only change has to be drawn again for each base
+netlist, and the derived budgets change the synthesis once more, so the
+metal version is now placed and routed afresh from its patched RTL with the
+spare version's islands and settings, at both levels, as the spare version
+is (``flow/metal_cluster.mk``). Its configurations keep the drop-in
+``[frozen]`` against the changed version and lose the checks that held it to
+the spare layout (masks, moved cells, the top layout's byte comparison). The
+metal-only stage (``flow/metal_layout.mk``, ``flow/tc_slice_metal/``) stays
+in the tree outside the build and runs at commit bd5ac37.
+
+Slice timing on the new layouts
+-------------------------------
+
+Sign-off's ``slack`` check (``--only slack``) on the scratch clone's slices
+with the derived budgets, against release 1.4's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - setup, hold (ps)
+     - release 1.4
+   * - tc_slice
+     - +74.9, +6.9
+     - +74.9, +10.3
+   * - tc_slice_eco
+     - +66.2, +7.0
+     - +74.9, +9.7
+   * - tc_slice_lp
+     - +56.9, +11.5
+     - +78.1, +12.2
+   * - tc_slice_spare
+     - +50.3, +9.8
+     - +69.9, +8.9
+   * - tc_slice_metal
+     - +45.3, +12.5
+     - +69.8, +9.0
+
+Setup fell by up to 24.5 ps in the low-power family, whose fill payload now
+has 275 ps inside the slice, and every slice meets its budgets. Those
+figures move by more than 2% of the period, so the release's whole runs
+write the record again.
