@@ -33,11 +33,11 @@ First review
      - covered by
    * - R1
      - With return credits checked at the return register, beat D with no credit
-       sits on the SRAM output at edge 6 while the bank register must hold beat
+       sits on the SRAM output at edge 5 while the bank register must hold beat
        C, and D is lost because the macro's output is not held after an idle
        cycle.
      - serious
-     - The scheduler takes the credit at issue (edge 5), and nothing after it
+     - The scheduler takes the credit at issue (edge 4), and nothing after it
        stalls. ``RET_CREDITS`` = 8 covers the four stages and the receiver's
        credit loop.
      - ``+test=credits`` on both benches (credits held and returned at random,
@@ -218,11 +218,13 @@ Second review
        then allocated to another brick, while the request at the result stage
        is about to take a reference on it.
      - serious
-     - Registered matches are re-qualified every cycle against the directory,
-       and a lost match is handled as a miss. The pipeline model includes this
-       bypass.
+     - The waiting request holds every slot that it has matched: a held entry
+       is never evicted and does not turn invalid when it turns stale, so the
+       reference that the request takes at the push is on its brick, with old
+       or new data. The pipeline model includes the hold.
      - slice ``+test=invalidate`` (an invalidation in each cycle around the
-       lookup of a hit); ``slice_pipeline.m`` (rule ``REQUALIFY_MATCHES``)
+       lookup of a hit); ``slice_pipeline.m`` (rules ``HOLD_MATCHES`` and
+       ``HOLD_STALE``)
    * - S4
      - A reset in mid-traffic restores all eight return credits while the
        receiver's buffer may still hold beats from before the reset, so new
@@ -269,18 +271,23 @@ Second review
      - serious
      - The grade's slice budgets are derived from the flat paths of release
        1.0's changed version, per port group, and the miss request takes
-       295 ps (slice budgets of the grade in the specification).
+       295 ps (slice budgets of the grade in the specification). The 1.0 GHz
+       slices' budgets are derived in the same way from the clusters that
+       they go into, 300 ps for the frozen and changed slice (slice port
+       budgets).
      - the grade's flat timing (``make flat-fast``, recorded in
-       ``runs/fast-signoff.rst``)
+       ``runs/fast-signoff.rst``), and each 1.0 GHz version's slice sign-off
+       with the derived budgets and flat timing in ``make signoff``
+       (``runs/make-signoff-release15.rst``)
    * - G2
      - A pipeline stage added after issue breaks throughput. The credit is
-       taken at edge 5 and the beat reaches the port at edge 9, so a stage
-       after edge 5 makes the credit loop nine cycles. Eight credits then give
+       taken at edge 4 and the beat reaches the port at edge 8, so a stage
+       after edge 4 makes the credit loop nine cycles. Eight credits then give
        0.889 beats per cycle, 1.78 merged and 0.89 conflict footprints per
        cycle, below the 2.0 and 1.0 asked, and nine credits would overflow
        the receiver's eight beats.
      - minor
-     - Any added stage must sit at or before issue (edge 5), as the
+     - Any added stage must sit at or before issue (edge 4), as the
        specification states under "Slice pipeline" and "Return credits".
        The grade adds no stage, as it needed no RTL change.
      - ``+test=merged`` and ``+test=conflict`` on both locked benches,
@@ -296,9 +303,12 @@ Second review
      - The grade's north budgets take the measured port band, 154 ps on the
        inputs and 82 ps on the outputs, over the cluster's 364 ps, which
        gives 520 and 450 ps (slice budgets of the grade in the
-       specification).
+       specification). At 1.0 GHz the frozen and changed slice take 555 and
+       515 ps from the flat paths of their clusters (slice port budgets).
      - the grade's flat timing (``make flat-fast``, recorded in
-       ``runs/fast-signoff.rst``)
+       ``runs/fast-signoff.rst``), and each 1.0 GHz version's slice sign-off
+       with the derived budgets and flat timing in ``make signoff``
+       (``runs/make-signoff-release15.rst``)
 
 Square derivative
 =================

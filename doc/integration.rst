@@ -146,14 +146,15 @@ port delay as the timer resolves it on the routed layout, counted from the
 register whose clock arrival is nearest that mean. The chip's timing of the
 block's ports should start from those files.
 
-The slice's own budgets, for integration of the slice alone, are derived from
-the cluster's in the specification ("Slice port budgets"): 410 ps on the
-north ports, which adds 10 ps for the drop from the cluster pin, 300 ps on the
-south inputs and 150 ps on ``miss_valid`` and ``miss_key``, which allow for
-the spine's registers and up to 120 um of wire. Hold across the slice boundary
-is checked in flat timing, not by these budgets. Flat timing of the frozen
-layouts met every mode and corner, with a worst setup slack of +65.8 ps
-(``func`` at SS) and a worst hold slack of +9.7 ps (``func`` at FF).
+The slice's own budgets are the cluster's share of every path through each
+port group, read off the flat timing of the clusters that the slice goes into
+(the specification's "Slice port budgets"). For the frozen and the changed
+slice they are 555 ps on the north inputs, 515 ps on the north outputs,
+445 ps on the fill control, 665 ps on the fill payload, 475 ps on
+``miss_ready`` and ``rst_n``, and 300 ps on ``miss_valid`` and ``miss_key``.
+A slice closed to them meets timing in the strip and in the square, so the
+slice's sign-off protects the cluster at its ports. Hold across the slice
+boundary is checked in flat timing, not by these budgets.
 
 Scan
 ====
@@ -487,41 +488,16 @@ on an abstract with the clock pin moved to M4.
 The fill budget in both clusters
 --------------------------------
 
-Both clusters place the same changed slice, whose layout was closed against
-the slice's own budgets (the specification's "Slice port budgets"). On the
-fill payload (``fill_key``, ``fill_beat``, ``fill_data``) that budget is
-300 ps, and the cluster's side of the path takes far more. Flat timing of
-release 1.0's changed version (``make flat-budgets-eco``, ``func`` at SS,
-report ``build/flat-eco/budgets.txt``) gives the cluster 661.5 ps of the
-worst fill payload path, from the broadcast's stage 0 at the east end to
-``u_slice6``. The path still meets setup with 167.2 ps to spare, because the
-slice's own path from that pin is short and takes only 141.3 ps of the
-308.5 ps that the cluster leaves it.
-
-This holds for the hand-off of both clusters, the strip's and the square's.
-For the chip it means the following:
-
-- The cluster's views are correct as they stand. They are timed on the real
-  layout with the slices in place, and the chip's timing needs nothing from
-  inside the block.
-- The slice's 300 ps is not a contract that either cluster keeps. A slice must
-  not be exchanged in either cluster on the strength of its own budgets. A
-  slice closed exactly to them may take 670 ps after a south pin, and with
-  the cluster's 661.5 ps that path would miss setup by 361.5 ps. Any other
-  slice build must be timed flat with the cluster it goes into
-  (``make flat-eco`` for the strip).
-- A slice integrated alone, outside these clusters, still needs its 300 ps
-  on the fill payload from whatever drives it.
-
-In the square each column has a fill stage in the channel between its two
-slices, so its shares differ from the strip's. Its flat timing (``make
-flat-budgets-square``, report ``build/flat-square/budgets.txt``) gives the
-cluster 650.4 ps of the worst fill payload path, from the broadcast's
-stage 1 in column 2 through four repeaters to ``u_slice4``, which meets
-setup with 195.7 ps to spare. The specification's section on the square
-tables the square's share of every port group against the slice's budgets.
-``make flat-square`` times every path across the slice boundary with the
-slices in all eight places, four of them mirrored.
+Both clusters place the same changed slice. Its fill payload budget of
+665 ps covers the strip's 661.5 ps, from the broadcast's stage 0 at the east
+end to ``u_slice6``, and the square's 650.4 ps, from the broadcast's stage 1
+in column 2 through four repeaters to ``u_slice4`` (``make
+flat-budgets-eco`` and ``make flat-budgets-square`` on the layouts of commit
+bd5ac37). The slice keeps 305 ps from the pin to its register, and a slice
+build closed to its budgets can be exchanged in either cluster. Any other
+slice build is still timed flat with the cluster it goes into (``make
+flat-eco`` for the strip, ``make flat-square`` for the square), and a slice
+integrated alone needs its budgets from whatever drives it.
 
 The low-power version
 =====================

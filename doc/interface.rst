@@ -101,7 +101,8 @@ Cluster ports
    * - ``scan_out``
      - out
      - 50
-     - chain outputs, numbered as ``scan_in``
+     - chain outputs, numbered as ``scan_in``; all 50 bits, the spine's bits
+       48 and 49 too, are tied low in the RTL until the chains are stitched
 
 Slice ports
 ===========
@@ -247,7 +248,10 @@ An L2 request asks for one brick by key. Its ID is the merge-table entry, 0 to
 15, and an ID is not reused until its fill is complete. The answer on
 ``l2_fill_*`` is either 32 data beats (kind 0) or one uniform beat (kind 1),
 both with the request's ID. The layout of the beats and of configuration
-packets (kind 2) is in ``specification.rst``. Beats of kind 3 are dropped.
+packets (kind 2) is in ``specification.rst``. Bits that a beat or packet
+format does not name are ignored (for example bits 255 to 44 of a size packet
+and 255 to 16 of a uniform beat). Beats of kind 3 are dropped wherever they
+come, also between the beats of a data fill.
 
 The fill port has no ready: every beat is taken in the cycle it arrives. The
 spine numbers the beats of a data fill itself, so L2 must send them in order,
@@ -275,8 +279,8 @@ control is 0 after reset, and while it is 0 every port behaves as in the
 low-power version. While it is 1, no request shares a read: every request
 leaves as two beats, 2'b01 with sample 0 and then 2'b10 with sample 1, and
 takes two return credits, whatever words its samples read. A hit that meets
-an idle slice then leaves sample 0 at edge 9, as a shared beat would, and
-sample 1 at edge 10, and a stream of hits gives one footprint per cycle. The
+an idle slice then leaves sample 0 at edge 8, as a shared beat would, and
+sample 1 at edge 9, and a stream of hits gives one footprint per cycle. The
 earlier versions ignore the opcode.
 
 Software writes the control only while the slice has no request in flight.
@@ -334,7 +338,7 @@ stages in front of it have room. The slice reads ``req_data`` only at a
 transfer, and it puts no rule on ``req_valid`` or ``req_data`` at other edges.
 
 A conflict-free hit on valid bricks, accepted at edge 0 by a slice with an empty
-FIFO, no fill in progress and a credit in hand, is on ``ret_valid`` at edge 9.
+FIFO, no fill in progress and a credit in hand, is on ``ret_valid`` at edge 8.
 The specification's limit is 12 cycles at the cluster boundary. The cluster has
 no register of its own on these paths, so the figure is the same at the slice
 and at the cluster.
@@ -386,8 +390,10 @@ leaves as one L2 request, which the spine keeps on ``l2_req_*`` unchanged until
 ``l2_req_ready``.
 
 A missing brick takes the directory's lowest invalid slot, or, when no slot is
-invalid, the first valid slot that no request references or is looking up,
-counting up from the slot after the one taken last and round from 15 to 0.
+invalid, the first valid slot that no request references and that the
+request waiting at the directory has not matched, counting up from the slot
+after the one taken last (the slot allocated last, whether it was invalid or
+valid) and round from 15 to 0.
 
 Fills
 -----
@@ -482,7 +488,9 @@ free order means that a testbench must accept every outcome listed.
      - requests accepted at least 16 cycles after the packet was sampled on
        ``l2_fill`` (4 cycles after ``fill_valid`` at the slice) return data
        from L2 requests that L2 accepted after it sent the packet
-     - old or new data for requests accepted earlier
+     - old or new data for requests accepted earlier, each request on its
+       own, so a later request of a slice can return older data than an
+       earlier one
    * - an invalidate packet and a pending fill of that volume
      - the entry turns stale, the fill completes and serves only the requests
        that already referenced it; a new request on the brick waits until the
@@ -490,10 +498,13 @@ free order means that a testbench must accept every outcome listed.
      - nothing
    * - an invalidate packet and a request that waits at the directory for
        slots
-     - the request misses each of its bricks of that volume again, and those
-       of its earlier misses that have not been offered on ``miss_*`` are
-       dropped, apart from the one the slice has chosen to send next
-     - nothing
+     - the request keeps every slot that it has matched or been given, also
+       where the entry turns stale, and allocates only the bricks that it has
+       no slot for yet. A stale entry that it holds still sends its miss,
+       takes its fill and keeps its slot until the request has pushed and
+       released it, so the request returns once the requests ahead of it have
+       drained and its own fills are in, whatever the rate of packets
+     - old or new data on each brick that it held when the packet came
    * - an invalidate packet and the merge table
      - every requested entry of the volume is closed; a later miss on the brick
        makes a new L2 request, even in the cycle in which the packet passes
@@ -523,8 +534,8 @@ without a gap, so its last beat is at edge 10, at edge 11 when the miss or the
 hit splits, and at edge 12 when both do.
 At the cluster, with the last beat sampled on ``l2_fill`` at edge 0, that is
 edge 11 for slices 7 and 6, 12 for 5 and 4, 13 for 3 and 2, and 14 for 1 and
-0. A miss reaches ``l2_req_valid`` about 10 cycles after its request was
-accepted when the miss tree and the merge table are free, and L2 then has up to
+0. A miss reaches ``l2_req_valid`` at edge 10, counted from its request's
+acceptance, when the miss tree and the merge table are free, and L2 then has up to
 1,000 cycles to deliver its last beat.
 
 A hit during a fill waits for the fill's beats. Every data beat written into

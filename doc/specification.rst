@@ -88,38 +88,37 @@ accepted.
        coordinates and the range flags
    * - 2
      - directory compare
-     - the 16 entries against every brick of both footprints
+     - the 16 entries against every brick of both footprints, matches
+       registered
    * - 3
-     - directory result
+     - directory result, FIFO head
      - slot of every texel, bank word addresses, references taken,
-       allocation of missing bricks, FIFO write
+       allocation of missing bricks, FIFO write, and the head register of the
+       decoupling FIFO of ``FIFO_DEPTH`` requests loaded with the write
    * - 4
-     - FIFO head
-     - head register of the decoupling FIFO of ``FIFO_DEPTH`` requests
-   * - 5
      - scheduler
      - slot readiness, merge or split, return credit taken, SRAM address and
        enable registered
-   * - 6
+   * - 5
      - SRAM
      - read inside the macro
-   * - 7
+   * - 6
      - bank register
      - each bank's output and its lane selects for both footprints,
        registered beside the SRAM
-   * - 8
+   * - 7
      - crossbar
      - bank-to-position permutation, range and uniform substitution,
        registered
-   * - 9
+   * - 8
      - return register
      - ``ret_data`` and ``ret_valid`` driven
 
-A hit without bank conflicts therefore returns at edge 9. The specification's
+A hit without bank conflicts therefore returns at edge 8. The specification's
 limit is 12 cycles at the cluster boundary, and the cluster adds no register on
-the request and return paths. We keep the three spare cycles for a stage that
+the request and return paths. We keep the spare cycles for a stage that
 timing closure has to split, and the late change must not spend them. Such a
-stage must sit at or before issue (edge 5), because a stage after it would
+stage must sit at or before issue (edge 4), because a stage after it would
 lengthen the return credit's loop (see `Return credits`_).
 
 The hit latency is defined for a conflict-free hit on valid bricks that reaches
@@ -269,8 +268,8 @@ in flight that reference it.
      - no
      - once the fill is complete, or if it never needed one
      - no
-     - to invalid when its count is 0 and its fill is complete, or at once
-       with a count of 0 if its miss has not left
+     - to invalid when its count is 0, the waiting request does not hold it
+       and its fill is complete
 
 The compare stage matches each entry against the base brick and its +1 neighbour
 on each axis, which covers all eight bricks of a footprint with six 9-bit
@@ -280,35 +279,31 @@ from invalid entries first and otherwise from valid entries without references,
 chosen by a round-robin pointer. The new entry is pending, and its miss is
 queued. The allocating request waits at the result stage until every brick it
 needs has a slot, and takes its references, on hits and new entries alike, in
-the cycle in which it is pushed into the FIFO. A request needs at most 16
-distinct bricks, so it can always finish once older requests drain.
+the cycle in which it is pushed into the FIFO. Until then it holds every slot
+that it has matched or been given. A held entry is never a victim and never
+turns invalid, even when it turns stale, so the request keeps each brick once
+it has a slot. A request needs at most 16 distinct bricks, so it can always
+finish once older requests drain, however often its volumes are invalidated.
 
-The victim is never a slot that the waiting request has itself matched, even
-though the request holds no reference on it yet. Take a request that needs
+The victim rule matters even without invalidations. Take a request that needs
 bricks A and B, with B valid and unreferenced in slot 0, A missing, and slot 1
 held by an older request. Slot 0 is the only candidate, so without the rule A
-is allocated there, and because every brick now has a slot the request is
-pushed in the same cycle with A and B both on slot 0. Re-qualification would
-drop the match on B one cycle too late. The first statement of
-re-qualification did not cover this case, and the pipeline model found it (see
-`Protocol models`_).
+would be allocated there, and because every brick would then have a slot the
+request would be pushed in the same cycle with A and B both on slot 0. The
+pipeline model found this case (see `Protocol models`_).
 
-Two bypasses keep the compare and result stages consistent:
-
-- The result stage forwards its own allocation to the compare stage, so a
-  request that follows one that allocated brick K sees K as pending and does
-  not allocate it again.
-- Registered matches are re-qualified every cycle against the directory. A
-  match on an entry that has since turned stale or invalid, or was allocated
-  for another key, is dropped, and the brick is handled as a miss. Without this,
-  an invalidation between compare and result could free a slot that the request
-  is about to reference.
+The result stage forwards its own allocation to the compare stage, so a
+request that follows one that allocated brick K sees K as pending and does not
+allocate it again.
 
 The directory sends the queued misses one at a time through the miss port.
 A miss for key K is held while another entry of the same slice with key K has
 sent its miss and not completed its fill. That can only happen after an
 invalidation has turned the older entry stale, and holding the miss means that
 at most one entry per key awaits a fill, so a fill always names one entry.
+Queued misses are taken in round-robin order of their slots, so the order in
+which held misses of one key leave is free, and is not that of the requests
+that reference them.
 
 References are released when the crossbar stage has taken the request's last
 footprint, not at issue. A slot's data and uniform value therefore cannot change
@@ -318,10 +313,15 @@ An invalidation of volume V turns every pending and valid entry of V stale. A
 stale entry matches no new lookup and still serves the requests that hold
 references to it. If its miss has left the slice, it takes its fill and turns
 invalid when its count is 0 and the fill is complete. If its miss has not left
-yet, it sends the miss only while a request references it, and with a count of
-0 it turns invalid at once and its miss is dropped, because no request needs
-the data. A request still waiting at the directory for slots misses each of
-its bricks of V again (see ``interface.rst``).
+yet, it sends the miss only while a request references or holds it. The
+request waiting at the directory keeps its stale entries, since it was
+accepted before the invalidation and may take old data, and allocates only
+the bricks of V that it has no slot for yet (see ``interface.rst``). An entry
+whose miss has not left was allocated for that request, which holds it until
+the push and then references it until the fill is in, so a stale entry with a
+count of 0 and no hold is always filled. The entry's logic would turn such an
+entry invalid at once and drop its miss, unless the miss were the one already
+chosen to be sent next, but since the hold no entry reaches that state.
 
 FIFO and scheduler
 ------------------
@@ -329,7 +329,7 @@ FIFO and scheduler
 A FIFO entry holds, per sample, the word address, slot and lane for each bank,
 the base parity, the six range flags, the three weights and the tag, and for the
 request the mask of slots that it references. The head register is loaded from
-the FIFO, and a push into an empty FIFO reaches it at edge 4.
+the FIFO, and a push into an empty FIFO reaches it at edge 3.
 
 The head issues when every slot it references is data ready, a return credit is
 in hand, and no fill beat takes the cycle. A sample reads the banks of its
@@ -347,7 +347,7 @@ nothing after the scheduler stalls.
 Return credit
 -------------
 
-The scheduler takes the return credit when it issues a beat, at edge 5. The
+The scheduler takes the return credit when it issues a beat, at edge 4. The
 beat then reaches the return register four cycles later without a stall. The
 credit counter holds ``RET_CREDITS`` when reset ends, every issued beat takes
 one, and every cycle with ``ret_credit`` high returns one. The receiver's buffer
@@ -537,7 +537,7 @@ Murphi, at the smallest size at which requests collide: two slices, two keys,
 two slots, two merge-table entries, a FIFO of two and fills of two beats. Both
 models include invalidation and a reset in mid-traffic, and ``make model`` runs
 them outside CI. Both pass, in the run recorded in ``model/murphi/README.rst``
-(rumur 2025.02.02, two threads):
+(rumur 2025.02.02, four threads on a shared machine):
 
 .. list-table::
    :header-rows: 1
@@ -552,25 +552,27 @@ them outside CI. Both pass, in the run recorded in ``model/murphi/README.rst``
        merge, L2 request, fill beats, invalidate packets and reset. A message
        that a state does not expect is an error.
      - 6,106,317
-     - 214 s
+     - 119 s
    * - ``model/murphi/slice_pipeline.m``
-     - one slice cycle by cycle: lookup, allocation, the forwarding and
-       re-qualification bypasses, FIFO, issue, fill writes and reference
-       release, with all of its tables
-     - 3,208,522
-     - 214 s
+     - one slice cycle by cycle: lookup, allocation, the forwarding bypass,
+       the result stage's hold on its slots, FIFO, issue, fill writes and
+       reference release, with all of its tables
+     - 3,866,678
+     - 194 s
 
 The models check ownership (a referenced slot holds the key of its requests, one
 live entry per key, one entry per key awaiting a fill, one open merge entry per
 key, and reference counts equal to the waiting requests), data (every return
 carries words that a fill wrote for its own brick, and none that L2 read before
 an invalidation that the request's lookup saw), order, and freedom from
-deadlock. Eleven protocol rules are each switched off once, and every such run
-fails with the expected error. These are the rules of ``messages.m``
+deadlock. Twelve protocol rules are each switched off once. Every such run
+fails with the expected error except that of ``VALID_AFTER_WRITE``, whose
+fault needs an entry that awaits a fill with no reference and no hold, and the
+result stage's hold leaves no such entry. These are the rules of ``messages.m``
 (``CLOSE_ON_INVALIDATE``, ``HOLD_SECOND_MISS``, ``FIRST_BEAT_COMPARE``,
 ``L2_DONE_BEFORE_RESET_END``) and of ``slice_pipeline.m``
-(``FORWARD_ALLOCATION``, ``SPARE_OWN_MATCHES``, ``REQUALIFY_MATCHES``,
-``STALE_STATE``, ``HOLD_SECOND_MISS``, ``RELEASE_AT_CROSSBAR``,
+(``FORWARD_ALLOCATION``, ``SPARE_OWN_MATCHES``, ``HOLD_MATCHES``,
+``HOLD_STALE``, ``STALE_STATE``, ``HOLD_SECOND_MISS``, ``RELEASE_AT_CROSSBAR``,
 ``VALID_AFTER_WRITE``). ``SPARE_OWN_MATCHES`` is the allocation rule under
 `Directory`_.
 
@@ -914,7 +916,7 @@ is padded.
 Return credits
 --------------
 
-A beat takes its credit at issue (edge 5) and is on the port at edge 9. The
+A beat takes its credit at issue (edge 4) and is on the port at edge 8. The
 receiver returns the credit, the slice registers ``ret_credit``, and the counter
 counts it one edge later, so a credit is away for 7 cycles when the receiver
 answers in the cycle in which it sees the beat, and 8 when it answers one cycle
@@ -930,46 +932,101 @@ Slice port budgets
 ------------------
 
 The cluster's budgets are counted from the mean clock arrival at the port
-registers, and those registers are inside the slices. The slice's budgets are
-derived from them and are its own, not locked. They hold in both modes, apart
-from the scan ports.
+registers, and those registers are inside the slices. Each slice's budgets
+are its own, not locked, and give the cluster's share of every path through a
+port group in the clusters that the slice goes into, so that a slice closed
+exactly to its budgets still meets timing in each of them. They hold in both
+modes, apart from the scan ports.
+
+The shares are read off the flat timing of both levels as for the grade (see
+`Slice budgets of the grade`_): ``flow/flat_budgets.tcl`` in ``func`` mode at
+SS on the flow's extracted parasitics, by ``make flat-budgets``,
+``flat-budgets-eco`` and ``flat-budgets-square``, and by ``make flat-lp``,
+``flat-spare``, ``flat-metal`` and ``flat-half`` with
+``FLAT_GOALS=flat-budgets``. They were read on the layouts of commit bd5ac37,
+the releases' layouts with the earlier, estimated budgets
+(``runs/budgets-1ghz.rst``). A budget covers the worst share over the 100
+worst paths of its group in each of the eight slices of every cluster of its
+set, rounded up to 5 ps. There are three sets: the frozen and the changed
+slice (``constraints/tc_slice_interface.sdc``), the low-power, spare and metal
+slices (the same file as the low-power patch leaves it), and the derivative's
+slice (the same file as its patch leaves it).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 54
+   :widths: 16 12 12 8 12 8 10 8
 
-   * - slice ports
-     - max delay
-     - derivation
-   * - ``req_*``, ``ret_*`` (north edge, in and out)
-     - 410 ps
-     - the cluster's 400 ps plus 10 ps for the straight drop of about 5 um
-       from the cluster pin to the slice pin
-   * - ``fill_*``, ``miss_ready``, ``rst_n`` (south edge, in)
+   * - group
+     - frozen, changed, square
+     - worst in
+     - budget
+     - low-power, spare, metal
+     - budget
+     - half-capacity
+     - budget
+   * - north inputs (``req_valid``, ``req_data``, ``ret_credit``)
+     - 553.2, 554.1, 551.1 ps
+     - changed, ``u_slice5``
+     - 555 ps
+     - 535.7, 522.6, 522.6 ps
+     - 540 ps
+     - 500.5 ps
+     - 505 ps
+   * - north outputs (``req_ready``, ``ret_valid``, ``ret_data``)
+     - 481.0, 482.2, 512.7 ps
+     - square, ``u_slice5``
+     - 515 ps
+     - 508.4, 506.3, 505.6 ps
+     - 510 ps
+     - 471.8 ps
+     - 475 ps
+   * - fill control (``fill_valid``, ``fill_sel``, ``fill_kind``)
+     - 442.2, 439.7, 412.6 ps
+     - frozen, ``u_slice0``
+     - 445 ps
+     - 503.7, 482.7, 479.5 ps
+     - 505 ps
+     - 455.7 ps
+     - 460 ps
+   * - fill payload (``fill_key``, ``fill_beat``, ``fill_data``)
+     - 661.4, 661.5, 650.4 ps
+     - changed, ``u_slice6``
+     - 665 ps
+     - 690.3, 666.7, 663.5 ps
+     - 695 ps
+     - 637.4 ps
+     - 640 ps
+   * - spine handshake (``miss_ready``, ``rst_n``)
+     - 472.4, 469.9, 369.4 ps
+     - frozen, ``u_slice4``
+     - 475 ps
+     - 473.0, 395.4, 392.2 ps
+     - 475 ps
+     - 417.6 ps
+     - 420 ps
+   * - miss request (``miss_valid``, ``miss_key``)
+     - 291.7, 294.1, 295.6 ps
+     - square, ``u_slice6``
      - 300 ps
-     - about 130 ps clock to output of the spine register at the slow corner
-       and about 150 ps for up to 120 um of wire with two repeaters, with 5%
-       derate
-   * - ``miss_valid``, ``miss_key`` (south edge, out)
-     - 150 ps
-     - about 70 ps for 30 um of wire with one repeater to the spine's skid
-       buffer, 35 ps for its input select and 25 ps of setup, with 5% derate
-   * - ``scan_*``
-     - 400 ps func, 4.0 ns shift
-     - as at the cluster ports
+     - 288.9, 321.8, 325.0 ps
+     - 325 ps
+     - 257.1 ps
+     - 260 ps
 
-The port buffers that the cluster later put on the north drops take more than
-10 ps, the HB2xp67 on the inputs most. Flat timing covers them, and the north
-inputs keep 99.7 ps of setup at SS (``runs/cluster-route-first.rst``). The
-1.1 GHz grade derives its slice budgets from the flat paths instead (see
-`Slice budgets of the grade`_).
+The scan ports have 400 ps in ``func``, as at the cluster ports, and 4.0 ns
+in shift, where every other port keeps its ``func`` budget. The slice keeps
+1,000 - 30 ps less the budget, so 305 ps from a fill payload pin to its
+register in the first set and 275 ps in the second. An input's share includes
+the slice's own wire from its pin to its first cell, so the input budgets are
+slightly conservative. The files of each set are the interface constraints
+above and the ``timing.port`` entries of the slices' sign-off configurations.
+The flat timing of every version (``make flat`` and its variants) times every
+path across the boundary again on that version's own layouts.
 
 Minimum delays are 0 ps on every slice port, as at the cluster. Hold across the
 slice boundary depends on how the spine's flops are clocked against the
 slice's, so it is checked in flat timing across both levels with the real clock
-arrivals, and not from the slice's budgets. The slice keeps
-1,000 - 410 - 30 = 560 ps from a north pin to its register, and 670 ps from a
-south pin.
+arrivals, and not from the slice's budgets.
 
 The cluster's L2 ports have 550 ps. The fill input register and the L2 request
 register stand under the L2 pins, so 1,000 - 550 - 30 = 420 ps covers the short
@@ -1064,7 +1121,7 @@ sign-off as an ECO on the frozen slice. In the ECO version a texel position
 outside its volume returns the volume's 16-bit border value instead of its
 in-range neighbour's texel. A new configuration packet sets the values, so no
 pins change. The outline, pins and macros stay fixed, at least 97% of
-instances stay in place, the hit still returns at edge 9, and the same limits
+instances stay in place, the hit still returns at edge 8, and the same limits
 hold in all eight contexts and flat. The outline was sized for the change (see
 `Slice outline`_).
 
@@ -1206,7 +1263,7 @@ data[23:8]. The slice holds eight 16-bit border registers, one per volume, and
 every one is 0 after reset. A packet during reset is ignored, as every fill
 beat is.
 
-A border packet applies to the footprints whose SRAM stage (edge 6) runs after
+A border packet applies to the footprints whose SRAM stage (edge 5) runs after
 the slice has registered the new value, which it does one edge after its fill
 port samples the packet. Every other footprint takes the old value. The value
 is taken per footprint, so the two beats of a split request can take different
@@ -1228,7 +1285,7 @@ Beside the SRAM read, the crossbar forms each position's border select from the
 range and wholly-outside flags and looks up the volume's border value, and
 registers both beside the bank registers. At the crossbar stage a 2:1 mux in
 front of the footprint register replaces the selected positions, one mux level
-on the stage's path, so the hit latency stays at 9 cycles. The packet decode and
+on the stage's path, so the hit still returns at edge 8. The packet decode and
 the border registers stand in a new module, ``tc_border``, next to
 ``tc_config_decode``, each volume's register behind its own clock gate.
 
@@ -1347,7 +1404,7 @@ and read the patched copy and the ECO's own netlists and layouts in
    * - merged, conflict (footprints per cycle)
      - 2.000, 1.000
      - 2.000, 1.000
-   * - hit latency (cycles), border run included
+   * - ``hit_latency_cycles``, border run included
      - 9
      - 9
    * - sign-off lock, design and bench
@@ -1416,7 +1473,7 @@ whose RTL tops are still ``tc_slice`` and ``tc_cluster``. The grade has the
 function of the changed design. Its RTL is the frozen RTL with
 ``eco/clamp_to_border.patch``, which make applies to the copy in
 ``build/eco/src``. The grade changes no RTL, so the pipeline, the hit at
-edge 9 and the credit loop are those of the changed design.
+edge 8 and the credit loop are those of the changed design.
 
 The grade is a drop-in for release 1.0's changed version, so a chip can
 take it in that version's place without moving anything.
@@ -1549,16 +1606,10 @@ um, they leave 0.37%. The first layouts are described in
 Slice budgets of the grade
 --------------------------
 
-At 1.0 GHz the slice's budgets were estimated (see `Slice port budgets`_).
-Two of the estimates fell short of the cluster's side of the path. The north
-budget took the cluster's 400 ps and 10 ps of wire, and left out the
-cluster's port cells. The miss outputs' 150 ps assumed a flop with 25 ps of
-setup, while the skid registers and clock gates behind those pins are clocked
-early and the gates need about 75 ps of setup. At 1.0 GHz the slice's margin
-hid both, but a slice closed exactly to its budgets at 909 ps would fail at
-the cluster.
+The grade derives its slice budgets from the flat paths of the clusters, as
+the 1.0 GHz slices do (see `Slice port budgets`_).
 
-The grade therefore derives each port group's budget from the flat timing of
+It derives each port group's budget from the flat timing of
 release 1.0's changed version at 1.0 GHz (``make flat-budgets-eco``, script
 ``flow/flat_budgets.tcl``, ``func`` mode at SS on the flow's extracted
 parasitics, report ``build/flat-eco/budgets.txt``). For every path through
@@ -1595,14 +1646,14 @@ budget is 295 ps at 909 ps too, and the slice keeps 909 - 30 - 295 = 584 ps.
 
    * - group
      - slice ports
-     - 1.0 GHz budget
+     - 1.0 GHz budget of the frozen and changed slice
      - cluster's share at 1.0 GHz
      - worst in
      - budget
      - slice's share at 909 ps
    * - north inputs
      - ``req_valid``, ``req_data``, ``ret_credit``
-     - 410 ps
+     - 555 ps
      - 554.1 ps, of which 400 ps outside and 154.1 ps in the cluster's port
        band (the HB2xp67 port cell, its wire and the late derate on the clock
        that the cluster's budget counts from)
@@ -1611,7 +1662,7 @@ budget is 295 ps at 909 ps too, and the slice keeps 909 - 30 - 295 = 584 ps.
      - 359 ps
    * - north outputs
      - ``req_ready``, ``ret_valid``, ``ret_data``
-     - 410 ps
+     - 515 ps
      - 482.2 ps, of which 400 ps outside and 82.2 ps for the ``BUFx2`` port
        cell, its wire and the early derate on the reference clock
      - ``u_slice1``
@@ -1619,14 +1670,14 @@ budget is 295 ps at 909 ps too, and the slice keeps 909 - 30 - 295 = 584 ps.
      - 429 ps
    * - fill control
      - ``fill_valid``, ``fill_sel``, ``fill_kind``
-     - 300 ps
+     - 445 ps
      - 439.7 ps
      - ``u_slice0``
      - 440 ps
      - 439 ps
    * - fill payload
      - ``fill_key``, ``fill_beat``, ``fill_data``
-     - 300 ps
+     - 665 ps
      - 661.5 ps, from the broadcast's stage 0 at the east end to slice 6
        through four repeaters
      - ``u_slice6``
@@ -1634,14 +1685,14 @@ budget is 295 ps at 909 ps too, and the slice keeps 909 - 30 - 295 = 584 ps.
      - 214 ps
    * - spine handshake
      - ``miss_ready``, ``rst_n``
-     - 300 ps
+     - 475 ps
      - 469.9 ps
      - ``u_slice4``
      - 470 ps
      - 409 ps
    * - miss request
      - ``miss_valid``, ``miss_key``
-     - 150 ps
+     - 300 ps
      - 294.1 ps, into a skid register clocked early
      - ``u_slice7``
      - 295 ps
@@ -1920,83 +1971,17 @@ and the slice ends on M6 take the rest (``runs/square-layout.rst``).
 Budgets of the square
 ---------------------
 
-The slice is not rebuilt, so its 1.0 GHz budgets stand (see `Slice port
-budgets`_). The square's own sign-off times every path into and out of a
-slice through the slice's timing view, and flat timing with the changed
-slice in all eight places, four of them mirrored, times both shares together
-(``make flat-square``). A share of a path can exceed the slice's budget and
-the path still meet timing, because the slice's own part of it is short.
-
-The table gives the square's largest cluster share in each port group, from
-its flat timing (``make flat-budgets-square``, script
-``flow/flat_budgets.tcl``, ``func`` at SS on the flow's extracted
-parasitics, report ``build/flat-square/budgets.txt``, run 6 of
-``runs/square-layout.rst``). Shares count from each slice's mean register
-clock arrival (362.9 to 364.2 ps), as in the grade's derivation, and each
-excess is covered by the named flat path, whose slack is given.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 8 9 9 44 8
-
-   * - group
-     - slice's budget
-     - square's share
-     - excess
-     - flat path with the largest share
-     - its slack
-   * - north inputs
-     - 410 ps
-     - 551.1 ps
-     - 141.1 ps
-     - ``req_data[70]`` through its HB2xp67 port cell to
-       ``u_slice0/u_req_port.skid_data[70]``
-     - +206.1 ps
-   * - north outputs
-     - 410 ps
-     - 512.7 ps
-     - 102.7 ps
-     - ``u_slice5/u_ret_port.ret_valid[1]`` through its HB1xp67 port cell
-       to ``ret_valid[11]``
-     - +242.0 ps
-   * - fill control
-     - 300 ps
-     - 412.6 ps
-     - 112.6 ps
-     - ``u_stage1.out_select[4]`` to ``u_slice4/u_fill_input.beat_valid``
-     - +354.3 ps
-   * - fill payload
-     - 300 ps
-     - 650.4 ps
-     - 350.4 ps
-     - ``u_stage1.out_data[24]`` through four repeaters to
-       ``u_slice4/u_fill_input.beat_data[24]``
-     - +195.7 ps
-   * - spine handshake
-     - 300 ps
-     - 369.4 ps
-     - 69.4 ps
-     - ``gen_skid[6].u_miss_skid.spare_valid_q`` to the enable of
-       ``u_slice6/u_miss_port``'s clock gate
-     - +439.2 ps
-   * - miss request
-     - 150 ps
-     - 295.6 ps
-     - 145.6 ps
-     - ``u_slice6/u_miss_port.miss_key[25]`` to
-       ``gen_skid[6].u_miss_skid.out_data_q[25]``
-     - +523.4 ps
-
-The north shares hold the cluster's 400 ps outside the die and the port
-cells in the bands. The fill payload's share is the stage register in the
-channel and four repeaters of about 95 ps each, which the layout put on the
-stage's output where it fans out to its two slices and to the next stage,
-101.952 um to the west.
-
-The strip's changed version shows the same pattern: its fill payload takes
-661.5 ps of its flat path against the slice's 300 ps (``make
-flat-budgets-eco``). ``integration.rst`` states what this means for a chip
-that takes either cluster.
+The square takes the changed slice, whose 1.0 GHz budgets cover the square's
+shares with the strip's (see `Slice port budgets`_). The square's largest
+share sets two of them, 512.7 ps on the north outputs
+(``u_slice5/u_ret_port.ret_valid[1]`` through its HB1xp67 port cell to
+``ret_valid[11]``) and 295.6 ps on the miss request (``u_slice6``'s
+``miss_key[25]`` to ``gen_skid[6].u_miss_skid.out_data_q[25]``), because the
+square's slices sit closer to its ports and the spine's skids take their
+clock earlier. The square's own sign-off times every path into and out of a
+slice through the slice's timing view, and flat timing with the changed slice
+in all eight places, four of them mirrored, times both shares together
+(``make flat-square``).
 
 Targets and checks of the square
 --------------------------------
@@ -2232,8 +2217,8 @@ The gate's enable is the registered ``sram_enable`` that already drives the
 macro's ``ce_in``, so the macro takes an edge exactly when it is enabled. The
 write data registers feed only the macros' ``wd_in``, which a macro reads
 only with ``we_in``, and the write data now holds its last beat instead of
-following the fill bus. No port changes in any cycle, and hit latency stays 9
-cycles. The scheduler's 64 address and 16 strobe registers, the other flops
+following the fill bus. No port changes in any cycle, and the hit still returns
+at edge 8. The scheduler's 64 address and 16 strobe registers, the other flops
 without a gate, were left as they are: the address must follow the read or
 fill in every enabled cycle, and the whole scheduler's registers take 0.24
 mW.
@@ -2632,8 +2617,8 @@ applies to the requests whose issue decision comes after the slice has
 registered the packet, one edge after its fill port samples it. Software
 writes it only while the slice has no requests in flight, and
 ``interface.rst`` lists the outcome of requests in flight as free. No pin
-changes, and a hit still returns at edge 9. When it is split, its sample 0
-leaves at edge 9 and its sample 1 at edge 10. The merged workload gives 1.0
+changes, and a hit still returns at edge 8. When it is split, its sample 0
+leaves at edge 8 and its sample 1 at edge 9. The merged workload gives 1.0
 footprints per cycle while the control is set.
 
 .. list-table::
@@ -2678,7 +2663,8 @@ M1 of the design review). The patch's bench part does the following:
 - A new slice run, ``+test=share``, works in phases (finding M5). A clearing
   packet with every other data bit set and a setting one with every other
   bit clear are each followed by a hit on an idle slice, which must leave as
-  2'b11 at edge 9 and then as 2'b01 at edge 9 and 2'b10 at edge 10. The merged
+  2'b11 at edge 8 and then as 2'b01 at edge 8 and 2'b10 at edge 9 (the run
+  counts from the cycle before the acceptance, so its log reads 9 and 10). The merged
   stream with the control set must give exactly 1,000 footprints in 1,000
   beats over 1,000 cycles, printed as the figure
   ``share_off_footprints_per_cycle``, which no goal reads. In mixed
@@ -2719,11 +2705,11 @@ netlists and layouts are not part of this table.
      - result
    * - ``make metal-sim``, slice
      - 12 of 12 runs pass in 3.2 s; merged 2.000, conflict 1.000 and, with
-       the control set, 1.000 footprints per cycle; hit latency 9 cycles;
+       the control set, 1.000 footprints per cycle; ``hit_latency_cycles`` 9;
        workload 13,762 cycles as in the low-power version
    * - ``make metal-sim``, cluster
-     - 9 of 9 runs pass in 39.9 s; merged 2.000, conflict 1.000; hit latency
-       9 cycles; workload 10,583 cycles as in the low-power version
+     - 9 of 9 runs pass in 39.9 s; merged 2.000, conflict 1.000;
+       ``hit_latency_cycles`` 9; workload 10,583 cycles as in the low-power version
    * - ``make metal-mutants``
      - 11 of 11 mutants caught
    * - ``make metal-cluster-bad``
@@ -2809,13 +2795,12 @@ pair at (8.0, 8.0, 8.0) and (24.0, 24.0, 24.0) in volume 0. If pass 2's hits
 take their references at once, pass 1 allocates slots 4 to 7 and waits for
 ever for the slots that pass 2 holds. If they don't, pass 1 evicts sample 1's
 bricks, and pass 2 writes its FIFO entry from stale hits and returns the wrong
-texels, because re-qualification drops a match only on an entry that has
-turned stale or invalid, and a reallocated entry is live again. The protocol
-model, whose result stage also drops a match on an entry allocated for
-another key, shows the same fault as a deadlock, or as a brick allocated
-twice when pass 2 keeps a miss that pass 1 has since allocated
-(``model/murphi/README.rst``). So the absent sample's compare results are
-dropped at the split, and
+texels, because the result stage keeps its registered matches and does not
+check them again. The protocol model shows the deadlock, the wrong texels as
+pass 2 reaching the result stage with a match on a slot that pass 1 has given
+to another brick, and a brick allocated twice when pass 2 keeps a miss that
+pass 1 has since allocated (``model/murphi/README.rst``). So the absent
+sample's compare results are dropped at the split, and
 the slots that the waiting request may not evict are those that its present,
 in-range positions have matched.
 
@@ -2824,7 +2809,7 @@ Latency and throughput
 
 A split needs at least 9 distinct bricks against 8 slots, so a split pair
 always misses at least one brick and always conflicts in some bank (finding
-H3). The 12-cycle limit on the hit latency, with a hit at edge 9, and the
+H3). The 12-cycle limit on the hit latency, with a hit at edge 8, and the
 throughput of 2.0 footprints per cycle merged and 1.0 with conflicts are
 therefore stated for working sets of at most 8 bricks, in which no split can
 occur. The split's cost is at least one fill of 32 beats, one extra cycle in
