@@ -48,21 +48,21 @@ tc_cluster_fast,synth_cells,8185
 tc_cluster_fast,timed_endpoints,25272
 tc_cluster_fast,wire_length_um,380809
 tc_cluster_half,bench_conflict_footprints_per_cycle,1
-tc_cluster_half,bench_cycles,14831
+tc_cluster_half,bench_cycles,13564
 tc_cluster_half,bench_hit_latency_cycles,9
 tc_cluster_half,bench_merged_footprints_per_cycle,2
-tc_cluster_half,cell_area_um2,2413.92
+tc_cluster_half,cell_area_um2,2406.22
 tc_cluster_half,core_area_um2,122926
 tc_cluster_half,die_area_um2,124865
 tc_cluster_half,excepted_endpoints,0
 tc_cluster_half,exceptions,2
-tc_cluster_half,hold_slack_ns,0.018649
+tc_cluster_half,hold_slack_ns,0.013296
 tc_cluster_half,period_ns,1
 tc_cluster_half,power_mw,218.324
-tc_cluster_half,setup_slack_ns,0.060384
-tc_cluster_half,synth_cells,8046
+tc_cluster_half,setup_slack_ns,0.067547
+tc_cluster_half,synth_cells,7997
 tc_cluster_half,timed_endpoints,25324
-tc_cluster_half,wire_length_um,340334
+tc_cluster_half,wire_length_um,339625
 tc_cluster_lp,bench_conflict_footprints_per_cycle,1
 tc_cluster_lp,bench_cycles,12239
 tc_cluster_lp,bench_hit_latency_cycles,9
@@ -180,18 +180,18 @@ tc_slice_half,bench_cycles,15006
 tc_slice_half,bench_hit_latency_cycles,9
 tc_slice_half,bench_merged_footprints_per_cycle,2
 tc_slice_half,bench_share_off_footprints_per_cycle,1
-tc_slice_half,cell_area_um2,4268.08
+tc_slice_half,cell_area_um2,4266.08
 tc_slice_half,core_area_um2,11047.4
 tc_slice_half,die_area_um2,11529.8
 tc_slice_half,excepted_endpoints,0
 tc_slice_half,exceptions,2
-tc_slice_half,hold_slack_ns,0.009929
+tc_slice_half,hold_slack_ns,0.009217
 tc_slice_half,period_ns,1
-tc_slice_half,power_mw,25.5043
-tc_slice_half,setup_slack_ns,0.048476
-tc_slice_half,synth_cells,20476
+tc_slice_half,power_mw,25.5536
+tc_slice_half,setup_slack_ns,0.066462
+tc_slice_half,synth_cells,20478
 tc_slice_half,timed_endpoints,29918
-tc_slice_half,wire_length_um,215208
+tc_slice_half,wire_length_um,210172
 tc_slice_lp,bench_conflict_footprints_per_cycle,1
 tc_slice_lp,bench_cycles,14532
 tc_slice_lp,bench_hit_latency_cycles,9
