@@ -10,9 +10,10 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Threads of the sign-off command's function checks. Its bench builds compile
-# with at most four jobs, and the cluster's function checks took 844 s at -j 3,
-# 681 s at -j 4 and 678 s at -j 8.
-cluster_function=4
+# with at most four jobs. The cluster's function checks take 1,050 s at -j 4
+# beside the rest of CI; at -j 3 the whole schedule ends earlier, because the
+# thread they leave lets a bench build run beside the layouts.
+cluster_function=3
 slice_function=3
 benches=2
 
@@ -24,13 +25,16 @@ function_check() {
 
 # Steps by priority. The builds of the slice and of the patched sources that
 # several steps read come first, so that no two steps build one target. Two
-# layout steps do not fit in 15 threads together, so they run one at a time,
-# the longest first, beside the function checks.
+# layout steps do not fit in 15 threads together, so they run one at a time
+# beside the function checks. The cluster's function checks and the
+# derivative's benches, the longest steps (1,050 s and 934 s on a fresh clone
+# without load, most of the benches' time in compiling), start at once.
 step tools 1 "" $make tools-check
 step sources 1 "" $make eco-src lp-src metal-src half-src
 step slice-place $layout "" $make tc_slice-place NUM_THREADS=$layout
-step slice-views $layout slice-place $make tc_slice-final tc_slice-views NUM_THREADS=$layout
 function_check cluster-function tc_cluster lock,design,bench,coverage,mutants $cluster_function ""
+step half-benches $benches sources $make half-sim SIM_JOBS=$benches
+step slice-views $layout slice-place $make tc_slice-final tc_slice-views NUM_THREADS=$layout
 step square-flow $layout slice-views,sources $make tc_cluster_square-ci NUM_THREADS=$layout
 step slice-fast-flow $layout slice-place,sources $make tc_slice_fast-ci NUM_THREADS=$layout
 step slice-lp-flow $layout slice-place,sources $make tc_slice_lp-ci NUM_THREADS=$layout
@@ -39,10 +43,9 @@ step slice-half-flow $layout sources $make tc_slice_half-ci NUM_THREADS=$layout
 step slice-flow $layout slice-place $make tc_slice-ci NUM_THREADS=$layout
 step cluster-flow $layout slice-views $make tc_cluster-ci NUM_THREADS=$layout
 function_check slice-function tc_slice lock,design,bench,coverage,mutants $slice_function ""
-step benches $benches "" $make sim SIM_JOBS=$benches
-step lp-benches $benches sources $make lp-sim SIM_JOBS=$benches
 step metal-benches $benches sources $make metal-sim SIM_JOBS=$benches
-step half-benches $benches sources $make half-sim SIM_JOBS=$benches
+step lp-benches $benches sources $make lp-sim SIM_JOBS=$benches
+step benches $benches "" $make sim SIM_JOBS=$benches
 function_check cluster-eco-function tc_cluster_eco lock,design,bench $benches sources
 function_check cluster-fast-function tc_cluster_fast lock,design,bench $benches sources
 function_check cluster-lp-function tc_cluster_lp lock,design,bench $benches sources
