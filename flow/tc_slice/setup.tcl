@@ -78,9 +78,13 @@ set repair_corners {SS FF}
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_ready_cells {^(BUF|INV|HB|SDFH|fakeram)}
 set always_buffered_ports {}
-set keep_port_cells 0
-# whether a port that hold repair leaves at a register gets a port buffer
-set buffer_bare_ports 0
+# Port buffers are kept from later repair, and a port that hold repair leaves
+# at a register gets one. With the 1.0 GHz budgets derived from the clusters,
+# setup repair took out fill_valid's, and hold repair left 11 fill_data ports
+# of the low-power slice without a hold cell, which sign-off's port check
+# fails.
+set keep_port_cells 1
+set buffer_bare_ports 1
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 # options of setup repair after the tree, such as a margin
