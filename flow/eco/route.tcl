@@ -772,7 +772,11 @@ dict for {chain count} $gained {
   if {[$db findMaster $master] eq "NULL"} {
     fail "eco: no $master to replace $frozen_master"
   }
+  # The slice keeps its port cells dont_touch, which bars the swap itself
+  set kept [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   $driver swapMaster [$db findMaster $master]
+  $driver setDoNotTouch $kept
   foreach iterm [$driver getITerms] { touch [$iterm getNet] }
   puts "eco: chain $chain gains $count flops, its scan_out driver becomes $master"
 }
