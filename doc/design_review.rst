@@ -501,7 +501,10 @@ Spare version and its metal-only change
 The plan's section on spare cells and the metal-only change was reviewed
 once, by counting the change's gates and nets and by working the locked
 benches' packets, the router's behaviour and the slack of the share path
-through it (rows M1 to M7).
+through it (rows M1 to M7). The metal version is now laid out afresh from its
+patched RTL, and the metal-only stage that the rows on the change's cells,
+nets and layers cover runs at commit bd5ac37; the rows on the function and
+the benches still hold as written.
 
 .. list-table::
    :header-rows: 1

@@ -565,20 +565,35 @@ and scan chains are built again, with the spare flops in the chains (at most
 1,309 flops a slice chain and 1,625 in the spine).
 
 The metal version adds the read-sharing control (configuration opcode 4'h4,
-``doc/interface.rst``) in the spares of the routed spare slice, and changes
-only the slice's masks of V1 to V4 and M2 to M5. The cluster's top layout is
-the spare cluster's, with the metal slice in all eight places, so the chip
-sees the same cluster pins, abstract and grid. The slice's and the cluster's
-timing views are written again from the metal slice, and differ from the
-spare version's by a few picoseconds inside the slice. A driver that leaves
-opcode 4'h4 alone, or writes data[8] as 0, sees the spare version's function.
+``doc/interface.rst``). It was first drawn in the spares of the routed spare
+slice; since release 1.5 both of its levels are placed and routed afresh from
+its patched RTL with the spare version's islands and settings, so its layouts
+and views are its own, with the spare version's outline, pins and slice
+places. A driver that leaves opcode 4'h4 alone, or writes data[8] as 0, sees
+the spare version's function.
+
+The half-capacity derivative
+============================
+
+The derivative (``tc_slice_half``, ``tc_cluster_half``) has the metal
+version's function with half the texture cache: each slice has eight
+``fakeram7_128x64`` banks and an eight-slot directory, and a pair of samples
+that needs more than eight bricks is split at the directory into two passes
+(``doc/interface.rst``, Returns). Its ports, port budgets, clock, modes and
+scan chains are the other versions', but it is not a drop-in for them: the
+cluster is a strip of 704.754 x 177.176 um (3.98:1) with slices of 78.354 x
+147.150 um, channels of 9.774 um and its own pin places, so a chip floorplans
+it on its own abstract (``build/handoff/half/tc_cluster``). Its slice budgets
+are derived from its own cluster's flat paths (the specification's "Slice
+port budgets"), and its figures are in the README's targets table.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels in both versions, in the
-1.1 GHz grade and in the low-power, spare and metal versions, and those of
-the square cluster. The frozen ones go to
+1.1 GHz grade, in the low-power, spare and metal versions and in the
+half-capacity derivative (``build/handoff/half/LEVEL``), and those of the
+square cluster. The frozen ones go to
 ``build/handoff/tc_slice`` and ``build/handoff/tc_cluster``, those after the
 change to ``build/handoff/eco/tc_slice`` and ``build/handoff/eco/tc_cluster``,
 those of the grade to ``build/handoff/fast/tc_slice`` and
@@ -594,9 +609,10 @@ build one folder.
 Release 1.0 is commit b1acf37: its views are the ones that ``make handoff``
 builds from that commit, and ``make signoff`` builds them on the way to the
 sign-off runs of both levels and both versions
-(``runs/make-signoff-release.rst``). Release 1.3, commit 4bd83f1, builds the views of
-all five versions the same way, the low-power version's among them
-(``runs/make-signoff-release13.rst``).
+(``runs/make-signoff-release.rst``). Release 1.5, commit 433be0a, builds the
+views of all eight versions the same way, on the layouts with the
+directory's hold and the derived slice budgets
+(``runs/make-signoff-release15.rst``).
 
 .. list-table::
    :header-rows: 1

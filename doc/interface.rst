@@ -493,8 +493,9 @@ free order means that a testbench must accept every outcome listed.
        earlier one
    * - an invalidate packet and a pending fill of that volume
      - the entry turns stale, the fill completes and serves only the requests
-       that already referenced it; a new request on the brick waits until the
-       stale entry's last beat, then misses again
+       that already referenced it and the request waiting at the directory
+       that holds it; a new request on the brick waits until the stale
+       entry's last beat, then misses again
      - nothing
    * - an invalidate packet and a request that waits at the directory for
        slots

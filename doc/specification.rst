@@ -1059,7 +1059,10 @@ bad input made with ``tests/cases/`` (``make checks-bad`` and
 ``make flat-bad``): a netlist with the scan inputs of two flops in different
 chains swapped, a scheduler register left without reset, the slice's parasitics
 at 1.5 times, the wire of slice 7's clock leaf at 40 times, and a slice of SLVT
-cells alone.
+cells alone. The results below, and those in each later version's own
+section, are of the release that brought the check or the version in
+(release 1.0 here); the README's targets table gives every version's figures
+of release 1.5 (``runs/make-signoff-release15.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1088,7 +1091,8 @@ cells alone.
        worst hold +9.7 ps (``func`` at FF).
    * - flat clock (``make flat``)
      - clock arrivals from the ``clk`` port at every register and SRAM clock
-       pin
+       pin, on the parasitics of both levels' sign-off runs (release 1.0 read
+       the flow's)
      - insertion delay 513.0 ps at SS (limit 600 ps), skew 58.9 ps at SS and
        41.3 ps at FF over 62,993 registers (limit 100 ps)
    * - cells and final floorplan (``make flat``)
@@ -2598,9 +2602,14 @@ Read-sharing control
 ====================
 
 A driver that can turn read sharing off can isolate a fault in the conflict
-scheduler and compare results with sharing on and off. The control is the
-first metal-only change on the spare version, and its levels are
-``tc_slice_metal`` and ``tc_cluster_metal``. Its RTL and bench changes are
+scheduler and compare results with sharing on and off. The control was made
+as a metal-only change on the spare version, and its levels are
+``tc_slice_metal`` and ``tc_cluster_metal``. Since the directory's hold
+rebuilt every version, the metal version is placed and routed afresh from its
+patched RTL with the spare version's islands and settings at both levels
+(``flow/metal_cluster.mk``, ``runs/relayout-mend.rst``); the metal-only stage
+that drew the control in the routed spare slice's spares
+(``flow/metal_layout.mk``) runs at commit bd5ac37. Its RTL and bench changes are
 ``eco/share_off.patch``, which make applies after the clamp-to-border and
 low-power patches to a copy in ``build/metal/src`` (``make metal-src``), and
 which must apply without offset or fuzz as the other two must.
@@ -2640,7 +2649,7 @@ footprints per cycle while the control is set.
      - ``share_off`` from the decoder to the scheduler
 
 Unlike the decoder's other registers, ``share_off`` has no clock gate, so
-that the spare cells can build it: a compare of the packet's kind and opcode,
+that the spare cells could build it: a compare of the packet's kind and opcode,
 a hold multiplexer and the synchronous reset in front of one spare flop, and
 one gate on the merge condition. Bit 8 already enters the decoder as bit 0 of
 a volume's x size.
@@ -2708,8 +2717,9 @@ netlists and layouts are not part of this table.
        the control set, 1.000 footprints per cycle; ``hit_latency_cycles`` 9;
        workload 13,762 cycles as in the low-power version
    * - ``make metal-sim``, cluster
-     - 9 of 9 runs pass in 39.9 s; merged 2.000, conflict 1.000;
-       ``hit_latency_cycles`` 9; workload 10,583 cycles as in the low-power version
+     - 10 of 10 runs pass, the wait run among them (``runs/directory-wait.rst``);
+       merged 2.000, conflict 1.000; ``hit_latency_cycles`` 9; workload
+       9,814 cycles
    * - ``make metal-mutants``
      - 11 of 11 mutants caught
    * - ``make metal-cluster-bad``

@@ -15,10 +15,11 @@ extraction or, in a sign-off row, by sign-off's. (1) Gcell edges over the
 adjusted capacity after the incremental routes, none of them short of
 tracks.
 
-The RTL is frozen at commit a73abcd, its last change (``FIFO_DEPTH`` 8),
-after the routed runs and the whole sign-off run of the slice called for no
-further change. From here an RTL change needs a reason from a report, a
-review or a failing test, and a record here.
+The RTL was frozen at commit a73abcd (``FIFO_DEPTH`` 8) for release 1.0. It
+changed once since, at commit 332ed8b: the directory's hold on the slots of
+the request that waits for them, after the cluster's wait run showed that
+request starving (`directory-wait`_). An RTL change needs a reason from a
+report, a review or a failing test, and a record here.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +588,7 @@ review or a failing test, and a record here.
 .. _half-layout: half-layout.rst
 .. _half-cluster-layout: half-cluster-layout.rst
 .. _make-signoff-release14: make-signoff-release14.rst
+.. _directory-wait: directory-wait.rst
+.. _budgets-1ghz: budgets-1ghz.rst
+.. _relayout-mend: relayout-mend.rst
+.. _make-signoff-release15: make-signoff-release15.rst

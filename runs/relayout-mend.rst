@@ -65,6 +65,34 @@ the spare layout (masks, moved cells, the top layout's byte comparison). The
 metal-only stage (``flow/metal_layout.mk``, ``flow/tc_slice_metal/``) stays
 in the tree outside the build and runs at commit bd5ac37.
 
+Port buffers
+------------
+
+The first ``make signoff`` of the new layouts (a fresh clone of commit
+04be69d, stopped after 27 minutes) failed the frozen slice's whole run on
+sign-off's port check, and ``--only electrical`` on the other slices of that
+build showed the same fault in three more:
+
+::
+
+  tc_slice       fail port_buffers: 1 ports meet logic with no buffer or pad between: fill_valid
+  tc_slice_eco   fail port_buffers: 1 ports meet logic with no buffer or pad between: fill_valid
+  tc_slice_fast  fail port_buffers: 3 ports meet logic with no buffer or pad between: fill_sel, fill_valid, miss_ready
+  tc_slice_lp    fail port_buffers: 11 ports meet logic with no buffer or pad between: fill_data[44], fill_data[45], ...
+
+With the derived budgets the fill control has 525 ps inside the frozen slice
+instead of 670, and setup repair took out the port buffers of the control
+inputs, as it had taken out ``miss_ready``'s in the low-power slice's first
+whole run. In the low-power slice hold repair left 11 fill_data ports at
+their registers without a hold cell. The spare, metal and half-capacity
+slices passed, because the spare version's settings keep every port buffer
+(``keep_port_cells``) and buffer a port that hold repair leaves bare
+(``buffer_bare_ports``). Both settings now hold for every slice
+(``flow/tc_slice/setup.tcl``). Rebuilt in the scratch clone, the frozen
+slice added 4 port buffers at bare fill_data ports and the low-power slice
+17, and both passed ``electrical`` and ``slack``: setup +80.2 and +59.7 ps,
+hold +6.2 and +12.2 ps.
+
 Slice timing on the new layouts
 -------------------------------
 
