@@ -36,12 +36,13 @@ $(TC_SLICE_ECO_BUILD)/synth.v: $(TC_SLICE_ECO_BUILD)/synth.stamp
 	  RTL_FILES="$(TC_SLICE_ECO_RTL)" $(call timed,$(TC_SLICE_ECO_BUILD)/synth,$(call SYNTHESIZE,$(TC_SLICE_ECO_BUILD)))
 
 # The netlist change, checked against the share of frozen cells it may
-# remove. The routed netlist (route.v beside the start) tells which
-# synthesized cells repair kept.
+# remove. The routed netlist (route.v beside the start), with the clock
+# tree's cells, tells which synthesized nets repair kept.
 $(TC_SLICE_ECO_BUILD)/change.txt: $(TC_SLICE_BUILD)/synth.v $(TC_SLICE_ECO_START) $(TC_SLICE_ECO_BUILD)/synth.v \
   flow/eco/netlist_diff.py tests/scan_chains.py
 	python3 flow/eco/netlist_diff.py --frozen $(TC_SLICE_BUILD)/synth.v --routed $(TC_SLICE_BUILD)/route.v \
-	  --eco $(TC_SLICE_ECO_BUILD)/synth.v --lib $(TC_SLICE_LIBS) --output $@ --report $(TC_SLICE_ECO_BUILD)/change.report.txt
+	  --eco $(TC_SLICE_ECO_BUILD)/synth.v --lib $(TC_SLICE_LIBS) $(call asap7_cell_libs,$(TC_SLICE_CLOCK_VT)) \
+	  --output $@ --report $(TC_SLICE_ECO_BUILD)/change.report.txt
 
 # the change on the routed slice, which the stage reads as frozen.odb
 $(TC_SLICE_ECO_BUILD)/route.stamp: $(TC_SLICE_ECO_START) $(TC_SLICE_ECO_BUILD)/change.txt FORCE

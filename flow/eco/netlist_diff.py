@@ -229,6 +229,9 @@ class Netlist:
             raise ChangeError(f"{path}: {len(self.module.assigns)} assignments, none expected")
         for master, name, pins in self.module.instances:
             cell = cells.get(master)
+            if cell is None and not pins:
+                # a tap or fill cell of a layout, which reads and drives no net
+                continue
             if cell is None:
                 raise ChangeError(f"{path}: no library view of {master} ({name})")
             self.instances[name] = (master, pins)
@@ -374,6 +377,7 @@ class Change:
     def __init__(self, frozen, eco, routed, proofs):
         self.frozen = frozen
         self.eco = eco
+        self.routed = routed
         self.proofs = proofs
         self.pending = set()
         self.records = []
@@ -382,18 +386,26 @@ class Change:
         self.reconnected = []
         self.used = set()
         # Every frozen net by its function, the first of a kind standing for
-        # its buffered copies. Only nets whose driver the routed layout still
-        # holds are used, since repair took some cells out. Constants stay
+        # its buffered copies. Only nets that the routed layout still computes
+        # under their names are used, since repair took cells out and moved
+        # others onto new nets. Constants stay
         # out too: the routed slice keeps no tie cell for every one, so a new
         # reader gets a tie cell of its own.
         constants = {frozen.table.get(Netlist.key(value, frozenset())) for value in (0, PATTERN_MASK)}
         self.by_signature = {}
         for bit, driver in frozen.driver.items():
-            if driver[0] == "cell" and driver[1] not in routed:
+            if driver[0] == "cell" and not self.kept(bit):
                 continue
             signature = frozen.signature(bit)
             if signature not in constants:
                 self.by_signature.setdefault(signature, bit)
+
+    def kept(self, bit):
+        """Whether the routed layout still has a frozen net under its name and
+        computing the same. Repair can keep a cell's name and move its input to
+        an inverted copy of the old one, so a name alone does not tell."""
+        driver = self.routed.driver.get(bit)
+        return driver is not None and driver[0] == "cell" and self.routed.signature(bit) == self.frozen.signature(bit)
 
     def equal(self, eco_bit, frozen_bit):
         """Whether two nets compute the same: equal values under the patterns,
@@ -426,12 +438,13 @@ class Change:
         return ["new", self.new_nets[bit]]
 
     def frozen_reference(self, bit):
-        driver = self.frozen.driver[bit]
+        # the routed layout's driver of the net, which repair may have renamed
+        driver = self.routed.driver[bit]
         if driver[0] == "port":
             return ["port", net_name(bit)]
         _, name, pin, position = driver
-        master, pins = self.frozen.instances[name]
-        return ["frozen", name, pin_name(self.frozen, master, pin, position, len(pins[pin])), net_name(bit)]
+        master, pins = self.routed.instances[name]
+        return ["frozen", name, pin_name(self.routed, master, pin, position, len(pins[pin])), net_name(bit)]
 
     def add_cell(self, name):
         if name in self.added:
@@ -596,8 +609,7 @@ def main():
         table = {}
         frozen = Netlist(arguments.frozen, cells, table)
         eco = Netlist(arguments.eco, cells, table)
-        routed = {name for module in read_modules([arguments.routed]).values()
-                  for _, name, _ in module.instances}
+        routed = Netlist(arguments.routed, cells, table)
         # Pairs that the patterns cannot tell apart but whose cells differ go
         # to the solver, and the change is drawn again with its answers, until
         # no new pair comes up
