@@ -278,7 +278,7 @@ Second review
      - the grade's flat timing (``make flat-fast``, recorded in
        ``runs/fast-signoff.rst``), and each 1.0 GHz version's slice sign-off
        with the derived budgets and flat timing in ``make signoff``
-       (``runs/make-signoff-release15.rst``)
+       (``runs/make-signoff-relayout.rst``)
    * - G2
      - A pipeline stage added after issue breaks throughput. The credit is
        taken at edge 4 and the beat reaches the port at edge 8, so a stage
@@ -308,7 +308,7 @@ Second review
      - the grade's flat timing (``make flat-fast``, recorded in
        ``runs/fast-signoff.rst``), and each 1.0 GHz version's slice sign-off
        with the derived budgets and flat timing in ``make signoff``
-       (``runs/make-signoff-release15.rst``)
+       (``runs/make-signoff-relayout.rst``)
 
 Square derivative
 =================

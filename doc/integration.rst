@@ -72,14 +72,20 @@ Clock and reset
 ``clk`` comes from the GPU's clock spine at the southwest corner and is the
 only clock. L2 and the texture units must be synchronous to it. The block's
 insertion delay from its ``clk`` pin is at most 600 ps at the slow corner, and
-its skew at most 100 ps. Flat timing (``make flat``) of the frozen layouts,
-the slice of commit 6ec7c5f and the cluster of commit d982fa6, gave an
-insertion delay of 513.0 ps and a skew of 58.9 ps at SS, and 340.4 ps and
-41.3 ps at FF, over all 62,993 registers. The cluster's timing views carry the
-tree as the clock pin's clock tree path, 404.8 to 476.4 ps at SS and 268.8 to
-318.9 ps at FF at zero input slew, and the chip's clock tree should balance
-``clk`` against that. In scan shift the clock runs at 100 MHz with
-``scan_en`` high.
+its skew at most 100 ps. The flat clock check (``make flat``) reads the
+parasitics of both levels' sign-off runs. On the frozen design's layouts of
+commit 433be0a it gives an insertion delay of 557.8 ps and a skew of 50.8 ps
+at SS, and 394.6 ps and 38.7 ps at FF, over all 62,993 registers
+(``runs/make-signoff-relayout.rst``). The cluster's timing views carry the
+tree as the clock pin's clock tree path, and the chip's clock tree should
+balance ``clk`` against that. The views are written on the flow's own
+parasitics, which give the wide trunk wires less resistance than sign-off's:
+on the same layouts the flow's figures are 524.8 ps and 48.5 ps at SS and
+349.1 ps and 37.2 ps at FF (``make flat-clock-flow``), so the views' latency
+is about 33 ps short of sign-off's at SS and 45 ps at FF, and the slices'
+registers are reached 27 to 29 ps later at SS than the flow's parasitics
+say. A chip that balances against the views should allow that difference.
+In scan shift the clock runs at 100 MHz with ``scan_en`` high.
 
 A slice alone takes its clock at ``clk`` in the middle of its south edge
 (45.948 um from its west edge). The frozen slice's views give 164.8 to
@@ -566,7 +572,7 @@ and scan chains are built again, with the spare flops in the chains (at most
 
 The metal version adds the read-sharing control (configuration opcode 4'h4,
 ``doc/interface.rst``). It was first drawn in the spares of the routed spare
-slice; since release 1.5 both of its levels are placed and routed afresh from
+slice; since commit 18312e9 both of its levels are placed and routed afresh from
 its patched RTL with the spare version's islands and settings, so its layouts
 and views are its own, with the spare version's outline, pins and slice
 places. A driver that leaves opcode 4'h4 alone, or writes data[8] as 0, sees
@@ -609,10 +615,10 @@ build one folder.
 Release 1.0 is commit b1acf37: its views are the ones that ``make handoff``
 builds from that commit, and ``make signoff`` builds them on the way to the
 sign-off runs of both levels and both versions
-(``runs/make-signoff-release.rst``). Release 1.5, commit 433be0a, builds the
-views of all eight versions the same way, on the layouts with the
-directory's hold and the derived slice budgets
-(``runs/make-signoff-release15.rst``).
+(``runs/make-signoff-release.rst``). Commit 433be0a builds the views of all
+eight versions the same way, on the layouts with the directory's hold and
+the derived slice budgets, but is no release: its ``make signoff`` fails the
+changed slice's equivalence (``runs/make-signoff-relayout.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1061,8 +1061,8 @@ chains swapped, a scheduler register left without reset, the slice's parasitics
 at 1.5 times, the wire of slice 7's clock leaf at 40 times, and a slice of SLVT
 cells alone. The results below, and those in each later version's own
 section, are of the release that brought the check or the version in
-(release 1.0 here); the README's targets table gives every version's figures
-of release 1.5 (``runs/make-signoff-release15.rst``).
+(release 1.0 here). The layouts with the directory's hold and the derived
+budgets have their figures in ``runs/make-signoff-relayout.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -555,6 +555,54 @@ report, a review or a failing test, and a record here.
      - the slice's
      - 124,866
      - 46bed34
+   * - `budgets-1ghz`_
+     - every 1.0 GHz cluster, flat
+     - routed layouts rebuilt, flat port shares of each slice group
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bd5ac37
+   * - `directory-wait`_
+     - tc_cluster (metal and half-capacity benches)
+     - RTL, wait run: worst wait 1,009 and 1,976 cycles with the hold, 16,101 without
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 332ed8b
+   * - `relayout-mend`_
+     - tc_slice and its versions
+     - routed, sign-off slack and electrical; ECO equivalence mended, clock slew 60.641 ps at TT open
+     - +80.2 frozen, +59.7 low-power
+     - 0
+     - +6.2
+     -
+     - 0
+     - 25,676 synthesized
+     -
+     - 16,248
+     - 8bc0a2c
+   * - `make-signoff-relayout`_
+     - all levels, all eight versions
+     - sign-off of commit 433be0a, stopped: 10 PASS, tc_slice_eco FAIL, the rest not ended
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 433be0a
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -591,4 +639,4 @@ report, a review or a failing test, and a record here.
 .. _directory-wait: directory-wait.rst
 .. _budgets-1ghz: budgets-1ghz.rst
 .. _relayout-mend: relayout-mend.rst
-.. _make-signoff-release15: make-signoff-release15.rst
+.. _make-signoff-relayout: make-signoff-relayout.rst

@@ -150,4 +150,4 @@ their three clusters; the derivative's slice goes into its own.
 The first set is in ``constraints/tc_slice_interface.sdc``, the second in the
 low-power patch's hunk on that file, and the third in the derivative's patch;
 the slices' sign-off configurations carry the same figures. The slices were
-laid out again with them (``runs/make-signoff-release15.rst``).
+laid out again with them (``runs/make-signoff-relayout.rst``).

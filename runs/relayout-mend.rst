@@ -29,7 +29,7 @@ three times their area free, but in pieces of rows too short for a flop.
 step (0.5 um) on each side that stays clear of the others and places again,
 up to four times; the stage checks count the caught error as handled
 (``LAYOUT_HANDLED`` in ``tools/tools.mk``). One growth was enough on both
-bases. With the derived budgets, in a scratch clone of the sources of release 1.5:
+bases. With the derived budgets, in a scratch clone of the sources of commit 04be69d:
 
 ::
 
@@ -41,6 +41,63 @@ bases. With the derived budgets, in a scratch clone of the sources of release 1.
 
 The frozen slice has 31,649 instances now, so the ECO configuration's goals
 on removed and moved cells are 3% of that, 949.
+
+With the port cells of the frozen slice kept dont_touch (below), the swap of
+a scan_out driver between an inverter and a buffer stopped on ODB-0368, and
+the ECO now lifts dont_touch for the swap. The ECO then places, routes and
+keeps 99.15% of the frozen instances in place, but its netlist is wrong.
+Sign-off's whole run of ``tc_slice_eco`` in the ``make signoff`` of commit
+433be0a (``runs/make-signoff-relayout.rst``) found the next states of 12 of
+7,799 registers different from the synthesized netlist and from the RTL:
+
+::
+
+  fail registers: 12 of 7799 registers' next states differ from the synthesised netlist: u_fifo.head_entry[274], u_fifo.head_entry[275], ...
+  fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 3467: lane 0 of request 153 (vol 5 u fffff v ff8fb w fffff) returned cd7f7b7f00000000000000000000000000000000, model cd7f7b7f000000000000000000008bc5000006e1
+
+These are the FIFO head register's twelve new bits, the border fields that
+the change adds to each FIFO entry; the same bits of the eight entries are
+equal, as are the head register's clock gate and every other register. The
+new bits' cone selects among the eight entries and the bypass of a push into
+an empty FIFO. Its bypass select, the synthesized net ``_11947_``
+(``INVx5 _30119_`` of the FIFO's empty test ``_10802_``), was taken from the
+routed slice under the same name, but there repair had kept ``_30119_`` and
+moved its input to ``net775``, an inverted copy of ``_10802_`` made by
+``rebuffer775``:
+
+::
+
+  routed  _11947_ <- INVx1 _30119_ (A net775)
+          net775  <- INVx2 rebuffer775 (A _10802_)
+  synth   _11947_ <- INVx5 _30119_ (A _10802_)
+
+So the routed ``_11947_`` is the complement of the synthesized one and the
+bypass chose the wrong source. The netlist comparison
+(``flow/eco/netlist_diff.py``) took a frozen net whenever its driver kept its
+name in the routed slice. It now reads the routed netlist as a netlist of its
+own, with the clock tree's cells, and takes a frozen net only where the
+routed net of that name has the synthesized net's values under the shared
+random patterns, and it names the routed driver, which repair may have
+renamed (``_10802_`` is driven by ``remap1194`` there). On the rebuilt slice
+the change then adds 1,007 cells (1,010 before), the ECO keeps 99.15% of the
+frozen instances in place, and sign-off's ``equiv`` and ``rtl`` checks pass
+(``--only equiv,rtl`` in the scratch clone, 6 of 6 items each).
+
+The whole run of ``tc_slice_eco`` on that ECO, in the scratch clone with
+``--record`` (commit 8bc0a2c's sources), passed 28 checks, gatesim, power and
+drc among them, and failed one:
+
+::
+
+  FAIL  clocks       8 of 10 items passed, 934 s
+          fail slew/func/TT: 60.641 ps (at most 60), u_crossbar.bank_border_value[26]$_DFF_P_/CLK; 6 of 7799 pins over
+
+The ECO joins each new flop's clock pin to the nearest leaf of its
+partners' tree, and 18 of the crossbar's new border registers joined one
+leaf of 31 loads, a BUFx6f. A trial that let a leaf take new flops only up
+to 40 loads while another had room sent them to farther leaves and made it
+worse (95.49 ps on 43 pins), so it was not kept. This miss is open: the
+changed slice is not signed off on the new layouts.
 
 The metal version laid out afresh
 ---------------------------------
