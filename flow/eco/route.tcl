@@ -638,10 +638,81 @@ proc nearest_leaf {root inst} {
 
 # Clock and scan enable pins join the nearest leaf of their tree, so that a
 # new flop sees the skew of its neighbours, not the gate's root net
+# A frozen cell takes another master, and its nets are routed again. The
+# slice keeps its port cells and its clock tree dont_touch, which bars the
+# swap itself.
+proc swap_cell {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $kept
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+
+proc sink_count {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# The frozen tree's largest leaf for each buffer that drives leaves: a net
+# driven by a buffer with a register's, a clock gate's or a memory's clock
+# pin among its loads
+set leaf_limit [dict create]
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string toupper [[$iterm getMTerm] getName]] eq "CLK"} {
+      set clocked 1
+      break
+    }
+  }
+  if {!$clocked} continue
+  set master [[$driver getMaster] getName]
+  set loads [sink_count $net]
+  if {![dict exists $leaf_limit $master] || [dict get $leaf_limit $master] < $loads} {
+    dict set leaf_limit $master $loads
+  }
+}
+
+set leaf_loads [dict create]
 foreach late $late_pins {
   lassign $late inst pin root
-  attach [$inst findITerm $pin] [nearest_leaf $root $inst]
+  set leaf [nearest_leaf $root $inst]
+  if {![dict exists $leaf_loads $leaf]} {
+    dict set leaf_loads $leaf [sink_count $leaf]
+  }
+  attach [$inst findITerm $pin] $leaf
 }
+
+# A leaf that takes more loads than the frozen tree gives any leaf of its
+# buffer gets the smallest of the tree's buffers whose largest frozen leaf
+# has as many, so that its slew stays within the frozen tree's. Eighteen
+# border registers on one leaf of 31 flops drove its BUFx6f (largest frozen
+# leaf 38) to 60.6 ps of clock slew at the typical corner, over the 60 ps
+# limit. The frozen flops on the leaf are then clocked a little earlier,
+# nearer their frozen arrival; hold repair follows.
+set upsized 0
+dict for {leaf frozen_loads} $leaf_loads {
+  set loads [sink_count $leaf]
+  set driver [driver_of $leaf]
+  if {$driver eq ""} continue
+  set frozen_master [[$driver getMaster] getName]
+  if {![dict exists $leaf_limit $frozen_master] || $loads <= [dict get $leaf_limit $frozen_master]} continue
+  set master ""
+  dict for {candidate limit} $leaf_limit {
+    if {$limit >= $loads && ($master eq "" || $limit < [dict get $leaf_limit $master])} {
+      set master $candidate
+    }
+  }
+  if {$master eq ""} {
+    fail "eco: clock leaf [$leaf getName] has $loads loads, more than any leaf of the frozen tree"
+  }
+  swap_cell $driver $master
+  incr upsized
+  puts "eco: clock leaf [$leaf getName] has $loads loads for $frozen_loads, [$driver getName] becomes $master"
+}
+puts "eco: new clock pins on [dict size $leaf_loads] leaves, $upsized leaf drivers made stronger"
 
 # The scan enables of new flops and clock gates get buffers of their own, as
 # the scan_en tree was built: groups of at most scan_enable_fanout pins by
@@ -772,12 +843,7 @@ dict for {chain count} $gained {
   if {[$db findMaster $master] eq "NULL"} {
     fail "eco: no $master to replace $frozen_master"
   }
-  # The slice keeps its port cells dont_touch, which bars the swap itself
-  set kept [$driver isDoNotTouch]
-  $driver setDoNotTouch 0
-  $driver swapMaster [$db findMaster $master]
-  $driver setDoNotTouch $kept
-  foreach iterm [$driver getITerms] { touch [$iterm getNet] }
+  swap_cell $driver $master
   puts "eco: chain $chain gains $count flops, its scan_out driver becomes $master"
 }
 puts "eco: new flops by chain: $gained"
