@@ -25,6 +25,7 @@ include flow/half.mk
 include flow/half_cluster.mk
 include flow/half_sim.mk
 include flow/handoff.mk
+include tests/proofs.mk
 
 .PHONY: help ci place model signoff
 

@@ -581,7 +581,7 @@ report, a review or a failing test, and a record here.
      - 332ed8b
    * - `relayout-mend`_
      - tc_slice and its versions
-     - routed, sign-off slack and electrical; ECO equivalence mended, clock slew 60.641 ps at TT open
+     - routed, sign-off slack and electrical; ECO equivalence mended (8bc0a2c), its clock slew mended by a stronger leaf buffer (af69740)
      - +80.2 frozen, +59.7 low-power
      - 0
      - +6.2
@@ -591,6 +591,18 @@ report, a review or a failing test, and a record here.
      -
      - 16,248
      - 8bc0a2c
+   * - `directory-proofs`_
+     - tc_slice, tc_directory
+     - induction proofs: the three surviving directory mutants equivalent in the slice
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - af69740
    * - `make-signoff-relayout`_
      - all levels, all eight versions
      - sign-off of commit 433be0a, stopped: 10 PASS, tc_slice_eco FAIL, the rest not ended
@@ -640,3 +652,4 @@ report, a review or a failing test, and a record here.
 .. _budgets-1ghz: budgets-1ghz.rst
 .. _relayout-mend: relayout-mend.rst
 .. _make-signoff-relayout: make-signoff-relayout.rst
+.. _directory-proofs: directory-proofs.rst

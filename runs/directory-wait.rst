@@ -101,5 +101,6 @@ leaves no stale entry without a reference or a hold that awaits a fill
 After the mend a stale entry with a count of 0 and no hold is always filled,
 so the retire term for an unsent miss (``~miss_sent & ~miss_candidate``) and
 the term ``filled`` in ``tc_directory_entry`` decide nothing, and no mutant
-of them can be caught. The whole layouts of every version were made again
+of them can be caught (proved by induction on the slice in
+``runs/directory-proofs.rst``). The whole layouts of every version were made again
 (``runs/relayout-mend.rst``).

@@ -103,7 +103,10 @@ fourstate-bad:
 # Bad inputs for the benches (make bench-bad): the slice bench's gate checks on
 # a crossbar whose bank register gate stays open and on an address stage that
 # is clocked while idle, and the cluster bench's directory run on a stale entry
-# that is never freed while its miss has not left
+# that is never freed while its miss has not left. The last one is a listed
+# miss: since the directory holds the waiting request's slots no such entry
+# occurs, the input equals the design (make proofs) and no bench can catch it,
+# so make bench-bad ends on "cluster bench missed the entry that is never freed".
 BENCH_BAD_RTL := $(CHECKS_BAD)/bench_rtl
 bench_bad_rtl = $(addprefix $(BENCH_BAD_RTL)/$(1)/,$(notdir $(SIM_RTL)))
 
