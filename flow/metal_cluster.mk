@@ -11,7 +11,8 @@ TC_SLICE_METAL_BUILD := build/metal/tc_slice
 TC_CLUSTER_METAL_BUILD := build/metal/tc_cluster
 
 TC_SLICE_METAL_VARS = $(call spare_slice_vars,$(TC_SLICE_METAL_BUILD),tc_slice_metal)
-TC_CLUSTER_METAL_VARS = $(call spare_cluster_vars,$(TC_CLUSTER_METAL_BUILD),tc_cluster_metal)
+TC_CLUSTER_METAL_SETTINGS := flow/tc_cluster_metal/setup.tcl
+TC_CLUSTER_METAL_VARS = $(call spare_cluster_vars,$(TC_CLUSTER_METAL_BUILD),tc_cluster_metal,$(TC_CLUSTER_METAL_SETTINGS))
 
 tc_slice_metal-%: metal-src
 	@$(MAKE) --no-print-directory tc_slice-$* $(TC_SLICE_METAL_VARS)
@@ -42,7 +43,7 @@ flat-metal: metal-src
 	@$(MAKE) --no-print-directory $(FLAT_GOALS) FLAT_DIR=$(FLAT_METAL_DIR) FLAT_SIGNOFF_CLUSTER=tc_cluster_metal FLAT_SIGNOFF_SLICE=tc_slice_metal FLAT_CLUSTER_BUILD=$(TC_CLUSTER_METAL_BUILD) \
 	  FLAT_SLICE_BUILD=$(TC_SLICE_METAL_BUILD) FLAT_SLICE_RESERVE_UM2=0 \
 	  FLAT_SDC_func=$(LP_CONSTRAINTS)/tc_cluster_func.sdc FLAT_SDC_shift=$(LP_CONSTRAINTS)/tc_cluster_shift.sdc \
-	  TC_SLICE_SETTINGS=$(TC_SLICE_SPARE_SETTINGS) TC_CLUSTER_SETTINGS=$(TC_CLUSTER_SPARE_SETTINGS) \
+	  TC_SLICE_SETTINGS=$(TC_SLICE_SPARE_SETTINGS) TC_CLUSTER_SETTINGS=$(TC_CLUSTER_METAL_SETTINGS) \
 	  TC_SLICE_SPARE_CHECK=$(METAL_SLICE_CHECK) TC_CLUSTER_SPARE_CHECK=$(METAL_CLUSTER_CHECK)
 
 # The checks on their bad inputs, made from the metal version's files, and the

@@ -23,9 +23,10 @@ spare_slice_check = CHECK_SPARES=$(1)/spares.tsv CHECK_SPARE_ISLANDS=$(SPARE_SLI
 spare_cluster_check = CHECK_SPARES=$(1)/spares.tsv CHECK_SPARE_ISLANDS=$(SPARE_CLUSTER_ISLANDS) \
   CHECK_SPARE_DISTANCE=$(SPARE_CLUSTER_DISTANCE) CHECK_SPARE_REGION="$(SPARE_CLUSTER_REGION)"
 
-# $(call spare_slice_vars,BUILD,NAME) and $(call spare_cluster_vars,BUILD,NAME):
+# $(call spare_slice_vars,BUILD,NAME) and $(call spare_cluster_vars,BUILD,NAME[,SETTINGS]):
 # a version with the spare islands, its sources by its design file NAME.json
-# and the low-power version's constraints
+# and the low-power version's constraints; a cluster may name settings of its
+# own over the spare cluster's
 spare_slice_vars = TC_SLICE_BUILD=$(1) \
   TC_SLICE_RTL="$(call design_files,designs/$(2).json)" \
   TC_SLICE_SDC=$(LP_CONSTRAINTS)/tc_slice_func.sdc \
@@ -38,7 +39,8 @@ spare_cluster_vars = TC_CLUSTER_BUILD=$(1) \
   TC_CLUSTER_RTL="$(call design_files,designs/$(2).json)" \
   TC_CLUSTER_SDC=$(LP_CONSTRAINTS)/tc_cluster_func.sdc \
   TC_CLUSTER_SDC_ALL="$(addprefix $(LP_CONSTRAINTS)/,tc_cluster_func.sdc tc_cluster_shift.sdc)" \
-  TC_CLUSTER_SETTINGS=$(TC_CLUSTER_SPARE_SETTINGS) TC_CLUSTER_SOURCED="flow/tc_cluster_lp/setup.tcl flow/lib/spares.tcl" \
+  TC_CLUSTER_SETTINGS=$(or $(3),$(TC_CLUSTER_SPARE_SETTINGS)) \
+  TC_CLUSTER_SOURCED="$(strip flow/tc_cluster_lp/setup.tcl flow/lib/spares.tcl $(if $(3),$(TC_CLUSTER_SPARE_SETTINGS)))" \
   TC_CLUSTER_SIGNOFF=signoff/$(2).toml \
   TC_CLUSTER_PICTURE_NAME=$(2) TC_CLUSTER_PICTURE_WIDTH=1400 \
   TC_CLUSTER_SPARE_CHECK='$(call spare_cluster_check,$(1))'
