@@ -573,7 +573,9 @@ and scan chains are built again, with the spare flops in the chains (at most
 The metal version adds the read-sharing control (configuration opcode 4'h4,
 ``doc/interface.rst``). It was first drawn in the spares of the routed spare
 slice; since commit 18312e9 both of its levels are placed and routed afresh from
-its patched RTL with the spare version's islands and settings, so its layouts
+its patched RTL with the spare version's islands and settings (and, at the
+cluster, the half-capacity cluster's settings against hold cells at the L2
+fill inputs), so its layouts
 and views are its own, with the spare version's outline, pins and slice
 places. A driver that leaves opcode 4'h4 alone, or writes data[8] as 0, sees
 the spare version's function.

@@ -1447,15 +1447,20 @@ ECO on the layout
 frozen register's name but maps the rest of the logic anew, so the netlist
 change is found by function: nets of the two synthesized netlists are
 matched by simulation from the registers and ports, and each match of unlike
-cells is proved. It adds 978 cells and removes the 256 gates of the texel
+cells is proved. On the layouts of ``runs/make-signoff-af69740.rst`` it adds
+1,007 cells (978 at release 1.0) and removes the 256 gates of the texel
 select's last stage, which the substitution replaces. The ECO stage places
 the new registers in regions around the frozen registers they ride with,
-stitches them into the scan chains, puts a clock buffer behind each new
-clock gate and a buffer in front of the new loads of any frozen net that
-gains four or more, so that frozen paths keep their timing, repairs at SS
-and FF with every frozen cell locked, and routes the changed nets again. 99.14% of the frozen
-instances keep their place (at least 97% asked), utilization is 51.9%
-(53% asked), and the outline, pins, pin order and macros are unchanged
+stitches them into the scan chains and joins each new register to the
+nearest leaf of its clock tree. A leaf that then drives more loads than its
+buffer drives anywhere in the frozen tree gets the smallest of the tree's
+buffers that drives as many, so that its clock slew stays within the frozen
+tree's. The stage puts a clock buffer behind each new clock gate and a
+buffer in front of the new loads of any frozen net that gains four or more,
+so that frozen paths keep their timing, repairs at SS and FF with every
+frozen cell locked, and routes the changed nets again. 99.15% of the frozen
+instances keep their place (at least 97% asked; 99.14% at release 1.0),
+utilization is 52.1% (53% asked), and the outline, pins, pin order and macros are unchanged
 (``make tc_slice_eco-share`` and the LEF comparison of
 ``make tc_slice_eco-views``).
 
@@ -1463,10 +1468,12 @@ On the changed slice's views the frozen cluster meets setup, hold and every
 electrical limit at both corners, so the cluster with the change keeps the
 frozen layout, netlist and parasitics, and only its GDS and timing views
 change (``make tc_cluster_eco-final``). Flat timing with the changed slice
-in all eight places is met (+62.4 ps setup at SS, +10.0 ps hold at FF).
+in all eight places is met (+56.9 ps setup at SS, +11.1 ps hold at FF).
 The border registers, behind their gates and buffers, are the latest
-registers of the cluster: the insertion delay rises from 513.0 to 544.0 ps
-and the skew from 58.9 to 83.8 ps at SS, inside 600 and 100 ps.
+registers of the cluster: on sign-off's parasitics the insertion delay
+rises from 557.8 to 581.0 ps and the skew from 50.8 to 68.5 ps at SS,
+inside 600 and 100 ps (at release 1.0, on the flow's parasitics, from
+513.0 to 544.0 ps and from 58.9 to 83.8 ps).
 
 1.1 GHz grade
 =============
@@ -2607,7 +2614,11 @@ as a metal-only change on the spare version, and its levels are
 ``tc_slice_metal`` and ``tc_cluster_metal``. Since the directory's hold
 rebuilt every version, the metal version is placed and routed afresh from its
 patched RTL with the spare version's islands and settings at both levels
-(``flow/metal_cluster.mk``, ``runs/relayout-mend.rst``); the metal-only stage
+(``flow/metal_cluster.mk``, ``runs/relayout-mend.rst``). Its cluster also
+takes the half-capacity cluster's two settings against hold cells at the L2
+fill inputs (``flow/tc_cluster_metal/setup.tcl``), without which its fill
+inputs took four hold cells each and missed setup by 3.5 ps
+(``runs/make-signoff-af69740.rst``). The metal-only stage
 that drew the control in the routed spare slice's spares
 (``flow/metal_layout.mk``) runs at commit bd5ac37. Its RTL and bench changes are
 ``eco/share_off.patch``, which make applies after the clamp-to-border and

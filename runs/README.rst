@@ -615,6 +615,18 @@ report, a review or a failing test, and a record here.
      -
      -
      - 433be0a
+   * - `make-signoff-af69740`_
+     - all levels, all eight versions
+     - sign-off of commit af69740: 14 PASS, the metal cluster FAIL (setup); its mend's whole run PASS at 85da069
+     - -3.5 metal cluster, +56.2 after the mend
+     - -11.0, 0 after the mend
+     - +3.3
+     -
+     - 0
+     -
+     -
+     -
+     - af69740, 85da069
 
 .. _slice-place-depth12: slice-place-depth12.rst
 .. _slice-place-depth8: slice-place-depth8.rst
@@ -653,3 +665,4 @@ report, a review or a failing test, and a record here.
 .. _relayout-mend: relayout-mend.rst
 .. _make-signoff-relayout: make-signoff-relayout.rst
 .. _directory-proofs: directory-proofs.rst
+.. _make-signoff-af69740: make-signoff-af69740.rst

@@ -94,10 +94,30 @@ drc among them, and failed one:
 
 The ECO joins each new flop's clock pin to the nearest leaf of its
 partners' tree, and 18 of the crossbar's new border registers joined one
-leaf of 31 loads, a BUFx6f. A trial that let a leaf take new flops only up
-to 40 loads while another had room sent them to farther leaves and made it
-worse (95.49 ps on 43 pins), so it was not kept. This miss is open: the
-changed slice is not signed off on the new layouts.
+leaf of 30 frozen flops, a BUFx6f, which then drove 48 loads. A trial that
+let a leaf take new flops only up to 40 loads while another had room sent
+them to farther leaves and made it worse (95.49 ps on 43 pins), so it was
+not kept. The frozen tree's largest leaf on a BUFx6f has 38 loads, on a
+BUFx8 43 and on a BUFx12f 56 (the frozen slice's routed netlist). The ECO
+now reads those figures from the frozen tree, and a leaf that takes more
+loads than its buffer carries anywhere in that tree gets the smallest of the
+tree's buffers whose largest leaf has as many (commit af69740). On the
+rebuilt frozen slice two leaves changed:
+
+::
+
+  eco: clock leaf clknet_leaf_1__07996_ has 48 loads for 30, clkbuf_leaf_1__07996_ becomes BUFx12f_ASAP7_75t_SL
+  eco: clock leaf clknet_leaf_6__07996_ has 26 loads for 20, clkbuf_leaf_6__07996_ becomes BUFx6f_ASAP7_75t_SL
+  eco: new clock pins on 42 leaves, 2 leaf drivers made stronger
+  eco: after routing, setup wns 56.9 ps, hold worst slack 7.7 ps
+  eco: 1112 new cells after repair, 1 frozen cells moved, 4 resized
+
+Sign-off's ``--only clocks,timing,frozen,goals,equiv`` on that layout (a
+scratch clone of the build of commit 433be0a with the new ECO script) passed
+``clocks`` (10 of 10), ``slack`` (36 of 36, setup +68.1 ps, hold +8.0 ps),
+``frozen`` and ``equiv``; ``goals`` could not judge the bench figures, which
+that selection does not measure. The whole runs are those of release 1.5
+(``runs/make-signoff-release15.rst``).
 
 The metal version laid out afresh
 ---------------------------------
